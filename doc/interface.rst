@@ -1,0 +1,355 @@
+Interface
+=========
+
+``pca_top`` takes one hyperspectral frame on the pixel stream, computes the
+covariance of its 32 bands about the previous frame's band means, diagonalizes
+it, and sends the eigenvalues, the frame exponent and the eigenvectors on the
+result stream. A serial configuration ring sets the frame size and the enable
+and reads the status. This chapter gives everything that is visible at the
+ports and in the ring registers.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 7.5 ns in function mode, 40 ns in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous assertion
+   * - ``pix_tdata``
+     - in
+     - 64
+     - four samples, lane ``i`` in bits ``16i+13 .. 16i``; bits ``16i+15 .. 16i+14`` are ignored
+   * - ``pix_tvalid``
+     - in
+     - 1
+     - AXI4-Stream valid
+   * - ``pix_tuser``
+     - in
+     - 1
+     - set on the first beat of a frame
+   * - ``pix_tready``
+     - out
+     - 1
+     - AXI4-Stream ready, driven from a register
+   * - ``res_tdata``
+     - out
+     - 64
+     - result beat, driven from a register
+   * - ``res_tvalid``
+     - out
+     - 1
+     - AXI4-Stream valid, driven from a register
+   * - ``res_tlast``
+     - out
+     - 1
+     - set on the last beat of a frame's result
+   * - ``res_tready``
+     - in
+     - 1
+     - AXI4-Stream ready
+   * - ``ring_clk``
+     - in
+     - 1
+     - ring clock, 40 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring reset, active low, asynchronous assertion
+   * - ``ring_sdi``
+     - in
+     - 1
+     - serial data from the previous node
+   * - ``ring_shift``
+     - in
+     - 1
+     - shift the ring register by one bit
+   * - ``ring_capture``
+     - in
+     - 1
+     - load the status into the ring register
+   * - ``ring_update``
+     - in
+     - 1
+     - apply the configuration field of the ring register
+   * - ``ring_sdo``
+     - out
+     - 1
+     - serial data to the next node, bit 0 of the ring register
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; 0 in function mode
+   * - ``test_mode``
+     - in
+     - 1
+     - bypasses the reset synchronizers; 0 in function mode
+   * - ``scan_in``
+     - in
+     - 9
+     - chains 0 to 7 in ``clk``, chain 8 in ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 9
+     - chain outputs
+
+The ring inputs are sampled on the rising edge of ``ring_clk``, the stream
+ports on the rising edge of ``clk``.
+
+Pixel stream
+------------
+
+A frame is ``2^size`` pixels of 32 bands, with ``size`` from 10 to 14. Each pixel
+takes 8 beats, and beat ``g`` of a pixel carries bands ``4g`` to ``4g+3`` in lanes
+0 to 3. Pixels arrive in order, so a frame is ``8 * 2^size`` beats.
+
+Ingest state and ``pix_tready``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - state
+     - ``pix_tready``
+     - beats
+   * - closed (after reset, disabled, frame in progress downstream, fetch
+       pending)
+     - 0
+     - none accepted
+   * - waiting for a frame
+     - 1
+     - a beat with ``pix_tuser`` = 0 is accepted and discarded, and sets the
+       sticky error ``lost``; a beat with ``pix_tuser`` = 1 starts a frame and is
+       band group 0 of pixel 0
+   * - in a frame, first block
+     - 1
+     - one beat a cycle
+   * - in a frame, later blocks
+     - 0 or 1
+     - at most three beats every four cycles, and none while the buffer half
+       that the next block needs is still being accumulated
+   * - after the last beat
+     - 0
+     - none until the frame's last result beat has been accepted and a
+       configuration fetch begun after that has completed
+
+Ingest opens (waiting for a frame) only while the fetched enable is 1. The
+frame size is taken from the configuration in force when the ``pix_tuser`` beat
+is accepted. A beat with ``pix_tuser`` = 1 inside a frame is taken as an ordinary
+beat of that frame and sets the sticky error ``early``. So a repeated
+``pix_tuser`` is an early one, and a missing one leaves ingest discarding beats
+until the next frame start. A frame that is cut short by a core reset is lost,
+and the front end's next beats are discarded until one has ``pix_tuser`` set.
+
+Each sample is reduced by its band's mean from the previous frame. The
+deviation ``sample - mean`` is a 15-bit signed number. The mean of band ``b`` is
+the sum of that band's samples over the frame, shifted right by that frame's
+own ``size``, and a core reset clears every mean to zero. Means change only
+between frames.
+
+Result stream
+-------------
+
+Each frame gives 529 beats, ``res_tlast`` on the last. Entries are 24-bit signed
+numbers, sign-extended to 32 bits, entry ``2m`` in bits 31:0 and entry ``2m+1`` in
+bits 63:32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beats
+     - content
+   * - 0 to 15
+     - eigenvalues ``lambda(2m)``, ``lambda(2m+1)`` in beat ``m``: the diagonal of
+       the final A, in band order, not sorted
+   * - 16
+     - the frame exponent ``x`` in bits 5:0, zeros elsewhere
+   * - 17 to 528
+     - eigenvector rows: beat ``17 + 16k + m`` carries entries ``2m`` and ``2m+1`` of
+       eigenvector ``k`` (row ``k`` of the final V transposed, Q2.22)
+
+The eigenvalues are those of the covariance divided by ``2^x`` (see the
+specification's normalization). ``res_tvalid`` may stay high while ``res_tready``
+is low, and the beat then holds. Backpressure only delays the stream.
+
+Configuration ring
+------------------
+
+The ring node holds a 64-bit ring register. On a rising edge of ``ring_clk``,
+with priority in this order:
+
+1. ``ring_capture`` = 1 loads the status holding register into the ring register.
+2. ``ring_shift`` = 1 shifts right: bit 63 takes ``ring_sdi`` and bit 0 leaves on
+   ``ring_sdo`` (``ring_sdo`` is bit 0 of the ring register).
+3. ``ring_update`` = 1 copies bits 5:0 of the ring register into the
+   configuration holding register. If a configuration fetch is open, the copy
+   waits until it closes.
+
+A host reads the status by one capture and 64 shifts (bit 0 first) and writes
+the configuration by 64 shifts (bit 0 last in, so it ends in bit 0) and one
+update.
+
+Configuration fields (ring register bits 5:0 at ``ring_update``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - meaning
+   * - 3:0
+     - ``size``
+     - log2 of the frame's pixel count, 10 to 14
+   * - 4
+     - ``enable``
+     - 1 lets ingest accept frames
+   * - 5
+     - ``clear``
+     - 1 clears the sticky errors at every fetch that returns it
+
+Status fields (loaded by ``ring_capture``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - meaning
+   * - 3:0
+     - ``size``
+     - frame size in force in the core
+   * - 4
+     - ``enable``
+     - enable in force in the core
+   * - 5
+     - ``busy``
+     - a frame is in progress (from its first beat to its last result beat)
+   * - 7:6
+     -
+     - zero
+   * - 23:8
+     - ``frames``
+     - frames completed since the last core reset, modulo 2^16
+   * - 24
+     - ``bad_size``
+     - sticky: a fetched size outside 10 to 14 was ignored
+   * - 25
+     - ``early``
+     - sticky: a ``pix_tuser`` beat arrived inside a frame
+   * - 26
+     - ``lost``
+     - sticky: beats were discarded while waiting for ``pix_tuser``
+   * - 31:27
+     -
+     - zero
+   * - 39:32
+     - ``angle_latency``
+     - largest angle latency of the last completed frame, in cycles
+   * - 47:40
+     - ``rotate_latency``
+     - largest rotation latency of the last completed frame, in cycles
+   * - 63:48
+     -
+     - zero
+
+After a core reset the core uses ``size`` 14 and ``enable`` 0 until its first
+fetch completes. The configuration holding register has no reset, so after
+power-up the host must write the configuration once before it sets
+``enable``; until then the core may read any value, and a bad size then sets
+``bad_size``.
+
+Transfers between the clocks
+----------------------------
+
+Two four-phase request and acknowledge handshakes cross between ``clk`` and
+``ring_clk``, each through two-stage synchronizers.
+
+Configuration fetch. The core raises its request while its synchronized
+acknowledge is low. The ring answers with the acknowledge while the
+configuration holding register stays unchanged, the core takes the
+configuration when it sees the acknowledge, drops the request, and the fetch
+closes when the ring has dropped the acknowledge and the core has seen it
+drop. The core fetches after every core reset, after every frame end, and
+repeatedly while it is waiting for a frame, so that an update reaches it. A
+fetched size outside 10 to 14 is ignored (the core keeps its size) and sets
+``bad_size``. ``ring_update`` during an open fetch takes effect when the fetch
+closes, so the fetch returns either all old or all new fields.
+
+Status push. The core keeps a status snapshot register that has no reset and
+changes only while no push is open on either side. It pushes after a core
+reset, after every frame end, and whenever ``busy`` or a sticky error changes.
+When a change comes while a push is open, the latest state is pushed once that
+push has closed. The ring loads its status holding register from the snapshot
+when it sees the request, and ``ring_capture`` reads that holding register, so
+a capture always returns one whole snapshot.
+
+A capture and a push in the same ``ring_clk`` cycle: the capture reads the
+holding register as it was before that edge.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - Clears the core domain: the frame in progress is lost, ``pix_tready`` and
+       ``res_tvalid`` go low, the means, sticky errors and frame count clear, and
+       the tiles' accumulators and tables clear. The ring node keeps its
+       registers, and an open handshake completes on the ring side. After
+       release the core pushes a status snapshot and fetches the configuration
+       before it opens ingest.
+   * - ``ring_rst_n``
+     - Clears the ring register, ``ring_sdo`` and the ring side of both
+       handshakes. The configuration and status holding registers keep their
+       values. The core is not disturbed: an open fetch or push waits and
+       completes after the release.
+
+Each reset must be held low for at least 160 ns, which is four ``ring_clk``
+periods and 22 ``clk`` periods. That covers the two-stage reset synchronizer of
+either domain and lets the other domain's synchronizers see a dropped request
+or acknowledge. Both clocks must run during the reset. The first ring access
+may come on the first ``ring_clk`` edge after the ``ring_rst_n`` release plus two
+edges of synchronizer, and the first accepted pixel beat can only follow a
+completed fetch, so no port accepts a transfer while the logic behind it is
+in reset.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - ingest write and operand read on one pixel-buffer SRAM
+     - never in one cycle: reads own the cycle ``r = 0`` of each pixel, writes the
+       other three, and ingest stalls through ``pix_tready``
+   * - read and write of one two-port SRAM address in one cycle
+     - never: the issue tables and the drain schedule avoid it, and RTL
+       assertions check it
+   * - drain write and band-sum update
+     - band sums live in ingest registers, so they never meet a drain
+   * - configuration fetch and ``ring_update``
+     - the update waits until the fetch closes
+   * - ``ring_capture`` and a status push
+     - the capture returns the snapshot before the push
+   * - beats while the engine decomposes or outputs
+     - not accepted (``pix_tready`` = 0)
+   * - ``pix_tuser`` early, repeated, late or missing
+     - see Pixel stream
