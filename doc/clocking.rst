@@ -1,0 +1,125 @@
+Clocks, resets and test
+=======================
+
+The engine has two clocks. ``clk`` runs the core, top and tiles alike, at
+7.5 ns in function mode. ``ring_clk`` runs only the ring node at the west end
+of the die, at 40 ns, and is asynchronous to ``clk``. Uncertainty is 225 ps
+for setup and 50 ps for hold on both clocks in both modes, and every path is
+timed with 5% on-chip variation on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - domain
+   * - ``clk``
+     - 7.5 ns
+     - 40 ns
+     - core: ingest, pixel buffer, accumulation, matrix banks, angle pipeline,
+       Jacobi sequencer, output, the core side of the ring handshakes, the tiles
+   * - ``ring_clk``
+     - 40 ns
+     - 40 ns
+     - ring node: ring register, holding registers, the ring side of both
+       handshakes
+
+Core clock tree
+---------------
+
+The top's tree has three kinds of sinks: the top's own registers, the clock
+pins of the 16 SRAMs, and the ``clk`` pins of the four tiles, each of which
+feeds the tile's own tree.
+
+SRAM clock pins sit on an early branch, about 0.7 ns ahead of the registers
+around them. The reason is the SRAM's timing at the slow corner. The read
+takes 5.3 ns from clock to output, 5.6 ns with the 5% derate, and the capture
+register beside the macro needs its setup and the 225 ps of uncertainty, which
+leaves about 1.3 ns of the 7.5 ns period. The SRAM's inputs, on the other hand,
+need 0.8 to 1.0 ns of hold, and a register beside the macro launches its
+address and data only 0.33 ns after the clock. Clocking the SRAM 0.7 ns early
+moves both margins the right way: the read path gains 0.7 ns and the input
+hold is met without a delay cell on each of the 1,290 SRAM input pins. The
+address and write-data paths lose the same 0.7 ns, which they can spare
+(their logic is one multiplexer deep).
+
+Each tile's tree is built inside the hardened tile. Its insertion delay is in
+the tile's Liberty view, and the top's tree builder balances each tile's
+``clk`` pin against the top's registers with that delay subtracted, so that
+the tile's boundary registers and the top's registers see one clock. The
+paths that cross the tile boundary (the operand and cosine buses on the north
+edge, the pair data on the south edge) start and end on registers at both
+sides, so any residual skew is limited to one wire of the spine.
+
+The broadcast register of the angle pipeline and the column-operand register
+drive every tile over the full width of the die. The layout clones them
+near each tile after placement, from placed timing, and the clones join the
+register tree like any other register.
+
+Clock gates
+-----------
+
+Every clock gate is the kit's ``sg13g2_slgcp_1`` behind ``pca_clock_gate``. Its
+scan enable pin takes ``scan_en``, so every gate is open during scan shift.
+Gates enable the accumulator rows and cosine table entries in the tiles, the
+mean registers and band sums in ingest, and the wide registers of the
+normalizer and output, which load rarely.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each is released
+through a two-stage reset synchronizer in its own domain. In test mode
+(``test_mode`` = 1) the synchronizers are bypassed, so that the scan ports
+control the resets directly. Each reset must be held for at least 160 ns,
+which is four ``ring_clk`` periods and 22 ``clk`` periods (see
+:doc:`interface`). That covers the synchronizer of either domain and the two
+synchronizer stages of the other domain, so a handshake that a reset breaks is
+seen as closed on both sides before the reset ends.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - scheme
+   * - ``rst_n``, ``ring_rst_n``
+     - their domains
+     - reset synchronizer
+   * - fetch request (core)
+     - ring
+     - two-stage synchronizer
+   * - fetch acknowledge (ring)
+     - core
+     - two-stage synchronizer
+   * - configuration holding register
+     - core configuration register
+     - held data, loaded by the core when the synchronized acknowledge is seen
+   * - push request (core)
+     - ring
+     - two-stage synchronizer
+   * - push acknowledge (ring)
+     - core
+     - two-stage synchronizer
+   * - status snapshot register
+     - ring status holding register
+     - held data, loaded by the ring when the synchronized request is seen
+
+The held data are stable for the whole time that the loading side can sample
+them, because each source register changes only while no transfer is open on
+either side.
+
+Scan
+----
+
+The top has nine chains. Chains 0 to 7 run in ``clk``. Chain ``k`` first passes
+through a segment of top registers and then through chain ``k mod 2`` of tile
+``k div 2``, so every tile register is reached and the chains stay within about
+10% of each other's length. Chain 8 runs in ``ring_clk`` through the ring node.
+No chain ends on the first stage of a synchronizer. In ``shift`` mode both
+clocks run at 40 ns, ``scan_en`` and ``test_mode`` are 1, and every clock gate is
+open.
