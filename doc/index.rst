@@ -21,4 +21,5 @@ tile and a top level with 16 SRAMs.
    clocking
    verification
    design_review
+   checks
    integration

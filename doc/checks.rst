@@ -1,0 +1,251 @@
+Project checks
+==============
+
+The sign-off command judges most of the design, but a few of our own targets
+fall outside it: the four-state behaviour after reset, the scan chains, the
+per-stage slack of the two fixed pipelines, timing across the hierarchy, and
+the early clock branch of the SRAMs. Five short checks cover these. Each is a
+make target in ``scripts/checks.mk``, ``make -k checks`` runs them all, and
+``make checks-selftest`` runs each one on a committed bad input and passes only
+when the check refuses it. A check whose input does not exist yet fails with
+the name of the missing file and the step that makes it.
+
+Results go to ``build/checks/``. The simulator and its command lines are set in
+``tools/``, and the timing sessions use OpenROAD's commands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - target
+     - reads
+     - passes when
+   * - ``check-xprop``
+     - RTL, both levels' synthesized and final netlists
+     - every control output is 0 or 1 in every cycle after reset
+   * - ``check-scan``
+     - both levels' placed netlists
+     - every chain shows its pattern after exactly its traced length
+   * - ``check-pipeline-slack``
+     - routed databases with parasitics, or placed ones until then
+     - every stage of both pipelines has positive setup slack at the slow corner
+   * - ``check-flat-timing``
+     - both final netlists and their parasitics at the slow and fast corners
+     - setup and hold slack are positive at both corners
+   * - ``check-clock-latency``
+     - routed databases with parasitics at the slow and fast corners
+     - every SRAM clock pin leads the top's registers by 0.5 to 0.9 ns at the slow corner
+
+Unknown outputs after reset
+---------------------------
+
+A four-state simulation starts the design from X, holds ``rst_n`` and
+``ring_rst_n`` low together for their minimum length of 160 ns with both clocks
+running, and then runs 400 ``clk`` cycles with every other input idle at 0. The
+benches are ``tb/xprop_top_tb.sv`` and ``tb/xprop_tile_tb.sv``. Each output
+below is sampled on every falling edge of ``clk`` from the end of reset on, and
+one unknown sample fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outputs
+   * - top
+     - ``pix_tready``, ``res_tvalid``, ``res_tlast``, ``ring_sdo``, ``scan_out[8:0]`` (function mode)
+   * - tile
+     - ``out_valid``
+
+It runs on the RTL, on the synthesized netlists and on the final netlists
+(``xprop-rtl-*``, ``xprop-synth-*``, ``xprop-final-*``). Netlists run on the
+kit's cell models with their specify blocks off, and the top's netlist on the
+tile's netlist of the same stage. The SRAMs use the kit's functional models,
+whose words start as X.
+
+The bad input is the tile's RTL with the reset of the drain flag
+(``draining_q`` in ``pca_tile_accumulator``) taken out by
+``tests/checks/xprop/lost_reset.patch``. Because that flag holds its value
+until a drain starts, it stays X, and the check reports ``XPROP FAIL out_valid
+unknown in 400 of 400 cycles``. A register that only follows its inputs, such
+as ``out_valid`` itself, recovers within the reset and would not show.
+
+Scan shift
+----------
+
+``scripts/scan_chains.py`` traces each chain of a stitched netlist backwards
+from ``scan_out[k]`` through scan flip-flops (Q to SCD) and buffers to
+``scan_in[k]``. At the top it goes through the tile's own chain where the chain
+enters a tile. The trace gives each chain's length and reports how many scan
+flip-flops lie on the chains. A simulation of the same netlist in shift mode
+(``scan_en`` and ``test_mode`` at 1, resets off, both clocks at 40 ns) then
+drives an independent random bit stream into every chain and looks for the
+delay at which each output repeats its stream, in either polarity, over at
+least 256 following cycles. The check passes when every chain has a trace and
+its shifted length equals the traced one. The shifted lengths are printed as a
+table.
+
+The benches are ``tests/checks/scan_shift/scan_shift_tile_tb.sv`` and
+``scan_shift_top_tb.sv`` with the common ``scan_shift_measure.sv``. A netlist
+whose chains are not stitched yet, such as a synthesized one, fails with
+``chain k is not stitched``.
+
+The bad input is a copy of the placed tile in which the scan input of the
+100th flip-flop of chain 1 is tied low (``tests/checks/scan_shift/broken_link.txt``
+names the chain and link). The trace stops at the constant, and the simulation
+never sees the pattern at ``scan_out[1]``::
+
+    chain  traced shifted  verdict
+        0    1388    1388  pass
+        1       -       -  not traced, pattern never seen at the output
+    SCAN FAIL 1 of 2 chains of pca_tile
+
+Pipeline stage slack
+--------------------
+
+``scripts/endpoint_slack.tcl`` times one level at the slow corner in function
+mode and writes the setup slack of every flip-flop data pin, every SRAM and
+tile input pin and every output port. The routed database is timed with its
+parasitics and propagated clocks. Until it exists the placed one is timed with
+estimated wires and ideal clocks, and the table says which. The top is timed
+with the tile's timing view, which ends a path at the tile's pins. Paths inside
+the tile are timed in the tile's own session, against the tile's port budgets.
+``scripts/pipeline_slack.py`` then takes the worst slack over the endpoints of
+each stage and writes ``build/checks/pipeline_slack.rst``. The check fails on a
+negative stage, and also when a stage's names match no endpoint or only
+untimed ones, so that a renamed register cannot drop out of the table unseen.
+
+The stages are found by the names that the RTL gives their registers, after
+synthesis has flattened the hierarchy with dots and the layout has left them
+unchanged. In the table below ``bank`` stands for ``u_matrix.u_banks``,
+``angle`` for ``u_matrix.u_jacobi.u_angle`` and ``mult`` for
+``g_multiplier[n].u_multiplier``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 34 34
+
+   * - edge
+     - stage
+     - top endpoints
+     - tile endpoints
+   * - -1
+     - bank pin register
+     - ``bank.g_port[n].addr_q``, ``read_q``
+     -
+   * - 0
+     - SRAM read
+     - ``bank.g_bank[n].u_sram.u_macro`` pins ``ADDR``, ``MEN``, ``REN``
+     -
+   * - 1
+     - capture register
+     - ``bank.g_port[n].capture_q``, and ``u_matrix.u_jacobi.apq_hold`` on the angle path
+     -
+   * - 2
+     - angle pipeline input
+     - ``angle.app``, ``aqq``, ``apq``, ``valid[0]``, ``pair[0]``
+     -
+   * - 3 to 19
+     - angle stage s = 1 to 17
+     - registers of ``angle.u_magnitude``, ``u_normalize``, ``u_vector3`` to
+       ``u_vector8``, ``u_turn``, ``u_rotate10`` to ``u_rotate16``, ``u_round``
+       in that order, with ``valid[s]``, ``pair[s]``, ``negative[s]`` and
+       ``apq_zero[s]``
+     -
+   * - 20
+     - broadcast register and clones
+     - ``angle.cs_valid``, ``cs_pair``, ``cs_cos``, ``cs_sin``, ``cs_neg`` and
+       any register whose name starts with one of them
+     -
+   * - 21
+     - tile boundary register
+     - tile pins ``rot_cs_*``
+     - ``cs_cos_q``, ``cs_sin_q``, ``cs_pair_q``, ``cs_negative_q``, ``cs_valid_q``
+
+On the rotation path edges -1 to 1 are the same registers (the capture stage
+without ``apq_hold``), followed by these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 34 34
+
+   * - edge
+     - stage
+     - top endpoints
+     - tile endpoints
+   * - 2
+     - tile input register
+     - tile pins ``rot_x``, ``rot_y``, ``rot_valid``, ``rot_pair``, ``rot_dir``
+     - ``x_q``, ``y_q``, ``rotate_q``, ``pair_q``, ``direction_q``
+   * - 3
+     - multiplier stage 1
+     -
+     - ``mult.low_q``, ``low_carry_q``, ``sum_q``, ``carry_q``,
+       ``rotate_stage1``, ``flip_stage1``
+   * - 4
+     - multiplier stage 2
+     -
+     - ``mult.product``, ``rotate_stage2``, ``flip_stage2``
+   * - 5
+     - tile output register
+     -
+     - ``out_data``, ``out_valid``
+   * - 6
+     - write register
+     - ``bank.g_port[n].wdata_q``, ``write_q``
+     - output ports ``out_data``, ``out_valid``
+   * - 7
+     - SRAM write
+     - ``bank.g_bank[n].u_sram.u_macro`` pins ``DIN``, ``WEN``
+     -
+
+The clones of the broadcast register are made by the layout, so they must keep
+the original register's name as the start of their own to be counted.
+
+The bad input adds ``tests/checks/pipeline_slack/tight_uncertainty.sdc`` (2 ns
+of setup uncertainty) to the tile's session, and the check reports, among
+others, ``PIPELINE FAIL rotation path, multiplier stage 1: -0.719 ns at the
+tile``.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` links both levels' final netlists into one design,
+reads the top's parasitics and each tile copy's own with ``read_spef -path
+u_tileN``, and times it with the top's function-mode constraints and propagated
+clocks, once at the slow and once at the fast corner. The tile's timing view is
+not read, so every path inside a tile is timed as placed there. The check
+reports setup and hold WNS and TNS of each corner in
+``build/checks/flat_timing.rst`` and fails on a negative setup or hold slack
+at either corner. The worst paths of each group, for setup and hold, are kept in
+``build/checks/flat_timing/``. It runs in the standalone timer, which needs no
+technology data.
+
+Parasitics are taken from the back end (``final_slow.spef``, ``final_fast.spef``
+in each level's build folder), or else from the sign-off command's extraction
+under ``build/signoff/<level>/parasitics/``.
+
+The bad input is a fast-corner summary with a hold miss of 6 ps
+(``tests/checks/flat_timing/hold_miss.txt``), which the check refuses with
+``FLAT FAIL fast hold WNS -0.006 ns``.
+
+Clock latency
+-------------
+
+``scripts/clock_latency.tcl`` times each routed level at the slow and fast
+corners with its parasitics and propagated clocks, and writes the arrival of
+``clk`` at every register clock pin, every SRAM clock pin (``A_CLK``,
+``B_CLK``) and every tile clock pin. ``scripts/clock_latency.py`` reports the
+tile's insertion delay (minimum, mean and maximum over its registers) at each
+corner, and at the top the lead of each SRAM clock pin over the mean arrival at
+the top's registers. The clocking plan puts that lead at about 0.7 ns, and the
+check fails if any SRAM clock pin leads by less than 0.5 ns or more than 0.9 ns
+at the slow corner, where the read stage needs it. The fast corner's leads are
+reported only. The table goes to ``build/checks/clock_latency.rst``, with the
+sign-off command's own clock latency and skew figures from its
+``report.json`` shown beside it. Those figures, port skew included, are judged
+by the sign-off command and not again here.
+
+The bad input is a set of arrivals in which the SRAM clock pins hang on the
+registers' branch (``tests/checks/clock_latency/sram_on_register_branch.txt``).
+The check refuses it with ``CLOCK FAIL ... leads the registers by 0.004 ns at
+slow``.

@@ -1,0 +1,254 @@
+# The project's own checks beside the sign-off command, and the bad inputs that each
+# of them must refuse. Included by the Makefile after the flow's make files, whose
+# build folders and file lists they read.
+TOOLS_DIR ?= tools
+FLOW_DIR ?= flow
+FLOW_BUILD ?= build/flow
+TILE_BUILD ?= $(FLOW_BUILD)/tile
+TOP_BUILD ?= $(FLOW_BUILD)/top
+TILE_VIEWS ?= $(TILE_BUILD)/views
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT_LIBS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PIXEL_SRAM ?= RM_IHPSG13_1P_256x64_c2_bm_bist
+BANK_SRAM ?= RM_IHPSG13_2P_256x32_c2_bm_bist
+TILE_RTL ?= rtl/pca_pkg.sv rtl/pca_clock_gate.sv $(sort $(wildcard rtl/pca_tile*.sv))
+TOP_RTL ?= rtl/pca_pkg.sv $(filter-out rtl/pca_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CHECKS_BUILD ?= build/checks
+
+include $(TOOLS_DIR)/xprop.mk
+include $(TOOLS_DIR)/scan_shift.mk
+
+.PHONY: checks checks-selftest check-xprop check-scan check-pipeline-slack \
+  check-flat-timing check-clock-latency \
+  xprop-rtl-tile xprop-rtl-top xprop-synth-tile xprop-synth-top xprop-final-tile xprop-final-top \
+  scan-tile scan-top selftest-xprop selftest-scan selftest-pipeline-slack \
+  selftest-flat-timing selftest-clock-latency
+
+checks: check-xprop check-scan check-pipeline-slack check-flat-timing check-clock-latency
+
+checks-selftest: selftest-xprop selftest-scan selftest-pipeline-slack selftest-flat-timing \
+  selftest-clock-latency
+
+# A missing input fails the check that needs it
+require = @for file in $(1); do test -f $$file || \
+  { echo "CHECK FAIL $$file does not exist yet ($(2))"; exit 1; }; done
+
+# $(call expect_fail,COMMANDS,TEXT,LOG) passes only if COMMANDS fail with TEXT in their output
+expect_fail = ( $(1) ) > $(3) 2>&1; status=$$?; cat $(3); \
+  if [ $$status -ne 0 ] && grep -q "$(2)" $(3); then echo "bad input refused as expected ($(3))"; \
+  else echo "CHECK FAIL the bad input was not refused with '$(2)'"; exit 1; fi
+
+# Models
+KIT_VERILOG = $(KIT_LIBS)/sg13g2_stdcell/verilog
+SRAM_VERILOG = $(KIT_LIBS)/sg13g2_sram/verilog
+CELL_MODELS = $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v
+MACRO_MODELS = $(SRAM_VERILOG)/$(PIXEL_SRAM).v $(SRAM_VERILOG)/$(BANK_SRAM).v \
+  $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CELL_LEFS = $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_LIBS)/sg13g2_sram/lef/$(PIXEL_SRAM).lef $(KIT_LIBS)/sg13g2_sram/lef/$(BANK_SRAM).lef
+
+# Packages ahead of the modules that import them
+TILE_SOURCES = $(filter %_pkg.sv,$(TILE_RTL)) $(filter-out %_pkg.sv,$(TILE_RTL))
+TOP_SOURCES = $(filter %_pkg.sv,$(TOP_RTL)) $(filter-out %_pkg.sv,$(TOP_RTL))
+
+# Netlists of both levels, synthesized and final
+TILE_SYNTH_NETLIST ?= $(TILE_BUILD)/synth/pca_tile.v
+TOP_SYNTH_NETLIST ?= $(TOP_BUILD)/synth/pca_top.v
+TILE_PLACED_NETLIST ?= $(TILE_BUILD)/place.v
+TOP_PLACED_NETLIST ?= $(TOP_BUILD)/place.v
+TILE_FINAL_NETLIST ?= $(TILE_BUILD)/final.v
+TOP_FINAL_NETLIST ?= $(TOP_BUILD)/final.v
+
+# Four-state simulation from X: after both resets, no control output is unknown
+
+XPROP_BUILD = $(CHECKS_BUILD)/xprop
+XPROP_VERDICT = python3 scripts/sim_verdict.py --prefix XPROP
+
+check-xprop: xprop-rtl-tile xprop-rtl-top xprop-synth-tile xprop-synth-top \
+  xprop-final-tile xprop-final-top
+
+xprop-rtl-tile:
+	@mkdir -p $(XPROP_BUILD)/rtl-tile
+	$(call xprop_run,xprop_tile_tb,$(TILE_SOURCES) tb/xprop_tile_tb.sv,$(CELL_MODELS),$(XPROP_BUILD)/rtl-tile/sim.log); \
+	  $(XPROP_VERDICT) $$? $(XPROP_BUILD)/rtl-tile/sim.log
+
+xprop-rtl-top:
+	@mkdir -p $(XPROP_BUILD)/rtl-top
+	$(call xprop_run,xprop_top_tb,$(TOP_SOURCES) tb/xprop_top_tb.sv,$(MACRO_MODELS) $(CELL_MODELS),$(XPROP_BUILD)/rtl-top/sim.log); \
+	  $(XPROP_VERDICT) $$? $(XPROP_BUILD)/rtl-top/sim.log
+
+xprop-synth-tile:
+	$(call require,$(TILE_SYNTH_NETLIST),make synth-tile)
+	@mkdir -p $(XPROP_BUILD)/synth-tile
+	$(call xprop_run_netlist,xprop_tile_tb,$(TILE_SYNTH_NETLIST) tb/xprop_tile_tb.sv,$(CELL_MODELS),$(XPROP_BUILD)/synth-tile/sim.log); \
+	  $(XPROP_VERDICT) $$? $(XPROP_BUILD)/synth-tile/sim.log
+
+xprop-synth-top:
+	$(call require,$(TOP_SYNTH_NETLIST) $(TILE_SYNTH_NETLIST),make synth-top)
+	@mkdir -p $(XPROP_BUILD)/synth-top
+	$(call xprop_run_netlist,xprop_top_tb,$(TOP_SYNTH_NETLIST) $(TILE_SYNTH_NETLIST) tb/xprop_top_tb.sv,$(MACRO_MODELS) $(CELL_MODELS),$(XPROP_BUILD)/synth-top/sim.log); \
+	  $(XPROP_VERDICT) $$? $(XPROP_BUILD)/synth-top/sim.log
+
+xprop-final-tile:
+	$(call require,$(TILE_FINAL_NETLIST),the tile is not routed yet)
+	@mkdir -p $(XPROP_BUILD)/final-tile
+	$(call xprop_run_netlist,xprop_tile_tb,$(TILE_FINAL_NETLIST) tb/xprop_tile_tb.sv,$(CELL_MODELS),$(XPROP_BUILD)/final-tile/sim.log); \
+	  $(XPROP_VERDICT) $$? $(XPROP_BUILD)/final-tile/sim.log
+
+xprop-final-top:
+	$(call require,$(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST),the top is not routed yet)
+	@mkdir -p $(XPROP_BUILD)/final-top
+	$(call xprop_run_netlist,xprop_top_tb,$(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) tb/xprop_top_tb.sv,$(MACRO_MODELS) $(CELL_MODELS),$(XPROP_BUILD)/final-top/sim.log); \
+	  $(XPROP_VERDICT) $$? $(XPROP_BUILD)/final-top/sim.log
+
+# Bad input: the tile's RTL with the drain flag's reset taken out
+XPROP_BAD = $(CHECKS_BUILD)/selftest/xprop
+
+selftest-xprop:
+	rm -rf $(XPROP_BAD) && mkdir -p $(XPROP_BAD)/rtl
+	cp $(TILE_RTL) $(XPROP_BAD)/rtl/
+	patch -s -p1 -d $(XPROP_BAD) < tests/checks/xprop/lost_reset.patch
+	$(call xprop_run,xprop_tile_tb,$(addprefix $(XPROP_BAD)/,$(TILE_SOURCES)) tb/xprop_tile_tb.sv,$(CELL_MODELS),$(XPROP_BAD)/sim.log); \
+	  $(XPROP_VERDICT) $$? $(XPROP_BAD)/sim.log --expect-fail "XPROP FAIL out_valid"
+
+# Scan shift through every chain of the placed, stitched netlist of each level
+
+SCAN_BUILD = $(CHECKS_BUILD)/scan_shift
+SCAN_CHAINS = python3 -B scripts/scan_chains.py
+SCAN_BENCH = tests/checks/scan_shift
+
+check-scan: scan-tile scan-top
+
+# $(call scan_shift,LEVEL,BENCH,NETLISTS,MODELS,FOLDER) traces the chains, shifts a
+# pattern through them and compares the lengths; a chain that can't be traced still
+# gets shifted, so that the simulation shows the fault too
+scan_shift = mkdir -p $(5) && \
+  $(SCAN_CHAINS) trace $(addprefix --netlist ,$(3)) --top $(1) $(addprefix --lef ,$(CELL_LEFS)) \
+    --json $(5)/chains.json; \
+  length=$$($(SCAN_CHAINS) bound --json $(5)/chains.json) || { echo "$$length"; exit 1; }; \
+  $(call scan_shift_run,$(2),$(3) $(SCAN_BENCH)/scan_shift_measure.sv $(SCAN_BENCH)/$(2).sv,$(4),+max_length=$$length,$(5)/sim.log); \
+  $(SCAN_CHAINS) compare --json $(5)/chains.json --log $(5)/sim.log
+
+scan-tile:
+	$(call require,$(TILE_PLACED_NETLIST),make place-tile)
+	$(call scan_shift,pca_tile,scan_shift_tile_tb,$(TILE_PLACED_NETLIST),$(CELL_MODELS),$(SCAN_BUILD)/tile)
+
+scan-top:
+	$(call require,$(TOP_PLACED_NETLIST) $(TILE_PLACED_NETLIST),make place-top)
+	$(call scan_shift,pca_top,scan_shift_top_tb,$(TOP_PLACED_NETLIST) $(TILE_PLACED_NETLIST),$(MACRO_MODELS) $(CELL_MODELS),$(SCAN_BUILD)/top)
+
+# Bad input: the placed tile with one link of a chain tied low
+SCAN_BAD = $(CHECKS_BUILD)/selftest/scan_shift
+
+selftest-scan:
+	$(call require,$(TILE_PLACED_NETLIST),make place-tile)
+	rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)/good
+	$(SCAN_CHAINS) trace --netlist $(TILE_PLACED_NETLIST) --top pca_tile $(addprefix --lef ,$(CELL_LEFS)) \
+	  --json $(SCAN_BAD)/good/chains.json > $(SCAN_BAD)/good/trace.log
+	$(SCAN_CHAINS) break --json $(SCAN_BAD)/good/chains.json --case $(SCAN_BENCH)/broken_link.txt \
+	  --write $(SCAN_BAD)/pca_tile_broken.v
+	@$(call expect_fail,$(call scan_shift,pca_tile,scan_shift_tile_tb,$(SCAN_BAD)/pca_tile_broken.v,$(CELL_MODELS),$(SCAN_BAD)),pattern never seen at the output,$(SCAN_BAD)/check.log)
+
+# Timing sessions of the layout, in OpenROAD's commands
+
+TIMING_SESSION ?= $(OPENROAD) -exit
+STA ?= sta
+FLAT_SESSION ?= $(STA) -exit
+TIMING_ENV = env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS)
+SIGNOFF_BUILD ?= build/signoff
+
+# Parasitics of a level at a corner: the back end's, else those that sign-off extracted
+# $(call parasitics,BUILD,NAME,CORNER)
+parasitics = $(or $(firstword $(wildcard $(1)/final_$(3).spef $(SIGNOFF_BUILD)/$(2)/parasitics/*$(3)*.spef)),$(1)/final_$(3).spef)
+TILE_SPEF_SLOW = $(call parasitics,$(TILE_BUILD),pca_tile,slow)
+TILE_SPEF_FAST = $(call parasitics,$(TILE_BUILD),pca_tile,fast)
+TOP_SPEF_SLOW = $(call parasitics,$(TOP_BUILD),pca_top,slow)
+TOP_SPEF_FAST = $(call parasitics,$(TOP_BUILD),pca_top,fast)
+ROUTED_TILE_VIEWS ?= $(TILE_BUILD)/final
+
+# $(call timing_session,SCRIPT,LOG,SETTINGS) fails with the log's end if the session does
+timing_session = $(TIMING_ENV) $(3) $(TIMING_SESSION) $(1) > $(2) 2>&1 || \
+  { tail -n 20 $(2); echo "CHECK FAIL the timing session $(1) ended with an error ($(2))"; exit 1; }
+
+# Worst setup slack of every stage of the angle and rotation pipelines at the slow corner,
+# on the routed databases once the back end has written them, else on the placed ones
+
+PIPELINE_BUILD = $(CHECKS_BUILD)/pipeline_slack
+TILE_ROUTED = $(wildcard $(TILE_BUILD)/final.def)
+TOP_ROUTED = $(wildcard $(TOP_BUILD)/final.def)
+TILE_PIPELINE = LEVEL=tile CORNER=slow TILE_VIEWS=$(TILE_VIEWS) \
+  DEF=$(if $(TILE_ROUTED),$(TILE_ROUTED),$(TILE_BUILD)/place.def) SPEF=$(if $(TILE_ROUTED),$(TILE_SPEF_SLOW))
+TOP_PIPELINE = LEVEL=top CORNER=slow TILE_VIEWS=$(if $(TOP_ROUTED),$(ROUTED_TILE_VIEWS),$(TILE_VIEWS)) \
+  DEF=$(if $(TOP_ROUTED),$(TOP_ROUTED),$(TOP_BUILD)/place.def) SPEF=$(if $(TOP_ROUTED),$(TOP_SPEF_SLOW))
+
+# $(call pipeline_slack,FOLDER,TILE EXTRA SDC)
+pipeline_slack = mkdir -p $(1) && \
+  $(call timing_session,scripts/endpoint_slack.tcl,$(1)/tile.log,$(TILE_PIPELINE) EXTRA_SDC=$(2) OUT=$(1)/tile.txt) && \
+  $(call timing_session,scripts/endpoint_slack.tcl,$(1)/top.log,$(TOP_PIPELINE) OUT=$(1)/top.txt) && \
+  python3 scripts/pipeline_slack.py --top $(1)/top.txt --tile $(1)/tile.txt --out $(1)/pipeline_slack.rst
+
+check-pipeline-slack:
+	$(call require,$(TILE_BUILD)/place.def $(TOP_BUILD)/place.def $(TILE_VIEWS)/pca_tile_slow.lib,make place-top)
+	$(if $(TILE_ROUTED),$(call require,$(TILE_SPEF_SLOW),the routed tile has no parasitics yet))
+	$(if $(TOP_ROUTED),$(call require,$(TOP_SPEF_SLOW) $(ROUTED_TILE_VIEWS)/pca_tile_slow.lib,the routed top has no parasitics or tile views yet))
+	$(call pipeline_slack,$(PIPELINE_BUILD)); status=$$?; \
+	  cp $(PIPELINE_BUILD)/pipeline_slack.rst $(CHECKS_BUILD)/pipeline_slack.rst 2>/dev/null; exit $$status
+
+# Bad input: a setup uncertainty that no multiplier stage meets, in the tile's session
+PIPELINE_BAD = $(CHECKS_BUILD)/selftest/pipeline_slack
+
+selftest-pipeline-slack:
+	$(call require,$(TILE_BUILD)/place.def $(TOP_BUILD)/place.def $(TILE_VIEWS)/pca_tile_slow.lib,make place-top)
+	rm -rf $(PIPELINE_BAD)
+	@$(call expect_fail,$(call pipeline_slack,$(PIPELINE_BAD),tests/checks/pipeline_slack/tight_uncertainty.sdc),multiplier stage 1: -[0-9.]* ns at the tile,$(PIPELINE_BAD).log)
+
+# Flat setup and hold across both levels at the slow and fast corners
+
+FLAT_BUILD = $(CHECKS_BUILD)/flat_timing
+FLAT_INPUTS = $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(TOP_SPEF_SLOW) $(TOP_SPEF_FAST) \
+  $(TILE_SPEF_SLOW) $(TILE_SPEF_FAST)
+
+check-flat-timing:
+	$(call require,$(FLAT_INPUTS),the routed databases and their parasitics at both corners)
+	mkdir -p $(FLAT_BUILD)
+	$(TIMING_ENV) TILE_VIEWS=$(ROUTED_TILE_VIEWS) CORNER=slow TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+	  TILE_NETLIST=$(TILE_FINAL_NETLIST) TOP_SPEF=$(TOP_SPEF_SLOW) TILE_SPEF=$(TILE_SPEF_SLOW) \
+	  OUT=$(FLAT_BUILD)/slow.txt $(FLAT_SESSION) scripts/flat_timing.tcl > $(FLAT_BUILD)/slow.log 2>&1 || \
+	  { tail -n 20 $(FLAT_BUILD)/slow.log; echo "FLAT FAIL the slow session ended with an error"; exit 1; }
+	$(TIMING_ENV) TILE_VIEWS=$(ROUTED_TILE_VIEWS) CORNER=fast TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+	  TILE_NETLIST=$(TILE_FINAL_NETLIST) TOP_SPEF=$(TOP_SPEF_FAST) TILE_SPEF=$(TILE_SPEF_FAST) \
+	  OUT=$(FLAT_BUILD)/fast.txt $(FLAT_SESSION) scripts/flat_timing.tcl > $(FLAT_BUILD)/fast.log 2>&1 || \
+	  { tail -n 20 $(FLAT_BUILD)/fast.log; echo "FLAT FAIL the fast session ended with an error"; exit 1; }
+	python3 scripts/flat_timing.py slow=$(FLAT_BUILD)/slow.txt fast=$(FLAT_BUILD)/fast.txt \
+	  --out $(CHECKS_BUILD)/flat_timing.rst
+
+# Bad input: a fast-corner summary with a hold miss
+selftest-flat-timing:
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	@$(call expect_fail,python3 scripts/flat_timing.py fast=tests/checks/flat_timing/hold_miss.txt,FLAT FAIL fast hold WNS,$(CHECKS_BUILD)/selftest/flat_timing.log)
+
+# The tile's insertion delay at each corner and the lead of the SRAM clock pins over the
+# top's registers, on the routed databases
+
+CLOCK_BUILD = $(CHECKS_BUILD)/clock_latency
+CLOCK_INPUTS = $(TILE_BUILD)/final.def $(TOP_BUILD)/final.def $(ROUTED_TILE_VIEWS)/pca_tile_slow.lib \
+  $(ROUTED_TILE_VIEWS)/pca_tile_fast.lib $(TILE_SPEF_SLOW) $(TILE_SPEF_FAST) $(TOP_SPEF_SLOW) $(TOP_SPEF_FAST)
+
+check-clock-latency:
+	$(call require,$(CLOCK_INPUTS),the routed databases and their parasitics at both corners)
+	mkdir -p $(CLOCK_BUILD)
+	$(call timing_session,scripts/clock_latency.tcl,$(CLOCK_BUILD)/tile_slow.log,LEVEL=tile CORNER=slow DEF=$(TILE_BUILD)/final.def SPEF=$(TILE_SPEF_SLOW) OUT=$(CLOCK_BUILD)/tile_slow.txt)
+	$(call timing_session,scripts/clock_latency.tcl,$(CLOCK_BUILD)/tile_fast.log,LEVEL=tile CORNER=fast DEF=$(TILE_BUILD)/final.def SPEF=$(TILE_SPEF_FAST) OUT=$(CLOCK_BUILD)/tile_fast.txt)
+	$(call timing_session,scripts/clock_latency.tcl,$(CLOCK_BUILD)/top_slow.log,LEVEL=top CORNER=slow TILE_VIEWS=$(ROUTED_TILE_VIEWS) DEF=$(TOP_BUILD)/final.def SPEF=$(TOP_SPEF_SLOW) OUT=$(CLOCK_BUILD)/top_slow.txt)
+	$(call timing_session,scripts/clock_latency.tcl,$(CLOCK_BUILD)/top_fast.log,LEVEL=top CORNER=fast TILE_VIEWS=$(ROUTED_TILE_VIEWS) DEF=$(TOP_BUILD)/final.def SPEF=$(TOP_SPEF_FAST) OUT=$(CLOCK_BUILD)/top_fast.txt)
+	python3 scripts/clock_latency.py tile:slow=$(CLOCK_BUILD)/tile_slow.txt tile:fast=$(CLOCK_BUILD)/tile_fast.txt \
+	  top:slow=$(CLOCK_BUILD)/top_slow.txt top:fast=$(CLOCK_BUILD)/top_fast.txt \
+	  --signoff-report pca_tile=$(SIGNOFF_BUILD)/pca_tile/report.json \
+	  --signoff-report pca_top=$(SIGNOFF_BUILD)/pca_top/report.json --out $(CHECKS_BUILD)/clock_latency.rst
+
+# Bad input: arrivals of a top whose SRAM clock pins hang on the registers' branch
+selftest-clock-latency:
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	@$(call expect_fail,python3 scripts/clock_latency.py top:slow=tests/checks/clock_latency/sram_on_register_branch.txt,CLOCK FAIL .* leads the registers by 0.0,$(CHECKS_BUILD)/selftest/clock_latency.log)
