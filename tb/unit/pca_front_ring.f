@@ -1,0 +1,10 @@
+// Sources of the ring and configuration unit bench, paths from the project root
+--timescale 1ns/1ps
+-DFUNCTIONAL
+rtl/pca_pkg.sv
+rtl/pca_front_pkg.sv
+rtl/pca_sync.sv
+rtl/pca_reset_sync.sv
+rtl/pca_ring.sv
+rtl/pca_config.sv
+tb/unit/pca_front_ring_tb.sv
