@@ -19,7 +19,7 @@ ACCUM_DONE_LATENCY = 2          # pca_accum: last accumulate load to accum_done 
 
 # Normalization
 DRAIN_WAIT = 28                 # pca_matrix: accum_done to the normalizer start, covers the last drain
-NORMALIZE = 308                 # pca_normalizer: its start to the Jacobi start
+NORMALIZE = 309                 # pca_normalizer: its start to the Jacobi start
 
 # The edge that loads the last accumulate is already counted in the blocks
 LAST_DRAIN = ACCUM_DONE_LATENCY - 1 + DRAIN_WAIT
