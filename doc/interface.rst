@@ -196,9 +196,9 @@ with priority in this order:
    configuration holding register. If a configuration fetch is open, the copy
    waits until it closes.
 
-A host reads the status by one capture and 64 shifts (bit 0 first) and writes
-the configuration by 64 shifts (bit 0 last in, so it ends in bit 0) and one
-update.
+A host reads the status by one capture and 64 shifts (bit 0 comes out first)
+and writes the configuration by 64 shifts and one update. The first bit shifted
+in ends in bit 0, so the configuration goes in bit 0 first.
 
 Configuration fields (ring register bits 5:0 at ``ring_update``):
 
@@ -264,10 +264,9 @@ Status fields (loaded by ``ring_capture``):
      - zero
 
 After a core reset the core uses ``size`` 14 and ``enable`` 0 until its first
-fetch completes. The configuration holding register has no reset, so after
-power-up the host must write the configuration once before it sets
-``enable``; until then the core may read any value, and a bad size then sets
-``bad_size``.
+fetch completes. A ring reset returns the configuration holding register to
+``size`` 14, ``enable`` 0, ``clear`` 0, so the host writes the configuration
+after power-up and after every ring reset.
 
 Transfers between the clocks
 ----------------------------
@@ -314,10 +313,13 @@ Resets
        release the core pushes a status snapshot and fetches the configuration
        before it opens ingest.
    * - ``ring_rst_n``
-     - Clears the ring register, ``ring_sdo`` and the ring side of both
-       handshakes. The configuration and status holding registers keep their
-       values. The core is not disturbed: an open fetch or push waits and
-       completes after the release.
+     - Clears the ring register, ``ring_sdo``, a pending update and the ring
+       side of both handshakes, and returns the configuration holding register
+       to its defaults (``size`` 14, ``enable`` 0). The holding register is
+       loaded with the defaults only while the core has no fetch open, so a
+       fetch never samples a changing word. The status holding register keeps
+       its value. The core is not disturbed: an open fetch or push waits and
+       completes after the release, and the next fetch brings the defaults.
 
 Each reset must be held low for at least 160 ns, which is four ``ring_clk``
 periods and 22 ``clk`` periods. That covers the two-stage reset synchronizer of
