@@ -1,0 +1,30 @@
+# Tile clock tree, routing and finishing settings, by stage of the flow
+set dont_use {sg13g2_dlygate* sg13g2_sighold sg13g2_lgcp_1 sg13g2_ebufn* sg13g2_einvn*}
+set hold_cells {sg13g2_dlygate*}
+set scan_case_ports {scan_en test_mode}
+set port_buffer sg13g2_buf_2
+
+# Clock tree
+set cts_cluster_size 8
+set cts_root_buffer sg13g2_buf_16
+set cts_max_skew 0.15
+set early_branch_cells ""
+set early_branch_pins {}
+set early_branch_lead 0.0
+
+# Repair
+set setup_margin 0.0
+set hold_margin 0.08
+
+# Routing. The stage stops at global route below -0.4 ns of setup slack, which is more
+# than extraction has given back so far.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set global_route_setup_floor -0.4
+set global_route_hold_floor 0.0
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set block_masters {}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Finishing: the tile is handed to the top as a block with its own views
+set write_views 1

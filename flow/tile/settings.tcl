@@ -1,0 +1,43 @@
+# Tile layout settings, by stage of the flow
+set design pca_tile
+set macro_lefs {}
+set macro_libs {slow {} typ {} fast {}}
+set sdc_func constraints/pca_tile_func.sdc
+set sdc_shift constraints/pca_tile_shift.sdc
+
+# Floorplan: standard cells over the whole core at this utilization
+set utilization 0.58
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set core_margin_x 0.96
+set core_margin_y 3.78
+
+# The top's column around a tile (pixel SRAM pair with its pin channel, north spine,
+# south spine, bank pair with its pin channel, halos) and the die's width beside
+# the four tiles (centre column, two channels, west and east strips)
+set column_stack [expr {2 * 118.78 + 50 + 60 + 100 + 2 * 136.97 + 50 + 40}]
+set row_extra [expr {400 + 2 * 30 + 2 * 30}]
+set die_aspect 4.0
+
+# Pins
+set pin_layer_vertical Metal4
+set north_pins {acc_col* acc_row* acc_ctrl* rot_cs_*}
+set south_pins {rot_x* rot_y* rot_valid rot_pair* rot_dir out_*}
+set centre_pins {clk rst_n scan_en test_mode scan_in* scan_out*}
+set centre_span 120
+
+# Power grid: Metal1 rails, Metal4 and Metal5 straps, supply pins on Metal5
+set rail_width 0.44
+set strap_m4 {width 1.84 pitch 38.4 offset 9.6}
+set strap_m5 {width 1.84 pitch 37.8 offset 9.45}
+
+# Placement
+set routing_layers Metal2-Metal5
+set setup_margin 0.1
+set place_density 0.66
+
+# Scan
+set scan_chains 2
+set scan_band 40.0
+set sync_first_stage {*stage1*}

@@ -1,0 +1,31 @@
+# Top clock tree, routing and finishing settings, by stage of the flow
+set dont_use {sg13g2_dlygate* sg13g2_sighold sg13g2_lgcp_1 sg13g2_ebufn* sg13g2_einvn*}
+set hold_cells {sg13g2_dlygate*}
+set scan_case_ports {scan_en test_mode}
+set port_buffer sg13g2_buf_2
+
+# Clock tree. The SRAM clock pins hang on an early branch 0.7 ns ahead of the registers
+# around them, which recovers the read stage and meets the SRAM input hold.
+set cts_cluster_size 8
+set cts_root_buffer sg13g2_buf_16
+set cts_max_skew 0.3
+set early_branch_cells RM_IHPSG13_*
+set early_branch_pins {A_CLK B_CLK}
+set early_branch_lead 0.7
+
+# Repair. The SRAM inputs ask for 0.1 ns of hold margin, which is given everywhere.
+set setup_margin 0.0
+set hold_margin 0.1
+
+# Routing, with TopMetal1 above the tiles. The stage stops at global route below
+# -0.4 ns of setup slack.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set global_route_setup_floor -0.4
+set global_route_hold_floor 0.0
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set block_masters {pca_tile}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Finishing: the top is handed on with its own views too
+set write_views 1

@@ -1,0 +1,123 @@
+# Top floorplan: outline from the tile column, macros, pins and power grid
+source $::env(FLOW_DIR)/load.tcl
+set out $::env(OUT)
+
+read_verilog $out/synth/$design.v
+link_design $design
+read_sdc $sdc_func
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tile_master [$db findMaster pca_tile]
+set tile_width [expr {[$tile_master getWidth] / 1000.0}]
+set tile_height [expr {[$tile_master getHeight] / 1000.0}]
+set pixel_height [expr {[[$db findMaster $pixel_sram] getHeight] / 1000.0}]
+set pixel_width [expr {[[$db findMaster $pixel_sram] getWidth] / 1000.0}]
+set bank_height [expr {[[$db findMaster $bank_sram] getHeight] / 1000.0}]
+set bank_width [expr {[[$db findMaster $bank_sram] getWidth] / 1000.0}]
+
+proc snap {value step} {
+  expr {round($value / $step) * $step}
+}
+
+# Rows of the column, south to north: bank pair around its pin channel, south spine,
+# tile, north spine, pixel SRAM pair around its pin channel
+set bank_low_y $edge_halo
+set bank_high_y [expr {$bank_low_y + $bank_height + $pin_channel}]
+set tile_y [snap [expr {$bank_high_y + $bank_height + $south_spine}] $row_height]
+set pixel_low_y [expr {$tile_y + $tile_height + $north_spine}]
+set pixel_high_y [expr {$pixel_low_y + $pixel_height + $pin_channel}]
+set die_height [snap [expr {$pixel_high_y + $pixel_height + $edge_halo}] $row_height]
+
+# Columns, west to east: tiles 0 and 1, the centre column, tiles 2 and 3. The die is
+# 4:1, and what the row leaves over goes to the west and east strips.
+set row_width [expr {4 * $tile_width + $centre_width + 2 * $tile_channel}]
+set die_width [snap [expr {max($die_aspect * $die_height, $row_width + 2 * $tile_channel)}] $site_width]
+set strip [snap [expr {($die_width - $row_width) / 2}] $site_width]
+set column_x [list $strip [expr {$strip + $tile_width + $tile_channel}]]
+set centre_x [expr {[lindex $column_x 1] + $tile_width}]
+lappend column_x [expr {$centre_x + $centre_width}]
+lappend column_x [expr {[lindex $column_x 2] + $tile_width + $tile_channel}]
+puts [format "floorplan: die %.2f x %.2f um, tiles %.2f x %.2f um at y %.2f, centre column from x %.2f" \
+  $die_width $die_height $tile_width $tile_height $tile_y $centre_x]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+set_routing_layers -signal $routing_layers
+
+# Macros by master and index. Column t holds pixel SRAMs 2t and 2t+1, banks 2t and 2t+1
+# and tile t. In each pair the upper SRAM stands in R0 and the lower one in MX, so
+# both pin rows face the channel between them. The SRAMs sit on the column's side
+# towards the centre, which leaves the other side for the wires out of the channel.
+proc by_index {master} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      regexp {(\d+)[^0-9]*$} [$inst getName] -> index
+      lappend found [list [scan $index %d] $inst]
+    }
+  }
+  lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+
+proc place_fixed {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+set tiles [by_index pca_tile]
+set pixels [by_index $pixel_sram]
+set banks [by_index $bank_sram]
+if {[llength $tiles] != 4 || [llength $pixels] != 8 || [llength $banks] != 8} {
+  error "floorplan: expected 4 tiles, 8 pixel SRAMs and 8 banks, found [llength $tiles], [llength $pixels], [llength $banks]"
+}
+
+foreach column {0 1 2 3} {
+  set x [lindex $column_x $column]
+  place_fixed [lindex $tiles $column] $x $tile_y R0
+  if {$column < 2} {
+    set pixel_x [snap [expr {$x + $tile_width - $pixel_width}] $site_width]
+    set bank_x [snap [expr {$x + $tile_width - $bank_width}] $site_width]
+  } else {
+    set pixel_x $x
+    set bank_x $x
+  }
+  place_fixed [lindex $pixels [expr {2 * $column}]] $pixel_x $pixel_low_y MX
+  place_fixed [lindex $pixels [expr {2 * $column + 1}]] $pixel_x $pixel_high_y R0
+  place_fixed [lindex $banks [expr {2 * $column}]] $bank_x $bank_high_y R0
+  place_fixed [lindex $banks [expr {2 * $column + 1}]] $bank_x $bank_low_y MX
+}
+
+# Keep-outs: no rows near a macro, and none in the channels between tiles
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+foreach west {0 2} {
+  set from [expr {[lindex $column_x $west] + $tile_width}]
+  set to [expr {$from + $tile_channel}]
+  create_blockage -region [list $from $tile_y $to [expr {$tile_y + $tile_height}]]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $from * 1000 - 1 && [$box xMax] <= $to * 1000 + 1} {
+      odb::dbRow_destroy $row
+    }
+  }
+}
+
+source $::env(FLOW_DIR)/scan_swap.tcl
+
+# Pins: clock, reset and pixel stream at the north centre over ingest, results at the
+# south centre over the output stage, ring and scan on the west edge by the ring node
+set centre_to [expr {$centre_x + $centre_width}]
+set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:$centre_x-$centre_to
+set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:$centre_x-$centre_to
+set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:*
+place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20
+
+source $::env(FLOW_DIR)/top/pdn.tcl
+
+write_db $out/floorplan.odb
+write_def $out/floorplan.def

@@ -1,0 +1,131 @@
+Runs
+====
+
+One row for each run that decided something. WNS, TNS and hold are at the slow
+corner, in ns. Before the clock tree the clocks are ideal, and overflow is the
+global placer's density overflow. Area is the standard-cell area in um2, macros
+aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - area
+   * - :doc:`tile_first_placement`
+     - placement
+     - +0.95
+     - 0
+     - +0.20
+     - 0.099
+     - not run
+     - 317,841
+   * - :doc:`top_placement_repair`, first placement
+     - placement
+     - -3.92
+     - -916.25
+     - -0.69
+     - 0.100
+     - not run
+     -
+   * - :doc:`top_placement_repair`, setup repair
+     - placement
+     - -0.05
+     - -0.05
+     - -0.67
+     - 0.100
+     - not run
+     - 1,338,822
+   * - :doc:`top_placement_repair`, no buffering in global placement
+     - placement
+     - +0.20
+     - 0
+     - -0.69
+     - 0.099
+     - not run
+     - 1,130,843
+   * - :doc:`top_placement_repair`, newer RTL
+     - placement
+     - -3.81
+     - -340.09
+     - -0.70
+     - 0.100
+     - not run
+     - 881,555
+   * - :doc:`top_placement_repair`, smallest buffer barred
+     - placement
+     - +0.36
+     - 0
+     - -0.70
+     - 0.100
+     - not run
+     - 1,105,561
+   * - tile with the same flow
+     - placement
+     - +1.03
+     - 0
+     - +0.20
+     - 0.100
+     - not run
+     - 321,762
+   * - :doc:`tile_port_buffers`, first routed tile (sign-off slack; hold at the fast corner)
+     - route
+     - +0.86
+     - 0
+     - +0.06
+     - 0
+     - 0
+     - 331,845
+   * - :doc:`tile_port_buffers`, every port buffered (sign-off slack; hold at the fast corner)
+     - route
+     - +0.85
+     - 0
+     - +0.07
+     - 0
+     - 0
+     - 331,914
+   * - tile routed from the newer placement (sign-off slack; hold at the fast corner)
+     - route
+     - +1.00
+     - 0
+     - +0.07
+     - 0
+     - 0
+     - 332,356
+   * - :doc:`top_clock_tree` (estimated wires; hold over both corners)
+     - clock tree
+     - +0.29
+     - 0
+     - +0.10
+     -
+     - not run
+     - 969,419
+   * - :doc:`top_global_route`
+     - global route, stopped
+     - +0.29
+     - 0
+     - +0.10
+     - 103,210
+     - not run
+     - 969,419
+   * - top with the flow as it stands, RTL of 35,394 cells
+     - placement
+     - +0.13
+     - 0
+     - -0.68
+     - 0.100
+     - not run
+     - 1,176,673
+   * - :doc:`top_global_route`, newer placement
+     - global route, stopped
+     - +0.45
+     - 0
+     - +0.10
+     - 55,559
+     - not run
+     - 888,236

@@ -1,0 +1,63 @@
+# Karibibite-PCA tile: how it is built, beside its locked limits
+include = "signoff/pca_tile.limits.toml"
+design = "designs/pca_tile.json"
+
+[files]
+synth = "build/flow/tile/synth/pca_tile.v"
+def = "build/flow/tile/final.def"
+gds = "build/flow/tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pca_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pca_tile_shift.sdc"]
+
+# Port budgets. Every tile port is registered at the boundary and the spines' long wires
+# lie outside the tile, so the top takes two thirds of the period on data ports and half
+# on the reset, whose tree inside the tile reaches every register.
+[[timing.port]]
+name = ["acc_*", "rot_*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func", "shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Scan flip-flops are swapped in and stitched by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flip-flop for its scan twin after the floorplan and stitches two chains by location"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the port belongs to the scan interface that the top drives; the tile has no reset synchronizer for it to bypass"

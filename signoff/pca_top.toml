@@ -1,0 +1,61 @@
+# Karibibite-PCA top level: how it is built, beside its locked limits
+include = "signoff/pca_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/top/synth/pca_top.v"
+def = "build/flow/top/final.def"
+gds = "build/flow/top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "pca_tile"
+lef = "build/flow/tile/views/pca_tile.lef"
+gds = "build/flow/tile/final.gds"
+lib = { slow = "build/flow/tile/views/pca_tile_slow.lib", typical = "build/flow/tile/views/pca_tile_typ.lib", fast = "build/flow/tile/views/pca_tile_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pca_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pca_top_shift.sdc"]
+
+# Scan flip-flops are swapped in and stitched by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
+stage = "layout"
+reason = "the layout flow swaps every flip-flop for its scan twin after the floorplan, stitches chains 0 to 7 through the tiles' chains and chain 8 through the ring node"
+
+# Resets, each released by a two-stage synchronizer in its own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through pca_reset_sync in the domain that it resets"
+
+# In test mode the synchronizers are bypassed and scan drives the resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so that the scan ports control the resets directly"
+
+# Request and acknowledge of the configuration fetch and the status push
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.fetch_req", "u_config.push_req", "u_ring.fetch_ack", "u_ring.push_ack"]
+reason = "four-phase handshakes between clk and ring_clk, each level through pca_sync"
+
+# Held data, loaded when the synchronized handshake is seen
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_hold", "u_config.snapshot"]
+reason = "the configuration holding register and the status snapshot change only while no transfer is open, and the far side loads them behind its synchronized acknowledge or request"
