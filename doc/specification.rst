@@ -276,7 +276,7 @@ checks compare them with the localparams of that unit's RTL.
      - RTL
    * - normalization and identity
      - ``pca_normalizer``
-     - 308
+     - 309
      - RTL
    * - 248 steps of 433 cycles, with start and end
      - ``pca_jacobi``
@@ -292,7 +292,7 @@ checks compare them with the localparams of that unit's RTL.
      - RTL
    * - total, against a limit of 720,000
      -
-     - 699,111
+     - 699,112
      -
 
 The last drain is the 2 edges from the last accumulate to ``accum_done``, less
@@ -300,20 +300,16 @@ the one that the blocks already count, and the 28 cycles that ``pca_matrix``
 waits for the last drain to land. The Jacobi figure is
 ``2 + 248 * 433 - 1 + 2`` from the sequencer's schedule (:doc:`jacobi`), which
 its RTL must match. For another size only the accumulation line changes, to
-``36 * 2^size``, so a 2^10-pixel frame takes 146,151 cycles. The accumulation
+``36 * 2^size``, so a 2^10-pixel frame takes 146,152 cycles. The accumulation
 takes 36 cycles a pixel (``pixel_cycles``), the angle latency is 21 cycles and
 the rotation latency 7.
 
 The margin is 2.9%. Against the plan's 702,041 cycles, normalization takes
-337 cycles with the drain instead of 800, a step takes 433 instead of 443, and
+338 cycles with the drain instead of 800, a step takes 433 instead of 443, and
 the two read paths add 10 cycles that the plan did not count.
 
-The sum was compared with the top-level RTL and testbench, with the sequencer
-replaced by a stand-in that raises ``done`` exactly 100 cycles after ``start``.
-Frames of 2^12 and 2^10 pixels took 149,456 and 38,864 cycles, which is the
-sum above with 100 in place of the Jacobi figure. With no rotation the first
-result beats carry the normalized diagonal, and the first five beats of both
-frames (the ones the testbench printed) equal the model's bit for bit.
+The top-level bench measures the same 699,112 cycles in its workload run,
+with the real sequencer (:doc:`verification`).
 
 Reference model
 ---------------
@@ -363,3 +359,13 @@ beat a cycle, which no bank port can take, and in the banks the updates would
 also compete with the drains for the same ports. The 32 band sums are
 therefore 28-bit registers in ingest, and a drain never meets a band-sum
 update.
+
+Planned size. The requirements estimate about 74,000 placed cells (four tiles
+of about 15,000 and a top of 14,000), and the plan raised the top to 25,000.
+The first synthesis counts 15,915 cells and 2,777 flip-flops in the tile and
+35,394 cells and 6,875 flip-flops in the top (``runs/synthesis_cells.rst``), so
+the planned size is now about 99,000 synthesized cells: four tiles of 16,000
+and a top of 35,000. The top's count comes mostly from the angle pipeline
+(10,400 cells), the bank ports (8,100) and the registers beside the pixel
+SRAMs and in ingest (4,500). Nothing was added or removed to reach either
+figure. Placement adds repair buffers on top of that (``runs/table.rst``).
