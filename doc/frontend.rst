@@ -79,11 +79,19 @@ The status holding register keeps only the 41 status bits that can be nonzero
 (size, enable, busy, frames, the three sticky errors and the two latencies),
 and the capture fills the other 23 bits of the word with zeros.
 
-The holding registers have no reset, so that a ring reset leaves the
-configuration and the last status in place. A one-bit flag that the ring reset
-clears keeps updates away from them until the first edge after the reset
-synchronizer has released the node. An update in that edge is ignored, which
-loses nothing, because it could only copy the cleared ring register.
+The holding registers have no asynchronous reset, so that a ring reset never
+changes a word while the core may sample it. The status holding register keeps
+the last status across a ring reset. The configuration holding register goes
+back to its defaults (size 14, enable 0, clear 0), but only once no fetch is
+open: a flag that the ring reset sets marks the defaults as due, and they load
+in the first cycle in which neither the synchronized request nor its
+reset-free copy (a second synchronizer that the ring reset does not clear) is
+high. An update after the reset takes their place. A one-bit flag that the
+ring reset clears keeps updates away from the holding register until the
+first edge after the reset synchronizer has released the node. An update in
+that edge is ignored, which loses nothing, because it could only copy the
+cleared ring register. Without the defaults, a four-state simulation showed
+``pix_tready`` unknown after power-up, from an unknown fetched enable.
 
 Fetch and push
 --------------
@@ -212,9 +220,9 @@ Core configuration
 The matrix unit's latency figures grow while a frame decomposes, so the core
 takes them at the frame end, and the status shows the values of the last
 completed frame. The snapshot has no reset because the ring may be loading it
-while a core reset is asserted. The configuration holding register has no
-reset either, so the host writes it once after power-up before the core
-leaves its first reset.
+while a core reset is asserted. The configuration holding register takes its
+defaults after a ring reset, as described above, so the host writes the
+configuration after power-up and after every ring reset.
 
 Frame control
 -------------
@@ -483,7 +491,8 @@ Resets
      - nothing; an open handshake completes on the ring side
      - ring register, ``ring_sdo``, both acknowledges, the request
        synchronizers and the pending flag clear; an update still pending is
-       dropped; both holding registers keep their values
+       dropped; the configuration holding register loads its defaults once no
+       fetch is open; the status holding register keeps its value
    * - ``pca_config``
      - size 14, enable 0, errors, frame count and latencies clear, both
        requests drop; ``fetched`` and ``snapshot`` keep their values
@@ -504,7 +513,9 @@ Resets
 Registers without a reset hold data that a flag with a reset qualifies (beat
 register, pin addresses and data, capture registers, operand registers, the
 read path delay), data that the first pixel of a frame restarts (band sums),
-or values that must survive a reset (holding registers and the snapshot).
+or values that must survive a reset (the status holding register and the
+snapshot), or that a reset may change only outside a transfer (the
+configuration holding register).
 
 Each reset must be held low for at least 160 ns. A core reset drops both
 requests at once. The first ``ring_clk`` edge after that comes within one

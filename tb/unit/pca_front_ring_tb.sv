@@ -12,6 +12,10 @@ module pca_front_ring_tb;
   localparam int FETCH_TIMEOUT = 400;
   localparam int CORE_SWEEP = 44;
   localparam int RING_SWEEP = 8;
+  localparam real ACK_OFFSET_NS = 0.4;
+  localparam real ACK_STEP_NS = 0.9;
+  localparam int ACK_SWEEP_MAX = 40;
+  localparam logic [5:0] CONFIG_DEFAULT = {1'b0, 1'b0, 4'd14};
 
   logic       clk = 1'b0;
   logic       ring_clk = 1'b0;
@@ -140,12 +144,38 @@ module pca_front_ring_tb;
   always @(posedge ring_clk) begin
     logic                   open_before;
     logic [CONFIG_BITS-1:0] hold_before;
-    open_before = u_ring.fetch_open;
+    open_before = ring_core_rst_n === 1'b1 && u_ring.fetch_open === 1'b1;
     hold_before = config_hold;
     #1;
-    if (open_before === 1'b1 && config_hold !== hold_before) begin
+    if (open_before && config_hold !== hold_before) begin
       fail($sformatf("configuration holding register changed from %h to %h during an open fetch",
                      hold_before, config_hold));
+    end
+  end
+
+  // The core samples the word that the ring acknowledged with, and nothing moved it in between
+  logic [CONFIG_BITS-1:0] acknowledged_word;
+  logic [CONFIG_BITS-1:0] hold_seen;
+  logic                   ack_seen = 1'b0;
+  bit                     hold_moved = 1'b0;
+
+  always @(posedge ring_clk) begin
+    #1;
+    if (fetch_ack === 1'b1 && ack_seen !== 1'b1) begin
+      acknowledged_word = config_hold;
+      hold_moved = 1'b0;
+    end else if (config_hold !== hold_seen) begin
+      hold_moved = 1'b1;
+    end
+    ack_seen = fetch_ack;
+    hold_seen = config_hold;
+  end
+
+  always @(posedge clk) begin
+    if (core_rst_n === 1'b1 && u_config.fetch_take === 1'b1 &&
+        (hold_moved || config_hold !== acknowledged_word)) begin
+      fail($sformatf("core sampled %h, but the ring acknowledged with %h%s", config_hold, acknowledged_word,
+                     hold_moved ? " and the holding register has moved since" : ""));
     end
   end
 
@@ -281,6 +311,23 @@ module pca_front_ring_tb;
     end
   endtask
 
+  // After a ring reset the fetch that was open may still bring the old word, and
+  // the next one brings the defaults; a pending update and a cut write never arrive
+  task automatic check_ring_defaults(input string when, input logic [CONFIG_BITS-1:0] old_word,
+                                     input bit expect_bad_size);
+    wait_fetches(1);
+    if (u_config.fetched !== old_word && u_config.fetched !== CONFIG_DEFAULT) begin
+      fail($sformatf("%s: first fetch after the release brought %h, neither the old %h nor the defaults", when,
+                     u_config.fetched, old_word));
+    end
+    wait_fetches(1);
+    if (u_config.fetched !== CONFIG_DEFAULT || config_hold !== CONFIG_DEFAULT) begin
+      fail($sformatf("%s: second fetch after the release brought %h, holding register %h, expected the defaults %h",
+                     when, u_config.fetched, config_hold, CONFIG_DEFAULT));
+    end
+    check_core(when, 14, 1'b0, expect_bad_size);
+  endtask
+
   task automatic frame_end_pulse();
     @(negedge clk);
     frame_end = 1'b1;
@@ -330,6 +377,8 @@ module pca_front_ring_tb;
   logic [CONFIG_BITS-1:0] other_config;
   logic [CONFIG_BITS-1:0] hold_before_reset;
   logic [63:0]            status_read;
+  int                     sampled_in_reset;
+  int                     sampled_after_release;
 
   initial begin
     string case_path;
@@ -337,18 +386,25 @@ module pca_front_ring_tb;
       case_path = "tests/cases/front/ring_configs.txt";
     end
 
-    // Both resets at the minimum length from the start state. The holding
-    // register has no reset, so the host writes it before the core leaves reset,
-    // with its first access right after the ring reset.
+    // Both resets at the minimum length from the start state. The first fetch
+    // brings the defaults while the host already shifts in the first case.
     #1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     #(RESET_MIN_NS);
     ring_rst_n = 1'b1;
-    ring_release_wait();
-    ring_write({1'b0, 1'b0, 4'd14});
     rst_n = 1'b1;
-    wait_fetches(1);
+    fork
+      begin
+        wait_fetches(1);
+        if (u_config.fetched !== CONFIG_DEFAULT || config_hold !== CONFIG_DEFAULT) begin
+          fail($sformatf("first fetch after power-up brought %h, holding register %h, expected the defaults",
+                         u_config.fetched, config_hold));
+        end
+        check_core("first fetch after power-up", 14, 1'b0, 1'b0);
+      end
+      ring_release_wait();
+    join_any
 
     // Configuration writes from the case file, the first right after the ring reset
     case_file = $fopen(case_path, "r");
@@ -510,27 +566,92 @@ module pca_front_ring_tb;
         fail("ring register not cleared by the ring reset");
       end
       ring_release_wait();
-      wait_fetches(2);
-      if (config_hold !== hold_before_reset) begin
-        fail("ring reset changed the configuration holding register");
-      end
-      check_core($sformatf("ring reset %0d cycles into a fetch", step), 12, 1'b1, 1'b0);
+      check_ring_defaults($sformatf("ring reset %0d cycles into a fetch", step), hold_before_reset, 1'b0);
       frame_end_pulse();
       wait_push_idle();
       read_status_checked("after a ring reset in a fetch", 1'b1);
+      ring_write(good_config);
+      wait_fetches(2);
+      check_core("write after a ring reset in a fetch", 12, 1'b1, 1'b0);
     end
     section_end("ring reset in each cycle of a fetch");
+
+    // Ring reset with the request and the acknowledge high and the word not yet
+    // sampled. Depending on the core's acknowledge synchronizer the core samples
+    // during the reset or only after the release, and both must give the old word.
+    sampled_in_reset = 0;
+    sampled_after_release = 0;
+    for (int step = 0; step < ACK_SWEEP_MAX; step++) begin
+      logic [CONFIG_BITS-1:0] word_at_reset;
+      logic [CONFIG_BITS-1:0] word_sampled;
+      bit                     ring_in_reset;
+      int                     cycles;
+      word_at_reset = step[0] ? {1'b0, 1'b1, 4'd11} : good_config;
+      ring_write(word_at_reset);
+      wait_fetches(2);
+      @(posedge fetch_ack);
+      #(ACK_OFFSET_NS);
+      repeat (step) #(ACK_STEP_NS);
+      if (fetch_req !== 1'b1 || fetch_ack !== 1'b1) begin
+        break;
+      end
+      if (config_hold !== word_at_reset) begin
+        fail($sformatf("holding register %h before the reset, expected %h", config_hold, word_at_reset));
+      end
+      ring_in_reset = 1'b0;
+      cycles = 0;
+      fork
+        ring_reset_pulse(0);
+        begin
+          do begin
+            @(posedge clk);
+            cycles++;
+          end while (u_config.fetch_take !== 1'b1 && cycles < FETCH_TIMEOUT);
+          ring_in_reset = ring_core_rst_n === 1'b0;
+          #1;
+          word_sampled = u_config.fetched;
+        end
+      join
+      if (cycles >= FETCH_TIMEOUT) begin
+        fail($sformatf("ring reset %.1f ns after the acknowledge: the core never sampled",
+                       ACK_OFFSET_NS + step * ACK_STEP_NS));
+      end else begin
+        if (ring_in_reset) begin
+          sampled_in_reset++;
+        end else begin
+          sampled_after_release++;
+        end
+        if (word_sampled !== word_at_reset) begin
+          fail($sformatf("ring reset %.1f ns after the acknowledge: core sampled %h, expected %h",
+                         ACK_OFFSET_NS + step * ACK_STEP_NS, word_sampled, word_at_reset));
+        end
+      end
+      check_ring_defaults($sformatf("ring reset %.1f ns after the acknowledge", ACK_OFFSET_NS + step * ACK_STEP_NS),
+                          word_at_reset, 1'b0);
+    end
+    $display("pca_front_ring: ring resets before the core's sample: %0d sampled in the reset, %0d after the release",
+             sampled_in_reset, sampled_after_release);
+    if (sampled_in_reset == 0 || sampled_after_release == 0) begin
+      fail("the sweep did not reach both a sample in the reset and one after the release");
+    end
+    ring_write(good_config);
+    wait_fetches(2);
+    section_end("ring reset between the acknowledge and the core's sample");
 
     // Ring reset alone in each ring cycle of a push
     for (int step = 0; step < RING_SWEEP; step++) begin
       frame_end_pulse();
       @(posedge u_ring.push_req_sync);
       repeat (step % 4) @(posedge ring_clk);
+      hold_before_reset = config_hold;
       ring_reset_pulse(step);
       ring_release_wait();
       frame_end_pulse();
+      check_ring_defaults($sformatf("ring reset %0d cycles into a push", step), hold_before_reset, 1'b0);
       wait_push_idle();
       read_status_checked($sformatf("ring reset %0d cycles into a push", step), 1'b1);
+      ring_write(good_config);
+      wait_fetches(2);
     end
     section_end("ring reset in each cycle of a push");
 
@@ -546,10 +667,10 @@ module pca_front_ring_tb;
     join
     ring_abort = 1'b0;
     ring_release_wait();
+    check_ring_defaults("write cut by a ring reset", hold_before_reset, 1'b0);
+    ring_write(good_config);
     wait_fetches(2);
-    if (config_hold !== hold_before_reset || size !== 4'd12 || u_config.enable !== 1'b1) begin
-      fail("a write cut by the ring reset reached the configuration");
-    end
+    hold_before_reset = config_hold;
     ring_shift_in({58'd0, 6'b010000 | 6'd13});
     @(negedge ring_clk);
     while (u_ring.fetch_open !== 1'b1) begin
@@ -561,10 +682,7 @@ module pca_front_ring_tb;
     end
     ring_reset_pulse(5);
     ring_release_wait();
-    wait_fetches(2);
-    if (config_hold !== hold_before_reset) begin
-      fail("an update pending at the ring reset was applied");
-    end
+    check_ring_defaults("update pending at a ring reset", hold_before_reset, 1'b0);
     ring_write({1'b0, 1'b1, 4'd13});
     wait_fetches(2);
     check_core("write after a ring reset", 13, 1'b1, 1'b0);
@@ -577,8 +695,11 @@ module pca_front_ring_tb;
     join
     ring_release_wait();
     wait_fetches(1);
+    if (u_config.fetched !== CONFIG_DEFAULT) begin
+      fail($sformatf("both resets: the first fetch brought %h, not the defaults", u_config.fetched));
+    end
     wait_push_idle();
-    check_core("both resets", 13, 1'b1, 1'b0);
+    check_core("both resets", 14, 1'b0, 1'b0);
     read_status_checked("both resets", 1'b1);
     section_end("both resets together");
 
