@@ -7,6 +7,13 @@ synth = "build/flow/tile/synth/pca_tile.v"
 def = "build/flow/tile/final.def"
 gds = "build/flow/tile/final.gds"
 
+# The top's SRAMs, which the bench of the tile where it stands simulates by their models
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pca_tile_func.sdc"]
