@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 
 export PDK_ROOT FLOW_HOME
 
-.PHONY: all ci test model-test lint bench bench-tile functional signoff clean
+.PHONY: all ci test model-test bench bench-tile functional signoff handoff clean
 
 all: place-tile place-top
 
@@ -36,10 +36,29 @@ ci: model-test bench bench-tile ci-flow equiv-ci early check-floorplan
 
 test: ci
 
-# Whole sign-off, one level at a time, tile first
-signoff:
+# Whole sign-off from a clean checkout, one level at a time, tile first, then the
+# project's own checks
+signoff: finish-tile finish-top
 	$(SIGNOFF) run signoff/pca_tile.toml
 	$(SIGNOFF) run signoff/pca_top.toml
+	$(MAKE) checks
+
+# Views for chip integration, from the finished databases
+HANDOFF = build/handoff
+
+handoff: finish-tile finish-top
+	mkdir -p $(HANDOFF)
+	for level in tile top; do \
+	  name=pca_$$level; dir=build/flow/$$level; \
+	  cp $$dir/final.gds $(HANDOFF)/$$name.gds; \
+	  cp $$dir/final.v $(HANDOFF)/$$name.v; \
+	  cp $$dir/final/$$name.lef $(HANDOFF)/; \
+	  for corner in slow typ fast; do \
+	    cp $$dir/final/$${name}_$$corner.lib $(HANDOFF)/; \
+	    cp $$dir/final_$$corner.spef $(HANDOFF)/$${name}_$$corner.spef; \
+	  done; \
+	done
+	cp constraints/pca_top_func.sdc constraints/pca_top_shift.sdc $(HANDOFF)/
 
 clean:
 	rm -rf build/flow build/signoff build/signoff-ci
