@@ -5,10 +5,11 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
 
 export PDK_ROOT FLOW_HOME
 
-.PHONY: all ci test model-test bench bench-tile functional signoff handoff clean
+.PHONY: all ci test model-test bench bench-tile signoff handoff clean
 
 all: place-tile place-top
 
@@ -20,16 +21,17 @@ include flow/flow.mk
 model-test:
 	$(PYTHON) -m model.test_model
 	$(PYTHON) -m model.gen_slot_table --check
+	$(PYTHON) model/gen_issue_table.py --check
+	$(PYTHON) model/schedule.py --self-test
+	$(PYTHON) model/gen_angle_vectors.py --check
+	$(PYTHON) -m model.gen_cases --check
 
 # RTL and bench against the sign-off command's function checks
 bench:
-	$(SIGNOFF) run signoff/pca_top.toml --only lock,design,bench --out build/signoff-ci/pca_top
+	$(SIGNOFF) run signoff/pca_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-ci/pca_top
 
 bench-tile:
-	$(SIGNOFF) run signoff/pca_tile.toml --only lock,design,bench --out build/signoff-ci/pca_tile
-
-functional:
-	$(SIGNOFF) run signoff/pca_top.toml --only lock,design,bench,mutants --out build/signoff-ci/pca_top-mutants
+	$(SIGNOFF) run signoff/pca_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-ci/pca_tile
 
 # What CI runs on every landing
 ci: model-test bench bench-tile ci-flow equiv-ci early check-floorplan
