@@ -91,7 +91,7 @@
       "tests/cases/reset_sweep",
       "tests/cases/status"
     ],
-    "seconds": 99,
+    "seconds": 76,
     "timescale": "1ns/1ps",
     "defines": [
       "FUNCTIONAL"

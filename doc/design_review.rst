@@ -25,15 +25,16 @@ Bench runs are those of :doc:`verification`.
      - 32 mean registers of 14 bits in ingest, cleared by core reset and
        loaded at the end of accumulation. Band sums kept in ingest registers.
        The first drain of each sum in a frame writes.
-     - bench run of three frames with changing means; gate-level runs from
-       random memory contents
+     - ``means`` (four frames with changing means); ``core_reset`` (zero
+       means after a reset); ``power_on`` and the sign-off command's
+       gate-level runs from random memory contents
    * - R2
      - serious
      - A 2^14-pixel frame, then a 2^10 one, one band constant at 8,000.
        Shifting the old sum by the new size gives a mean of 128,000 and a
        deviation that wraps in 15 bits.
      - The mean uses the size latched at its own frame's ``pix_tuser``.
-     - bench run with changing sizes and a constant band
+     - ``means`` (2^10, 2^11, 2^10 with bands 5 and 20 constant)
    * - R3
      - serious
      - A Q1.15 cosine cannot hold 1.0, so a diagonal input loses 1.5% of every
@@ -41,8 +42,8 @@ Bench runs are those of :doc:`verification`.
      - Cosine and sine as unsigned Q1.15 magnitudes with 0x8000 = 1.0 and the
        sine's sign apart. a_pq = 0 gives exactly c = 1, s = 0. V transposed in
        Q2.22.
-     - bench frame of uncorrelated bands, unchanged bit for bit; model test of
-       a diagonal matrix
+     - ``power_on`` (uncorrelated bands, V checked as the identity); the
+       model's test of a diagonal frame
    * - R4
      - serious
      - At step 1 the columns of bank 0 pair only among themselves, so a rule of
@@ -50,7 +51,7 @@ Bench runs are those of :doc:`verification`.
      - Issue rule by port count, same-bank pairs through both ports of one
        tile, generated issue tables with at most 18 lost cycles a step.
      - the model's whole-sweep port check; RTL assertions on bank ports;
-       ``frame_cycles``
+       ``frame_cycles`` equal to the model's in every frame run without gaps
    * - R5
      - serious
      - ``rst_n`` alone after the ring set enable and size returns the core to
@@ -59,8 +60,10 @@ Bench runs are those of :doc:`verification`.
      - The core fetches the configuration after its reset and between
        frames. The ring's holding register has no reset and changes only
        while no fetch is open. The size code is range-checked.
-     - bench runs of each reset alone, both together from a random start, in
-       each cycle of a transfer, and a bad size code
+     - ``core_reset`` and ``ring_reset`` (each reset alone in mid-traffic,
+       an access right after it); ``power_on`` (both together from a random
+       start); ``reset_sweep`` (each cycle of a fetch and a push);
+       ``status`` (a bad size code)
    * - R6
      - serious
      - A 4.1 by 1.05 mm outline cannot hold the column floorplan.
@@ -88,38 +91,41 @@ Bench runs are those of :doc:`verification`.
        two-port SRAM. After rounding a_pq and a_qp differ.
      - a_pq is the entry in row p of column q, read one cycle before the
        diagonals. The count ends at the tile boundary register, at 21.
-     - ``angle_latency`` against the model on every frame
+     - ``angle_latency`` read after every frame of every run and compared
+       with the model's
    * - R10
      - minor
      - Pass 2's write-backs hold a port of every bank for 7 cycles after its
        last read, so a step costs more than 429 cycles.
      - Budget 443 cycles a step. The Jacobi chapter gives the exact count.
-     - ``frame_cycles`` in the workload run
+     - ``frame_cycles`` in ``workload``, equal to the model's in every frame
+       run without gaps
    * - R11
      - minor
      - The output sent the exponent first, against the requirements' order.
      - Eigenvalues, exponent, eigenvector rows.
-     - the bench's output check against the model
+     - the result check of every run against the model
    * - R12
      - minor
      - Rounded c^2 + s^2 reaches 1 + 4.3e-5, so an entry near 2^23 can exceed
        24 bits.
      - Trace normalized below 2^22. Saturation stays in the tile.
-     - the model's saturation count; a full-scale bench frame
+     - the model's saturation count; the full-scale frame of ``ring_reset``
    * - R13
      - minor
      - A zero 2x2 block drives every CORDIC decision one way, so the angle is
        49.9 degrees and V turns every step.
      - a_pq = 0 forces the angle to zero.
-     - a bench frame of constant bands; an RTL assertion that the angle is
-       within 45 degrees
+     - ``means`` (bands 5 and 20 constant) and ``power_on`` (four zero
+       bands); an RTL assertion that the angle is within 45 degrees
    * - R14
      - minor
      - Status crosses to ``ring_clk`` with no handshake, so a frame count going
        from 0x0FF to 0x100 can read as 0x1FF.
      - A status snapshot pushed through its own handshake; ``ring_capture``
        loads the holding register.
-     - bench reads of the status in every ring cycle around a frame's end
+     - ``status`` (captures in each of 16 ring cycles after a frame start);
+       the status reads across every frame's end in every run
    * - S1
      - serious
      - Frame N+1 could enter while frame N still accumulates. It would use
@@ -127,32 +133,36 @@ Bench runs are those of :doc:`verification`.
        sums.
      - ``pix_tready`` stays low from a frame's last beat until its last result
        beat is accepted.
-     - bench runs of frames back to back with the front end always valid
+     - ``means`` (four frames with ``pix_tvalid`` high throughout)
    * - S2
      - serious
      - A back-to-back frame starts on the old size while the fetch of a new
        one is still crossing the synchronizers.
      - After each frame and each core reset, ``pix_tready`` stays low until a
        fetch begun after that event has completed.
-     - bench run with a size update applied during a frame
+     - ``means`` (size written during a frame's beats, ``enable`` cleared
+       during a frame, next frame's first beat waiting); ``core_reset`` (size
+       written during a core reset)
    * - S3
      - serious
      - After a core reset in mid-frame the front end goes on with pixel 501
        and no frame start, and ingest has no rule for it.
      - While waiting for a frame, ingest accepts and discards beats until one
        has ``pix_tuser``, and sets the sticky error ``lost``.
-     - bench run of a core reset in mid-traffic
+     - ``core_reset`` (reset after 500 pixels, the rest of the frame sent
+       on with ``pix_tuser`` low)
    * - S4
      - serious
      - Status pushed only after a frame cannot show ``busy``, nor a rejected
        size before a frame has run on the old one.
      - Push also after a core reset and whenever ``busy`` or a sticky error
        changes, the latest state after an open push closes.
-     - bench reads of ``busy`` during a frame and of ``bad_size`` before any
-       frame
+     - the busy read of every frame in every run; ``status`` (``bad_size``
+       read before any frame)
    * - S5
      - serious
      - A core reset clears the snapshot register while the ring samples it.
      - The snapshot register has no reset and loads only while no push is
        open on either side.
-     - bench run of resets in each cycle of a push
+     - ``reset_sweep`` (a core reset in each of 36 cycles of a push, then a
+       capture)

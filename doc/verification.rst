@@ -53,6 +53,10 @@ The stream source sends a frame's beats from its file. It holds a beat until
 between beats. It records the cycle of the ``pix_tuser`` beat and of the first
 beat of every 128-pixel block. Bit 64 of each file word is ``pix_tuser``, so
 beats before a frame start and extra frame starts are part of the stimulus.
+The source has room for two files, so a run can queue the next frame while the
+current one is sent. The next frame's first beat then follows the current
+frame's last beat in the next cycle, and ``pix_tvalid`` never drops between
+the frames.
 
 The result sink compares every accepted beat with the model's 529 beats,
 including ``res_tlast``, and drives ``res_tready`` high or at random. It also
@@ -71,7 +75,11 @@ whichever is longer (165 ns at 7.5 ns). While ``rst_n`` is low, ``pix_tready``
 and ``res_tvalid`` must be low, and while ``ring_rst_n`` is low, ``ring_sdo``
 must be low. These checks start at the second edge of the reset, because from
 a random start a register whose reset input is already low sees no reset
-edge and clears only at the first clock edge.
+edge and clears only at the first clock edge. Once a reset has been released,
+its next assertion must clear these outputs at once, because both resets
+assert asynchronously. The bench looks 1 ns after the falling edge, long
+before the next clock edge, at ``pix_tready`` and ``res_tvalid`` after ``rst_n``
+and at ``ring_sdo`` after ``ring_rst_n``.
 
 Status checks
 -------------
@@ -93,9 +101,10 @@ Every frame is checked the same way:
 3. Status reads back to back, starting 200 result beats before the end and
    offset by a different number of ring cycles in every frame. Each read must
    be exactly the busy snapshot, exactly the finished one (``busy`` clear, the
-   count one higher, the model's latencies), or, when the next frame follows at
-   once, that frame's busy snapshot, and the reads must never go back in that
-   order. A read that matches none of them is a mixed snapshot.
+   count one higher, the model's latencies, and the old or the newly written
+   pair of size and enable), or, when the next frame follows at once, that
+   frame's busy snapshot, and the reads must never go back in that order. A
+   read that matches none of them is a mixed snapshot.
 4. The reads stop once the finished state is seen after the last result beat.
    The latencies of that read are the ones reported.
 
@@ -116,16 +125,21 @@ Runs
      - throughput and ``frame_cycles`` (R4, R10), output order (R11), both
        latencies (R9)
    * - ``means``
-     - Frames of 2^11, 2^10 and 2^11 pixels back to back. The front end
-       presents each next frame's first beat as soon as the last beat of the
-       one before is taken, and the size of the next frame is written while
-       the current one runs. Band levels move between frames, and bands 5 and 20
-       are constant at 8,000 and 3,000, so their deviations are zero from the
-       second frame on. The next frame must start only after the last result
-       beat of the one before.
+     - Four frames of 2^10, 2^11, 2^10 and 2^10 pixels with ``pix_tvalid``
+       high from the first beat of the first frame to the last beat of the
+       fourth, so each next frame's first beat waits while the engine finishes
+       the one before. The next frame's size is written while the beats of the
+       current one are still coming. The write during the second frame also
+       clears ``enable``, so the third frame's first beat must not be taken
+       for 2,000 cycles after the second frame's end, until the host sets
+       ``enable`` again. Band levels move between frames, and bands 5 and 20 are constant
+       at 8,000 and 3,000, so their deviations are zero from the second frame
+       on. A frame must start only after the last result beat of the one
+       before.
      - means of the previous frame (R1), the mean taken with the frame's own
        size when the size falls and rises (R2), zero 2x2 blocks (R13), no
-       overlap of frames (S1), a size update applied to the next frame (S2)
+       overlap of frames (S1), a size or enable update during a frame that
+       governs the next frame only (S2)
    * - ``stream``
      - 40 beats with no frame start, then a frame whose ``pix_tuser`` comes on
        its fourth beat, with a repeated start on frame beat 1 and an early one
@@ -147,13 +161,14 @@ Runs
    * - ``ring_reset``
      - One full-scale frame (samples of 0 or 16,383 on four random bit
        patterns). The ring is reset in the middle of a status read during
-       ingest, in the middle of a configuration write (before its update)
-       during decomposition, right after the last result beat while the status
-       push and the next fetch are open, and in the fetch and push after a core
-       reset. After each release the first ring edge allowed is a status
-       capture, and the host then writes the configuration again. After the
-       reset at the frame's end it waits first, and ingest must close once the
-       default configuration has been fetched.
+       ingest while the ``enable`` bit is on ``ring_sdo``, in the middle of a
+       configuration write (before its update) during decomposition, right
+       after the last result beat while the status push and the next fetch
+       are open, and in the fetch and push after a core reset. After each
+       release the first ring edge allowed is a status capture, and the host
+       then writes the configuration again. After the reset at the frame's end
+       it waits first, and ingest must close once the default configuration
+       has been fetched.
      - ring reset alone (interface, Resets): the frame undisturbed, the status
        kept, the configuration back to its defaults, an aborted write without
        effect (R5); a full-scale frame (R12)
@@ -173,16 +188,18 @@ Runs
        those cycles with a status capture on the first ring edge after it,
        ``ring_update`` in each of 40 cycles around that fetch, and ``rst_n``
        and ``ring_rst_n`` in each of 36 cycles of the status push that a frame
-       start makes. After each ring reset the host writes the configuration
-       again. Then one frame.
+       start makes. After each reset in the push, the first capture allowed
+       must return one whole snapshot, the one from before the frame start,
+       the frame's busy one or the one after the reset. After each ring reset
+       the host writes the configuration again. Then one frame.
      - resets in each cycle of a transfer between the clocks (R5, S5), an
        update during an open fetch (interface, Requests that meet)
    * - ``status``
      - Status captures at every ring cycle from 0 to 15 after a frame start
        and after a bad size code. The bad size (15) stays in the ring while a
        frame runs, which must run at the size kept. Then ``clear``.
-     - whole snapshots around a change (R14, S4), ``bad_size`` before any
-       frame with the old size kept (S4, R5)
+     - whole snapshots around a change (R14), ``bad_size`` read before any
+       frame has run since the core reset, with the old size kept (S4, R5)
 
 The fetch repeats every 32 ``clk`` cycles while the core waits, and a fetch or
 a push is open for 30 to 34 cycles, so the sweeps of 40 and 36 cycles cover
@@ -235,8 +252,8 @@ Figures
    * - ``frame_cycles``
      - workload run: the cycle of the edge that accepts the ``res_tlast`` beat
        less that of the edge that accepts the ``pix_tuser`` beat. Every frame
-       run without gaps or backpressure is compared with the model's count,
-       and a difference is printed as a note without failing the run.
+       run without gaps or backpressure must take exactly the model's count
+       (:doc:`specification`, section Frame cycle budget), or the run fails.
    * - ``pixel_cycles``
      - workload run: the largest interval between the first beats of
        consecutive blocks from the third block on, divided by 128 and rounded
@@ -264,7 +281,7 @@ Run time
 Measured in Verilator 5.046, one run at a time on one core of a machine that
 ran other jobs, with the RTL of this version. The decomposition takes 107,387
 cycles whatever the frame size, so a complete frame costs at least 146,151
-cycles, and the design simulates at 24,000 to 30,000 cycles a second.
+cycles, and the design simulates at 28,000 to 44,000 cycles a second.
 
 .. list-table::
    :header-rows: 1
@@ -274,38 +291,107 @@ cycles, and the design simulates at 24,000 to 30,000 cycles a second.
      - seconds
    * - ``workload``
      - 700,078
-     - 29
+     - 25
    * - ``means``
-     - 513,118
-     - 19
+     - 625,907
+     - 16
    * - ``stream``
      - 150,563
-     - 6
+     - 4
    * - ``core_reset``
      - 349,022
-     - 14
+     - 10
    * - ``ring_reset``
      - 149,913
-     - 6
+     - 4
    * - ``power_on``
      - 148,318
-     - 7
+     - 4
    * - ``reset_sweep``
-     - 296,201
-     - 13
+     - 308,073
+     - 8
    * - ``status``
      - 189,918
-     - 6
+     - 4
    * - total
-     - 2,497,131
-     - 99
+     - 2,621,792
+     - 76
 
-Repeated measurements gave totals between 94 and 111 seconds, well over the
-40 seconds that the sign-off command allows for all runs together. The
+Four runs at a time, the same runs took between 80 and 95 seconds together,
+well over the 40 seconds that the sign-off command allows for all runs. The
 simulator spends most of its time evaluating the triggers of about 240 gated
 clocks (64 in the cosine tables, 32 in the accumulator rows, 48 at the bank
 ports, 24 at the pixel buffer), and the clock gate cell's model adds about a
 third to the run time.
+
+Mutants
+-------
+
+The sign-off command's mutant check runs every bench run against single faults
+of the RTL. Three kinds of fault in its draws are caught only by checks made
+for them:
+
+* A phase constant in ``pca_accum`` with bit 0 inverted starts every frame's
+  accumulation one cycle late and changes nothing but ``frame_cycles``, which
+  is why every frame without gaps must match the model's count.
+* A ring reset synchronizer whose second stage has no reset asserts the ring
+  reset only at the next ``ring_clk`` edge. ``ring_reset`` therefore resets the
+  ring once while ``ring_sdo`` is high, and the check 1 ns after the falling
+  edge sees the delay.
+* An output queue entry that never passes ``res_tlast`` on loses the last beat
+  only when a frame's last beat lands in that entry. The queue has five
+  entries and a frame gives 529 beats, so the entry moves by four with every
+  frame after a core reset, and ``means`` runs four frames in a row to reach
+  the first entry.
+
+With the default draw, 28 of 30 mutants over all modules and 18 of 20 in
+control logic are caught, and with ``--seed 2`` 28 of 30 and 17 of 20. The
+survivors below change no output under any input sequence that
+:doc:`interface` allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - mutant
+     - why no output changes
+   * - ``pca_angle_round``, ``apq_zero`` stuck at 0 for ``neg_out``
+     - A zero a_pq still forces the sine magnitude to 0, so only the sign of a
+       zero sine changes, and the tile adds or subtracts a product that is
+       exactly 0.
+   * - ``pca_angle_turn``, ``doubled < 0`` compared with -1
+     - The two differ only at ``doubled = -1``, and the doubled angle is always
+       even: it starts at 524,288 and moves by the 16 steps of iterations 1 to
+       16, of which exactly six are odd.
+   * - ``pca_banks``, ``read_q`` of port 5 without reset
+     - The register keeps its value into a core reset only until the first
+       ``clk`` edge, where it takes the idle clients' 0. The read that it may
+       issue then is never captured, because ``read_sampled`` is held in
+       reset, and a read does not change the SRAM.
+   * - ``pca_drain``, tile 1's ``beat`` stuck at 1 for ``bank_read``
+     - Tile 1's drain then reads port A of bank 3 in every cycle that the
+       drain owns the banks, outside a frame's first block. Each real read
+       still loads the capture register at the edge before its sum is formed,
+       and port B never writes the address that port A reads in the same
+       cycle, so the extra reads reach no result.
+   * - ``pca_jacobi_pairs``, ``swap_q`` of slot 6 without reset
+     - Every step loads all 16 slots before it uses them, so the value left
+       by a core reset is never read.
+   * - ``pca_jacobi_latency``, bit 1 of the rotation latency stuck at 1 where
+       ``largest`` is loaded
+     - The rotation path has a fixed length, so every measurement is 7, whose
+       bit 1 is already set.
+   * - ``pca_accum``, bit 0 of the next phase stuck at 0 in the cycle of
+       ``accum_done``
+     - The phase is read only while ``pacing`` is set, and the edge at which
+       ``pacing`` rises again also sets the phase to 3.
+   * - ``pca_banks``, the drain's ``select`` stuck at 1 for the writes of
+       port 5
+     - The drain asks for a write only while a drain is in flight, and the
+       last drain of a frame has ended before another client takes the banks.
+
+The draw with ``--seed 2`` also leaves the core reset synchronizer bypassed,
+which changes only when the core leaves reset (see below).
 
 What is not covered
 -------------------
@@ -317,9 +403,12 @@ What is not covered
 * Scan: ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0. The scan shift
   simulation covers them.
 * Frame sizes 2^12 and 2^13 run only in the unit benches, and the frame count
-  never passes 3, so the wrap from 0x0FF to 0x100 of R14 is not reached.
+  never passes 4, so the wrap from 0x0FF to 0x100 of R14 is not reached.
+* The release of the core reset through its synchronizer is not timed. No
+  port rule fixes the cycle in which the core leaves reset, so a release
+  that bypassed the synchronizer would only move every later event two
+  cycles earlier.
 * No case saturates (the model counts none), so the tile's saturation is
   tested only by the tile's own bench.
-* ``frame_cycles`` is reported, not enforced, against the model.
 * The gate-level runs use the same plusargs and are run by the sign-off
   command, not by the project's scripts.

@@ -152,14 +152,15 @@ def run_workload():
 
 
 def run_means():
-    # Sizes 2^11, 2^10, 2^11 with moving levels and two constant bands. A 2^11 frame
-    # repeats its file's 1,024 pixels twice, which keeps the files small.
+    # Sizes 2^10, 2^11, 2^10, 2^10 in a row, with moving levels and two constant
+    # bands. A 2^11 frame repeats its file's 1,024 pixels twice, which keeps the
+    # files small.
     case = Case("means")
     rng = np.random.default_rng(1002)
     constant = {5: 8000, 20: 3000}
     levels = band_levels(rng)
-    model = configured(11)
-    for number, size in enumerate((11, 10, 11)):
+    model = configured(10)
+    for number, size in enumerate((10, 11, 10, 10)):
         pixels = correlated_pixels(rng, FILE_PIXELS, levels, constant=constant)
         model.configure(size=size, enable=1, clear=0)
         frame = np.tile(pixels, ((1 << size) // FILE_PIXELS, 1))
