@@ -23,15 +23,32 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Port drivers and loads
 set_load 0.020 [all_outputs]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The top's timing views are written without the driver, because its delay would be
+# counted into every arc of the view.
+if {![info exists ::views_without_drivers]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Pixel stream, north edge: the front end abuts
-set_input_delay {*}$core -max 3.0 [get_ports {pix_tdata* pix_tvalid pix_tuser}]
-set_input_delay {*}$core -min 0.0 [get_ports {pix_tdata* pix_tvalid pix_tuser}]
+# Pixel stream, north edge: the front end abuts. The top two bits of each 16-bit lane
+# carry no sample bit and load nothing. Behind the tree a reference pin would make each
+# of them a timing end that no check closes, so they are given the plain clock.
+set samples {pix_tvalid pix_tuser}
+set lane_tops {}
+for {set bit 0} {$bit < 64} {incr bit} {
+  if {$bit % 16 < 14} {
+    lappend samples "pix_tdata\[$bit\]"
+  } else {
+    lappend lane_tops "pix_tdata\[$bit\]"
+  }
+}
+set_input_delay {*}$core -max 3.0 [get_ports $samples]
+set_input_delay {*}$core -min 0.0 [get_ports $samples]
+set_input_delay -clock clk -max 3.0 [get_ports $lane_tops]
+set_input_delay -clock clk -min 0.0 [get_ports $lane_tops]
 set_output_delay {*}$core -max 3.0 [get_ports pix_tready]
 set_output_delay {*}$core -min 0.0 [get_ports pix_tready]
 

@@ -23,15 +23,32 @@ set_case_analysis 1 [get_ports test_mode]
 
 # Port drivers and loads
 set_load 0.020 [all_outputs]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The top's timing views are written without the driver, because its delay would be
+# counted into every arc of the view.
+if {![info exists ::views_without_drivers]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # Stream ports at a quarter of the shift period
-set_input_delay {*}$core -max 10.0 [get_ports {pix_tdata* pix_tvalid pix_tuser res_tready}]
-set_input_delay {*}$core -min 0.0 [get_ports {pix_tdata* pix_tvalid pix_tuser res_tready}]
+# The top two bits of each pixel lane load nothing and take the plain clock, as in
+# function mode
+set samples {pix_tvalid pix_tuser res_tready}
+set lane_tops {}
+for {set bit 0} {$bit < 64} {incr bit} {
+  if {$bit % 16 < 14} {
+    lappend samples "pix_tdata\[$bit\]"
+  } else {
+    lappend lane_tops "pix_tdata\[$bit\]"
+  }
+}
+set_input_delay {*}$core -max 10.0 [get_ports $samples]
+set_input_delay {*}$core -min 0.0 [get_ports $samples]
+set_input_delay -clock clk -max 10.0 [get_ports $lane_tops]
+set_input_delay -clock clk -min 0.0 [get_ports $lane_tops]
 set_output_delay {*}$core -max 10.0 [get_ports {pix_tready res_tdata* res_tvalid res_tlast}]
 set_output_delay {*}$core -min 0.0 [get_ports {pix_tready res_tdata* res_tvalid res_tlast}]
 
@@ -58,8 +75,10 @@ set_input_delay {*}$ring -max 10.0 -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$ring -min 0.0 -add_delay [get_ports {scan_en test_mode}]
 
 # Resets reach every register directly in test mode and are asserted asynchronously,
-# so only a bound on their spread is needed and hold has no meaning
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# so only a bound on their spread is needed and hold has no meaning. The tester drives
+# them at the shift rate, so the bound is a quarter of the shift period, as for the
+# scan ports.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Resets: hold is not checked on an asynchronous assertion
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

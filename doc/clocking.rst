@@ -52,10 +52,40 @@ paths that cross the tile boundary (the operand and cosine buses on the north
 edge, the pair data on the south edge) start and end on registers at both
 sides, so any residual skew is limited to one wire of the spine.
 
-The broadcast register of the angle pipeline and the column-operand register
-drive every tile over the full width of the die. The layout clones them
-near each tile after placement, from placed timing, and the clones join the
-register tree like any other register.
+The broadcast registers (see below) are copied near their loads after the
+first placement, and the copies join the register tree like any other
+register.
+
+Broadcast registers
+-------------------
+
+Some registers drive every tile, or the ports of SRAMs in every column, over the
+full width of the die: the angle pipeline's broadcast register (``cs_cos``,
+``cs_sin``, ``cs_neg``, ``cs_valid`` and ``cs_pair`` into every tile's ``rot_cs_*``
+ports), the shared column operand ``acc_col`` and the accumulation controls of
+``acc_ctrl``, and the pixel address registers that all pixel-buffer SRAMs take. The
+RTL keeps one of each, and the layout copies them from the first global placement
+and its timing, before the scan chains are stitched.
+
+A register gets copies when all of these hold:
+
+- it drives data pins only, no clock, reset or scan pin,
+- its loads lie more than 1,000 um apart, in the columns of at least two tiles (a
+  column is a tile's width and 15 um on either side),
+- its worst path has less than a quarter of the period (1.875 ns) to spare on the
+  wires estimated from that placement,
+- it is not a pin or capture register held in front of an SRAM.
+
+The register keeps the loads of its own column, or else moves to the column nearest
+to it, and every other column that its loads reach gets one copy, placed amid that
+column's loads. A copy takes the register's data, clock, reset and scan enable nets
+and its name with the tile added, such as
+``u_matrix.u_jacobi.u_angle.cs_cos[3]$_DFF_P__u_tile2``, so the pipeline slack
+table counts it with the broadcast stage. The path into the copies then has a whole
+cycle to cross the die, and the path out of each copy stays in its column. The
+present build copies 119 registers (the 38 bits of the cosine and sine bus, the
+64 bits of ``acc_col``, five ``acc_ctrl`` bits and 12 address bits of the pixel
+buffer) into 346 copies.
 
 Clock gates
 -----------
@@ -120,6 +150,8 @@ The top has nine chains. Chains 0 to 7 run in ``clk``. Chain ``k`` first passes
 through a segment of top registers and then through chain ``k mod 2`` of tile
 ``k div 2``, so every tile register is reached and the chains stay within about
 10% of each other's length. Chain 8 runs in ``ring_clk`` through the ring node.
-No chain ends on the first stage of a synchronizer. In ``shift`` mode both
+No chain ends on the first stage of a synchronizer, and every chain that ends
+at a port ends on a flip-flop with a reset, so that ``scan_out`` is known from reset
+on in function mode. In ``shift`` mode both
 clocks run at 40 ns, ``scan_en`` and ``test_mode`` are 1, and every clock gate is
 open.

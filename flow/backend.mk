@@ -2,19 +2,16 @@
 # Included by the project's Makefile after flow/flow.mk, whose variables it uses.
 BACKEND_HOOKS ?= $(TOOLS_DIR)/backend_hooks.tcl
 BACKEND_ENV = $(PNR_ENV) BACKEND_HOOKS=$(BACKEND_HOOKS)
-# The top takes the routed tile's views, whose clock insertion delay its tree balances
-TILE_HANDOFF = $(TILE_BUILD)/final
-TOP_ENV = $(BACKEND_ENV) TILE_VIEWS=$(TILE_HANDOFF)
 BACKEND_SCRIPTS = $(PNR_SCRIPTS) $(BACKEND_HOOKS) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/$(1)/settings.tcl \
   $(FLOW_DIR)/$(1)/cts_settings.tcl
 # GDS of each level: the kit's cells, and at the top the SRAMs and the routed tile
 GDS_MERGE = python3 $(FLOW_DIR)/gds_merge.py --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map
 TILE_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef
 TILE_GDS = $(PLATFORM)/gds/sg13g2_stdcell.gds
-TOP_LEFS = $(TILE_LEFS) $(PLATFORM)/lef/$(PIXEL_SRAM).lef $(KIT_SRAM)/lef/$(BANK_SRAM).lef $(TILE_HANDOFF)/pca_tile.lef
-TOP_GDS = $(TILE_GDS) $(PLATFORM)/gds/$(PIXEL_SRAM).gds $(KIT_SRAM)/gds/$(BANK_SRAM).gds $(TILE_BUILD)/final.gds
+TOP_LEFS = $(TILE_LEFS) $(KIT_SRAM)/lef/$(PIXEL_SRAM).lef $(KIT_SRAM)/lef/$(BANK_SRAM).lef $(TILE_HANDOFF)/pca_tile.lef
+TOP_GDS = $(TILE_GDS) $(KIT_SRAM)/gds/$(PIXEL_SRAM).gds $(KIT_SRAM)/gds/$(BANK_SRAM).gds $(TILE_BUILD)/final.gds
 
-.PHONY: cts-tile route-tile finish-tile cts-top route-top finish-top backend
+.PHONY: cts-tile route-tile finish-tile cts-top route-top eco-top finish-top backend
 
 # Tile
 
@@ -54,28 +51,36 @@ cts-top: place-top finish-tile
 	  --inputs $(TOP_BUILD)/place.odb $(TOP_SDC) $(call BACKEND_SCRIPTS,top) $(FLOW_DIR)/cts.tcl \
 	    $(TILE_HANDOFF)/pca_tile_slow.lib $(TILE_HANDOFF)/pca_tile_fast.lib \
 	  --outputs $(TOP_BUILD)/cts.odb -- \
-	  $(TOP_ENV) LEVEL=top OUT=$(TOP_BUILD) $(PNR_TOP) $(FLOW_DIR)/cts.tcl
+	  $(BACKEND_ENV) LEVEL=top OUT=$(TOP_BUILD) $(PNR_TOP) $(FLOW_DIR)/cts.tcl
 
 route-top: cts-top
 	$(STAGE) $@ --stamp $(TOP_BUILD)/route.stamp --log $(TOP_BUILD)/route.log \
 	  --inputs $(TOP_BUILD)/cts.odb $(TOP_SDC) $(call BACKEND_SCRIPTS,top) $(FLOW_DIR)/route.tcl \
 	    $(TILE_HANDOFF)/pca_tile_slow.lib $(TILE_HANDOFF)/pca_tile_fast.lib \
 	  --outputs $(TOP_BUILD)/route.odb -- \
-	  $(TOP_ENV) LEVEL=top OUT=$(TOP_BUILD) $(PNR_TOP) $(FLOW_DIR)/route.tcl
+	  $(BACKEND_ENV) LEVEL=top OUT=$(TOP_BUILD) $(PNR_TOP) $(FLOW_DIR)/route.tcl
 
-finish-top: route-top finish-tile
+# The last misses on the extracted wires are repaired on the routed database
+eco-top: route-top
+	$(STAGE) $@ --stamp $(TOP_BUILD)/eco.stamp --log $(TOP_BUILD)/eco.log \
+	  --inputs $(TOP_BUILD)/route.odb $(TOP_SDC) $(call BACKEND_SCRIPTS,top) $(FLOW_DIR)/eco.tcl \
+	    $(TILE_HANDOFF)/pca_tile_slow.lib $(TILE_HANDOFF)/pca_tile_fast.lib \
+	  --outputs $(TOP_BUILD)/eco.odb -- \
+	  $(BACKEND_ENV) LEVEL=top OUT=$(TOP_BUILD) $(PNR_TOP) $(FLOW_DIR)/eco.tcl
+
+finish-top: eco-top finish-tile
 	$(STAGE) $@ --stamp $(TOP_BUILD)/finish.stamp --log $(TOP_BUILD)/finish.log \
-	  --inputs $(TOP_BUILD)/route.odb $(TOP_SDC) $(call BACKEND_SCRIPTS,top) $(FLOW_DIR)/finish.tcl \
+	  --inputs $(TOP_BUILD)/eco.odb $(TOP_SDC) $(call BACKEND_SCRIPTS,top) $(FLOW_DIR)/finish.tcl \
 	    $(FLOW_DIR)/gds_merge.py $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/png_note.py $(TILE_BUILD)/final.gds \
 	    $(TILE_HANDOFF)/pca_tile_slow.lib $(TILE_HANDOFF)/pca_tile_typ.lib $(TILE_HANDOFF)/pca_tile_fast.lib \
 	  --outputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v \
 	    $(TOP_BUILD)/final.gds $(TOP_BUILD)/final/pca_top.lef $(TOP_BUILD)/final/pca_top_slow.lib \
 	    $(TOP_BUILD)/final/pca_top_typ.lib $(TOP_BUILD)/final/pca_top_fast.lib $(IMAGES)/pca_top_routed.png -- \
 	  sh -c 'for corner in slow typ fast; do \
-	    $(TOP_ENV) LEVEL=top OUT=$(TOP_BUILD) CORNER=$$corner $(PNR_TOP) $(FLOW_DIR)/finish.tcl || exit 1; done && \
+	    $(BACKEND_ENV) LEVEL=top OUT=$(TOP_BUILD) ROUTED=eco CORNER=$$corner $(PNR_TOP) $(FLOW_DIR)/finish.tcl || exit 1; done && \
 	    $(GDS_MERGE) --def $(TOP_BUILD)/final.def --lef $(TOP_LEFS) --gds $(TOP_GDS) \
 	      --out $(TOP_BUILD)/final.gds && \
-	    $(PNR_ENV) LEVEL=top TILE_VIEWS=$(TILE_HANDOFF) DEF=$(TOP_BUILD)/final.def WIDTH=1200 \
+	    $(PNR_ENV) LEVEL=top DEF=$(TOP_BUILD)/final.def WIDTH=1200 \
 	      IMAGE=$(TOP_BUILD)/routed.png $(PICTURE) $(FLOW_DIR)/picture.tcl && mkdir -p $(IMAGES) && \
 	    python3 $(FLOW_DIR)/png_note.py $(TOP_BUILD)/routed.png $(IMAGES)/pca_top_routed.png "make finish-top"'
 

@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/cts_settings.tcl
 set out $::env(OUT)
 
 read_db $out/place.odb
+design_settings
 set block [ord::get_db_block]
 
 source $::env(FLOW_DIR)/corners.tcl
@@ -16,8 +17,28 @@ read_sdc $sdc_func
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $dont_use
 
-# Every port meets the logic through a buffer of its own beside the pin
+# Every port meets the logic through a buffer of its own beside the pin. An input that
+# loads nothing keeps none, since the buffer's output would be a timing end that no
+# path reaches (the unused upper bits of each pixel lane).
 buffer_ports -buffer_cell $port_buffer
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    set output [[$buffer getMaster] findMTerm X]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set loads [[$buffer findITerm X] getNet]
+    if {$loads ne "NULL" && [llength [$loads getITerms]] == 1 && [llength [$loads getBTerms]] == 0} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $loads
+    }
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -57,6 +78,7 @@ report_worst_slack -min >> $out/cts_before_repair.rpt
 
 # Setup at the slow corner
 repair_timing -setup -setup_margin $setup_margin
+join_macro_regions
 detailed_placement
 
 # Hold at both corners, in function and in shift mode. Scan enable and test mode are
@@ -67,6 +89,7 @@ unset_dont_use $hold_cells
 unset_case_analysis [get_ports $scan_case_ports]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports $scan_case_ports]
+join_macro_regions
 detailed_placement
 check_placement
 stage_checks placement clocked timed

@@ -7,7 +7,13 @@ if {[info exists ::env(BACKEND_HOOKS)] && $::env(BACKEND_HOOKS) ne ""} {
 source $::env(FLOW_DIR)/$::env(LEVEL)/cts_settings.tcl
 set out $::env(OUT)
 
-read_db $out/route.odb
+# The routed database, or the ECO's where a level has one
+set routed route
+if {[info exists ::env(ROUTED)]} {
+  set routed $::env(ROUTED)
+}
+read_db $out/$routed.odb
+design_settings
 check_placement
 stage_checks placement power_grid routed route_violations antennas
 

@@ -8,7 +8,7 @@ include $(TOOLS_DIR)/tools.mk
 
 STAGE = python3 $(FLOW_DIR)/stage.py
 PNR_ENV = env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) \
-  THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) TILE_VIEWS=$(TILE_VIEWS)
+  THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) TILE_VIEWS=$(TILE_HANDOFF)
 
 PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -18,14 +18,17 @@ BANK_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 
 TILE_BUILD = $(FLOW_BUILD)/tile
 TOP_BUILD = $(FLOW_BUILD)/top
+# Views of the placed tile, and the hand-off views of the routed tile, whose Liberty
+# carries its clock insertion delay. Every stage of the top reads the routed ones.
 TILE_VIEWS = $(TILE_BUILD)/views
+TILE_HANDOFF = $(TILE_BUILD)/final
 IMAGES ?= doc/images
 
 TILE_RTL ?= rtl/pca_pkg.sv rtl/pca_clock_gate.sv $(sort $(wildcard rtl/pca_tile*.sv))
 TOP_RTL ?= rtl/pca_pkg.sv $(filter-out rtl/pca_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TILE_SDC = constraints/pca_tile_func.sdc constraints/pca_tile_shift.sdc
 TOP_SDC = constraints/pca_top_func.sdc constraints/pca_top_shift.sdc
-PNR_SCRIPTS = $(FLOW_DIR)/load.tcl $(PNR_HOOKS) $(TOOLS_DIR)/tools.mk
+PNR_SCRIPTS = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/regions.tcl $(PNR_HOOKS) $(TOOLS_DIR)/tools.mk
 
 .PHONY: synth-tile floorplan-tile place-tile views-tile picture-tile \
   synth-top floorplan-top place-top picture-top pictures \
@@ -49,7 +52,7 @@ floorplan-tile: synth-tile
 place-tile: floorplan-tile
 	$(STAGE) $@ --stamp $(TILE_BUILD)/place.stamp --log $(TILE_BUILD)/place.log \
 	  --inputs $(TILE_BUILD)/floorplan.odb $(TILE_SDC) $(PNR_SCRIPTS) $(FLOW_DIR)/tile/*.tcl \
-	    $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl \
+	    $(FLOW_DIR)/place.tcl $(FLOW_DIR)/clone.tcl $(FLOW_DIR)/scan_stitch.tcl \
 	  --outputs $(TILE_BUILD)/place.odb $(TILE_BUILD)/place.def $(TILE_BUILD)/place.v -- \
 	  $(PNR_ENV) LEVEL=tile OUT=$(TILE_BUILD) $(PNR) $(FLOW_DIR)/place.tcl
 
@@ -72,16 +75,16 @@ picture-tile: place-tile
 	    $(PICTURE) $(FLOW_DIR)/picture.tcl && mkdir -p $(IMAGES) && \
 	    python3 $(FLOW_DIR)/png_note.py $(TILE_BUILD)/placed.png $(IMAGES)/pca_tile_placed.png "make picture-tile"'
 
-# Top, with the placed tile as a macro
+# Top, with the routed tile as a macro
 
-TOP_SYNTH_LIBS = $(PLATFORM)/lib/$(PIXEL_SRAM)_slow_1p08V_125C.lib \
-  $(KIT_SRAM)/lib/$(BANK_SRAM)_slow_1p08V_125C.lib $(TILE_VIEWS)/pca_tile_slow.lib
-TOP_SYNTH_LEFS = $(PLATFORM)/lef/$(PIXEL_SRAM).lef $(KIT_SRAM)/lef/$(BANK_SRAM).lef $(TILE_VIEWS)/pca_tile.lef
+TOP_SYNTH_LIBS = $(KIT_SRAM)/lib/$(PIXEL_SRAM)_slow_1p08V_125C.lib \
+  $(KIT_SRAM)/lib/$(BANK_SRAM)_slow_1p08V_125C.lib $(TILE_HANDOFF)/pca_tile_slow.lib
+TOP_SYNTH_LEFS = $(KIT_SRAM)/lef/$(PIXEL_SRAM).lef $(KIT_SRAM)/lef/$(BANK_SRAM).lef $(TILE_HANDOFF)/pca_tile.lef
 
-synth-top: views-tile
+synth-top: finish-tile
 	$(STAGE) $@ --stamp $(TOP_BUILD)/synth/stamp --log $(TOP_BUILD)/synth/synth.log \
 	  --inputs $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(TOP_SYNTH_LIBS) \
-	    $(TILE_VIEWS)/pca_tile.lef \
+	    $(TILE_HANDOFF)/pca_tile.lef \
 	  --outputs $(TOP_BUILD)/synth/pca_top.v -- \
 	  $(SYNTH) top pca_top out $(TOP_BUILD)/synth rtl "$(TOP_RTL)" sdc constraints/pca_top_func.sdc \
 	    libs "$(TOP_SYNTH_LIBS)" lefs "$(TOP_SYNTH_LEFS)" blackbox pca_tile
@@ -89,14 +92,14 @@ synth-top: views-tile
 floorplan-top: synth-top
 	$(STAGE) $@ --stamp $(TOP_BUILD)/floorplan.stamp --log $(TOP_BUILD)/floorplan.log \
 	  --inputs $(TOP_BUILD)/synth/pca_top.v $(TOP_SDC) $(PNR_SCRIPTS) $(FLOW_DIR)/top/*.tcl \
-	    $(FLOW_DIR)/scan_swap.tcl $(TILE_VIEWS)/pca_tile.lef $(TILE_VIEWS)/pca_tile_slow.lib \
+	    $(FLOW_DIR)/scan_swap.tcl $(TILE_HANDOFF)/pca_tile.lef $(TILE_HANDOFF)/pca_tile_slow.lib \
 	  --outputs $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.def -- \
 	  $(PNR_ENV) LEVEL=top OUT=$(TOP_BUILD) $(PNR_TOP) $(FLOW_DIR)/top/floorplan.tcl
 
 place-top: floorplan-top
 	$(STAGE) $@ --stamp $(TOP_BUILD)/place.stamp --log $(TOP_BUILD)/place.log \
 	  --inputs $(TOP_BUILD)/floorplan.odb $(TOP_SDC) $(PNR_SCRIPTS) $(FLOW_DIR)/top/*.tcl \
-	    $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(TILE_VIEWS)/pca_tile_slow.lib \
+	    $(FLOW_DIR)/place.tcl $(FLOW_DIR)/clone.tcl $(FLOW_DIR)/scan_stitch.tcl $(TILE_HANDOFF)/pca_tile_slow.lib \
 	  --outputs $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def $(TOP_BUILD)/place.v -- \
 	  $(PNR_ENV) LEVEL=top OUT=$(TOP_BUILD) $(PNR_TOP) $(FLOW_DIR)/place.tcl
 
@@ -120,10 +123,11 @@ equiv-ci: ci-flow
 	$(EQUIV) --work $(FLOW_BUILD)/equiv/tile --top pca_tile --netlist $(TILE_BUILD)/place.v \
 	  --stages $(TILE_BUILD)/synth/stages --clock clk --lib $(CELL_LIB) $(TILE_RTL)
 
-# Constraints and taps of each level ahead of routing
+# Constraints and taps of each level ahead of routing, in folders of their own, apart
+# from those of a whole sign-off run
 early: place-tile place-top
-	signoff run signoff/pca_tile.toml --early $(TILE_BUILD)/place.def
-	signoff run signoff/pca_top.toml --early $(TOP_BUILD)/place.def
+	signoff run signoff/pca_tile.toml --early $(TILE_BUILD)/place.def --out build/signoff-early/pca_tile
+	signoff run signoff/pca_top.toml --early $(TOP_BUILD)/place.def --out build/signoff-early/pca_top
 
 # The placed levels against the floorplan and scan targets, and the bad case that the
 # check must refuse
@@ -132,3 +136,4 @@ check-floorplan: place-tile place-top
 	  --floorplan-def $(TILE_BUILD)/floorplan.def
 	python3 scripts/check_floorplan.py --level top --def $(TOP_BUILD)/place.def --tile-def $(TILE_BUILD)/place.def
 	python3 scripts/check_floorplan.py --expect-fail --level tile --def tests/floorplan/bad_tile.def
+	python3 scripts/check_floorplan.py --expect-fail --level top --def tests/floorplan/bad_top.def

@@ -21,9 +21,12 @@ foreach lib [dict get $macro_libs $corner] {
 }
 
 set_thread_count $::env(THREADS)
+source $::env(FLOW_DIR)/regions.tcl
 
-# Tool-specific additions, such as the checks that end a run
+# Tool-specific additions, such as the checks that end a run and the settings that a
+# loaded design keeps
 proc stage_checks {args} {}
+proc design_settings {} {}
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }

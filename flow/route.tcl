@@ -9,6 +9,7 @@ source $::env(FLOW_DIR)/corners.tcl
 set out $::env(OUT)
 
 read_db $out/cts.odb
+design_settings
 set db [ord::get_db]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -33,7 +34,8 @@ proc place_diode {net x y} {
 set core [$block getCoreArea]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
+      || [llength [$net getITerms]] == 0} {
     continue
   }
   set box [$bterm getBBox]
@@ -84,6 +86,7 @@ report_worst_slack -max > $out/global_route_summary.rpt
 report_worst_slack -min >> $out/global_route_summary.rpt
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+join_macro_regions
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -39,18 +39,31 @@ proc output_net {iterm name} {
   return $net
 }
 
-# A chain must not end on a synchronizer's first stage
-proc keep_off_end {chain pattern} {
-  set last [lindex $chain end]
-  if {![string match $pattern [$last getName]]} {
-    return $chain
+# A flip-flop with a real reset, not one whose reset pin a tie cell holds off
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
   }
-  for {set i [expr {[llength $chain] - 2}]} {$i >= 0} {incr i -1} {
-    if {![string match $pattern [[lindex $chain $i] getName]]} {
-      return [lreplace [linsert $chain end [lindex $chain $i]] $i $i]
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+      return 0
     }
   }
-  error "scan: every flip-flop of the chain is a synchronizer's first stage"
+  return 1
+}
+
+# The last flip-flop of a chain is never a synchronizer's first stage. Where the chain
+# ends at a port it also has a reset, so that the scan output is known from reset on in
+# function mode. The nearest fit to the end is moved there.
+proc end_chain {chain pattern {reset 1}} {
+  for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+    set inst [lindex $chain $i]
+    if {(!$reset || [has_reset $inst]) && ![string match $pattern [$inst getName]]} {
+      return [linsert [lreplace $chain $i $i] end $inst]
+    }
+  }
+  error "scan: no flip-flop of the chain can end it"
 }
 
 # Drive a port or a block's pin from the chain's last flip-flop, dropping a tie cell

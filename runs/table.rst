@@ -129,3 +129,53 @@ aside.
      - 55,559
      - not run
      - 888,236
+   * - :doc:`top_routability`, the flow as it was, routed globally without the tree
+     - global route, stopped
+     - +0.13
+     - 0
+     - -0.68
+     - 76,398
+     - not run
+     - 1,170,843
+   * - :doc:`top_routability`, crosstalk cures off
+     - global route, stopped
+     - +0.39
+     - 0
+     - -0.70
+     - 27,086
+     - not run
+     - 783,447
+   * - :doc:`top_routability`, the new floorplan (840 um centre, spines 170 and 115,
+       SRAMs facing the spine on the far side of their columns, register regions)
+     - placement
+     - +0.64
+     - 0
+     - -0.70
+     - 0.092
+     - not run
+     - 815,627
+   * - tile with the outline of the new floorplan (routed reports; hold at the fast
+       corner)
+     - route
+     - +0.99
+     - 0
+     - +0.06
+     - 1
+     - 0
+     - 332,046
+   * - :doc:`top_route`, first complete route (sign-off slack; hold at the fast corner)
+     - route
+     - +0.29
+     - 0
+     - +0.02
+     - 1,361
+     - 0
+     - 866,620
+   * - :doc:`top_route`, with the ECO (sign-off slack; hold at the fast corner)
+     - route and ECO
+     - +0.40
+     - 0
+     - +0.03
+     - 1,179
+     - 0
+     - 871,828

@@ -2,8 +2,8 @@
 """Hold a placed level and its flow settings to the floorplan and scan targets.
 
 Checks the tile's utilization, the keep-outs around macros and in the channels between
-tiles, the edge of every pin, the orientation of every macro, the scan chains and the
-routing layers. Exit 1 names every miss; with --expect-fail, the check itself must
+tiles, the edge of every pin, the orientation of every macro and the side that the SRAMs'
+pins face, the scan chains and their last flip-flops, and the routing layers. Exit 1 names every miss; with --expect-fail, the check itself must
 find a miss (for the case under tests/floorplan).
 """
 import argparse
@@ -31,7 +31,7 @@ def read_settings(level, root):
     environment = dict(os.environ)
     environment.setdefault("PDK_ROOT", "/opt/pdk")
     environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
-    environment.setdefault("TILE_VIEWS", f"{root}/build/flow/tile/views")
+    environment.setdefault("TILE_VIEWS", f"{root}/build/flow/tile/final")
     output = subprocess.run(["tclsh"], input=script, capture_output=True, text=True,
                             env=environment, check=True).stdout
     values = {}
@@ -58,6 +58,31 @@ def lef_sizes(paths):
                 if match and name:
                     sizes[name] = (float(match.group(1)), float(match.group(2)))
     return sizes, classes
+
+
+def pin_edges(paths):
+    """The long edge, bottom or top, that holds the signal pins of each macro in R0."""
+    edges = {}
+    for path in paths:
+        with open(path) as stream:
+            text = stream.read()
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if not size:
+                continue
+            half = float(size.group(2)) / 2
+            low = high = 0
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", body, re.S | re.M):
+                if re.search(r"USE\s+(POWER|GROUND)", pin_body):
+                    continue
+                for y0, y1 in re.findall(r"RECT\s+\S+\s+(\S+)\s+\S+\s+(\S+)", pin_body):
+                    if (float(y0) + float(y1)) / 2 < half:
+                        low += 1
+                    else:
+                        high += 1
+            if low or high:
+                edges[name] = "bottom" if low > high else "top"
+    return edges
 
 
 class Def:
@@ -245,6 +270,15 @@ def chain_from(design, net, scan_flops, buffers, stop):
     return chain, None
 
 
+def has_reset(design, flop):
+    """A flip-flop whose reset pin a net drives that no tie cell holds."""
+    net = design.term_net.get((flop, "RESET_B"))
+    if net is None:
+        return False
+    return not any(design.components.get(inst, ("",))[0].startswith("sg13g2_tie")
+                   for inst, _ in design.nets.get(net, []))
+
+
 def check_scan(design, settings, checker, level, tile_chains):
     scan_flops = {name for name, (master, _) in design.components.items() if master.startswith("sg13g2_sdfrbp")}
     buffers = {name for name, (master, _) in design.components.items() if re.match(r"sg13g2_(buf|inv)_", master)}
@@ -275,6 +309,9 @@ def check_scan(design, settings, checker, level, tile_chains):
             continue
         if chain and matches(chain[-1], [sync_pattern]):
             checker.check(False, "", f"scan: chain {index} ends on a synchronizer's first stage, {chain[-1]}")
+        ends_at_port = not (level == "top" and index < 8)
+        if chain and ends_at_port and not has_reset(design, chain[-1]):
+            checker.check(False, "", f"scan: chain {index} ends on {chain[-1]}, which has no reset")
         length = len(chain)
         if level == "top" and index < 8:
             tile_out = design.term_net.get((tiles[index // 2], f"scan_out[{index % 2}]"))
@@ -295,12 +332,28 @@ def check_scan(design, settings, checker, level, tile_chains):
     return lengths
 
 
-def check_macros(design, sizes, classes, settings, checker):
+def check_macros(design, sizes, classes, edges, settings, checker):
     macros = {name: placed for name, placed in design.components.items() if classes.get(placed[0]) == "BLOCK"}
     turned = [f"{name} ({placed[1][2] if placed[1] else 'unplaced'})" for name, placed in macros.items()
               if not placed[1] or placed[1][2] not in ("N", "FS")]
     checker.check(not turned, f"macros: all {len(macros)} in R0 or MX",
                   f"macros: {', '.join(turned)} not in R0 or MX")
+
+    # Every SRAM faces the tile row, its spine, with the edge that holds its pins
+    tiles = [box_of(placed, sizes) for placed in macros.values() if placed[0] == "pca_tile" and placed[1]]
+    srams = {name: placed for name, placed in macros.items() if placed[0].startswith("RM_IHPSG13") and placed[1]}
+    away = []
+    if tiles:
+        row_low, row_high = min(box[1] for box in tiles), max(box[3] for box in tiles)
+        for name, placed in srams.items():
+            box = box_of(placed, sizes)
+            native = edges.get(placed[0])
+            facing = native if placed[1][2] == "N" else {"bottom": "top", "top": "bottom"}.get(native)
+            wanted = "top" if box[3] <= row_low else "bottom" if box[1] >= row_high else None
+            if facing != wanted:
+                away.append(f"{name} (pins on its {facing} edge)")
+    checker.check(bool(tiles) and not away, f"macros: all {len(srams)} SRAMs face the spine with their pins",
+                  f"macros: {len(away)} SRAMs do not face the spine, such as {', '.join(away[:3]) or 'no tile row found'}")
     die = design.die
     outside = [name for name, placed in macros.items() if placed[1] and (
         lambda box: box[0] < die[0] or box[1] < die[1] or box[2] > die[2] or box[3] > die[3])(box_of(placed, sizes))]
@@ -347,6 +400,7 @@ def main():
         settings = read_settings(args.level, root)
         lefs = [os.path.join(platform, "sg13g2_stdcell.lef")] + settings.get("macro_lefs", [])
         sizes, classes = lef_sizes(lefs)
+        edges = pin_edges(settings.get("macro_lefs", []))
         design = Def(args.def_path)
         row_height = sizes["sg13g2_inv_1"][1]
         if args.level == "tile":
@@ -368,7 +422,7 @@ def main():
             tile_chains = check_scan(tile, tile_settings, tile_checker, "tile", {}) or {}
         check_scan(design, settings, checker, args.level, tile_chains)
         if args.level == "top":
-            check_macros(design, sizes, classes, settings, checker)
+            check_macros(design, sizes, classes, edges, settings, checker)
     except (OSError, KeyError, IndexError, ValueError, AttributeError, subprocess.CalledProcessError) as error:
         checker.misses.append(f"the check could not run: {type(error).__name__}: {error}")
 

@@ -1,23 +1,30 @@
 # Karibibite-PCA top level: how it is built, beside its locked limits
 include = "signoff/pca_top.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/flow/top/synth/pca_top.v"
 def = "build/flow/top/final.def"
 gds = "build/flow/top/final.gds"
 
+# The pixel SRAM takes the kit's views, as the layout does: the flow platform's copy of
+# its Liberty, found first otherwise, gives its outputs a capacitance limit of 6.4e-14 pF
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The routed tile's hand-off views, whose Liberty carries its clock insertion delay
 [[macro]]
 name = "pca_tile"
-lef = "build/flow/tile/views/pca_tile.lef"
+lef = "build/flow/tile/final/pca_tile.lef"
 gds = "build/flow/tile/final.gds"
-lib = { slow = "build/flow/tile/views/pca_tile_slow.lib", typical = "build/flow/tile/views/pca_tile_typ.lib", fast = "build/flow/tile/views/pca_tile_fast.lib" }
+lib = { slow = "build/flow/tile/final/pca_tile_slow.lib", typical = "build/flow/tile/final/pca_tile_typ.lib", fast = "build/flow/tile/final/pca_tile_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -1,7 +1,6 @@
 # Tile clock tree, routing and finishing settings, by stage of the flow
 set dont_use {sg13g2_dlygate* sg13g2_sighold sg13g2_lgcp_1 sg13g2_ebufn* sg13g2_einvn*}
 set hold_cells {sg13g2_dlygate*}
-set scan_case_ports {scan_en test_mode}
 set port_buffer sg13g2_buf_2
 
 # Clock tree

@@ -4,6 +4,7 @@ set out $::env(OUT)
 
 read_verilog $out/synth/$design.v
 link_design $design
+design_settings
 read_sdc $sdc_func
 
 # Cell area with every flip-flop at its scan twin's size

@@ -13,7 +13,7 @@ set west [serpentine [lrange $flops 0 [expr {$half - 1}]] $centre_x $scan_band]
 set east [serpentine [lrange $flops $half end] $centre_x $scan_band]
 
 foreach index {0 1} chain [list $west $east] {
-  set chain [keep_off_end $chain $sync_first_stage]
+  set chain [end_chain $chain $sync_first_stage]
   stitch $index $chain [[$block findBTerm "scan_in\[$index\]"] getNet] [$block findBTerm "scan_out\[$index\]"]
   puts "scan: chain $index holds [llength $chain] flip-flops"
 }

@@ -16,8 +16,8 @@ set core_margin_y 3.78
 # The top's column around a tile (pixel SRAM pair with its pin channel, north spine,
 # south spine, bank pair with its pin channel, halos) and the die's width beside
 # the four tiles (centre column, two channels, west and east strips)
-set column_stack [expr {2 * 118.78 + 50 + 60 + 100 + 2 * 136.97 + 50 + 40}]
-set row_extra [expr {400 + 2 * 30 + 2 * 30}]
+set column_stack [expr {2 * 118.78 + 50 + 115 + 170 + 2 * 136.97 + 50 + 40}]
+set row_extra [expr {840 + 2 * 30 + 2 * 30}]
 set die_aspect 4.0
 
 # Pins
@@ -36,6 +36,8 @@ set strap_m5 {width 1.84 pitch 37.8 offset 9.45}
 set routing_layers Metal2-Metal5
 set setup_margin 0.1
 set place_density 0.66
+set scan_case_ports {scan_en test_mode}
+set register_clones 0
 
 # Scan
 set scan_chains 2

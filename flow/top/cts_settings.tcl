@@ -1,7 +1,6 @@
 # Top clock tree, routing and finishing settings, by stage of the flow
 set dont_use {sg13g2_dlygate* sg13g2_sighold sg13g2_lgcp_1 sg13g2_ebufn* sg13g2_einvn*}
 set hold_cells {sg13g2_dlygate*}
-set scan_case_ports {scan_en test_mode}
 set port_buffer sg13g2_buf_2
 
 # Clock tree. The SRAM clock pins hang on an early branch 0.7 ns ahead of the registers
@@ -16,6 +15,9 @@ set early_branch_lead 0.7
 # Repair. The SRAM inputs ask for 0.1 ns of hold margin, which is given everywhere.
 set setup_margin 0.0
 set hold_margin 0.1
+# The ECO repairs slew and load with 10% in hand: sign-off's extraction reads the SRAM
+# input slews up to 4% above the layout tool's
+set design_margin 10
 
 # Routing, with TopMetal1 above the tiles. The stage stops at global route below
 # -0.4 ns of setup slack.

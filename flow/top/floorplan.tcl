@@ -4,6 +4,7 @@ set out $::env(OUT)
 
 read_verilog $out/synth/$design.v
 link_design $design
+design_settings
 read_sdc $sdc_func
 
 set db [ord::get_db]
@@ -51,9 +52,10 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 set_routing_layers -signal $routing_layers
 
 # Macros by master and index. Column t holds pixel SRAMs 2t and 2t+1, banks 2t and 2t+1
-# and tile t. In each pair the upper SRAM stands in R0 and the lower one in MX, so
-# both pin rows face the channel between them. The SRAMs sit on the column's side
-# towards the centre, which leaves the other side for the wires out of the channel.
+# and tile t. The SRAMs sit on the column's side away from the centre. Every bus of a
+# column runs to the centre column, and an SRAM leaves only Metal5 and TopMetal1 to
+# cross it, so the part of the column next to the centre, where the buses meet, is
+# kept open on every layer.
 proc by_index {master} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -70,27 +72,52 @@ proc place_fixed {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+# Orientation that turns the long edge with the signal pins north or south. Every pin
+# of the kit's SRAMs is on one long edge, so both SRAMs of a pair face the spine: the
+# one next to the spine puts its registers and wires straight into it, and the pin
+# channel between the two carries the other one's alone.
+proc facing {master side} {
+  set bottom 0
+  set top 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      set box [$mpin getBBox]
+      if {[$box yMin] + [$box yMax] < [$master getHeight]} {
+        incr bottom
+      } else {
+        incr top
+      }
+    }
+  }
+  expr {($bottom > $top) == ($side eq "south") ? "R0" : "MX"}
+}
+
 set tiles [by_index pca_tile]
 set pixels [by_index $pixel_sram]
 set banks [by_index $bank_sram]
 if {[llength $tiles] != 4 || [llength $pixels] != 8 || [llength $banks] != 8} {
   error "floorplan: expected 4 tiles, 8 pixel SRAMs and 8 banks, found [llength $tiles], [llength $pixels], [llength $banks]"
 }
+set pixel_orientation [facing [$db findMaster $pixel_sram] south]
+set bank_orientation [facing [$db findMaster $bank_sram] north]
 
 foreach column {0 1 2 3} {
   set x [lindex $column_x $column]
   place_fixed [lindex $tiles $column] $x $tile_y R0
-  if {$column < 2} {
+  if {$column >= 2} {
     set pixel_x [snap [expr {$x + $tile_width - $pixel_width}] $site_width]
     set bank_x [snap [expr {$x + $tile_width - $bank_width}] $site_width]
   } else {
     set pixel_x $x
     set bank_x $x
   }
-  place_fixed [lindex $pixels [expr {2 * $column}]] $pixel_x $pixel_low_y MX
-  place_fixed [lindex $pixels [expr {2 * $column + 1}]] $pixel_x $pixel_high_y R0
-  place_fixed [lindex $banks [expr {2 * $column}]] $bank_x $bank_high_y R0
-  place_fixed [lindex $banks [expr {2 * $column + 1}]] $bank_x $bank_low_y MX
+  place_fixed [lindex $pixels [expr {2 * $column}]] $pixel_x $pixel_low_y $pixel_orientation
+  place_fixed [lindex $pixels [expr {2 * $column + 1}]] $pixel_x $pixel_high_y $pixel_orientation
+  place_fixed [lindex $banks [expr {2 * $column}]] $bank_x $bank_high_y $bank_orientation
+  place_fixed [lindex $banks [expr {2 * $column + 1}]] $bank_x $bank_low_y $bank_orientation
 }
 
 # Keep-outs: no rows near a macro, and none in the channels between tiles
@@ -108,6 +135,59 @@ foreach west {0 2} {
 }
 
 source $::env(FLOW_DIR)/scan_swap.tcl
+
+# Pin and capture registers beside their SRAM. The registers on an SRAM's pins, and
+# the clock gates that clock them, are held to a strip of rows in front of its pin
+# edge, a region named after the SRAM. Left free, the placer drew them towards the logic in the centre column, so
+# that each SRAM pin and its register crossed the spine on two wires.
+proc sram_registers {sram} {
+  set found {}
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {[string match sg13g2_sdf* [[$inst getMaster] getName]]
+          && [[$other getMTerm] getName] in {D Q}} {
+        dict set found [$inst getName] $inst
+      }
+    }
+  }
+  foreach inst [dict values $found] {
+    set clock [[$inst findITerm CLK] getNet]
+    foreach other [$clock getITerms] {
+      set gate [$other getInst]
+      if {[$other isOutputSignal] && [string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+        dict set found [$gate getName] $gate
+      }
+    }
+  }
+  dict values $found
+}
+
+foreach sram [concat $pixels $banks] {
+  set box [$sram getBBox]
+  set master [$sram getMaster]
+  set orientation [$sram getOrient]
+  set pins_south [expr {[facing $master south] eq $orientation}]
+  if {$pins_south} {
+    set high [expr {[$box yMin] - $sram_halo * 1000}]
+    set low [expr {$high - $pin_register_depth * 1000}]
+  } else {
+    set low [expr {[$box yMax] + $sram_halo * 1000}]
+    set high [expr {$low + $pin_register_depth * 1000}]
+  }
+  set region [odb::dbRegion_create $block [$sram getName]]
+  odb::dbBox_create $region [$box xMin] [expr {int($low)}] [$box xMax] [expr {int($high)}]
+  set registers [sram_registers $sram]
+  foreach inst $registers {
+    $region addInst $inst
+  }
+  puts "floorplan: [llength $registers] registers and clock gates of [$sram getName] in front of its pins"
+}
+join_macro_regions
 
 # Pins: clock, reset and pixel stream at the north centre over ingest, results at the
 # south centre over the output stage, ring and scan on the west edge by the ring node

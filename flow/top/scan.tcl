@@ -17,7 +17,7 @@ set tiles [lmap entry [lsort -integer -index 0 [lmap inst [$block getInsts] {
 set count [llength $flops]
 for {set chain 0} {$chain < 8} {incr chain} {
   set group [lrange $flops [expr {$chain * $count / 8}] [expr {($chain + 1) * $count / 8 - 1}]]
-  set group [keep_off_end [serpentine $group 0.0 $scan_band] $sync_first_stage]
+  set group [end_chain [serpentine $group 0.0 $scan_band] $sync_first_stage 0]
   set tile [lindex $tiles [expr {$chain / 2}]]
   set tile_chain [expr {$chain % 2}]
   stitch $chain $group [[$block findBTerm "scan_in\[$chain\]"] getNet] [$tile findITerm "scan_in\[$tile_chain\]"]
@@ -26,6 +26,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
   puts "scan: chain $chain holds [llength $group] flip-flops, then chain $tile_chain of [$tile getName]"
 }
 
-set ring [keep_off_end [serpentine [scan_flops ring_clk] 0.0 $scan_band] $sync_first_stage]
+set ring [end_chain [serpentine [scan_flops ring_clk] 0.0 $scan_band] $sync_first_stage]
 stitch 8 $ring [[$block findBTerm "scan_in\[8\]"] getNet] [$block findBTerm "scan_out\[8\]"]
 puts "scan: chain 8 holds [llength $ring] flip-flops"
