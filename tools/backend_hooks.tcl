@@ -20,3 +20,13 @@ check_run -allow CTS-9357
 # loses the second clock's delay on its first set_input_delay (STA-9738) and gets it back
 # on the next, which has -add_delay.
 check_run -allow STA-9738
+
+# The abstract of a hardened block carries no antenna areas, so the antenna check takes
+# its input pins for no gates (ANT-9312). The block puts a diode beside each of its own
+# inputs, which covers the gates behind those pins.
+check_run -allow ANT-9312
+
+# The top's timing views leave out exceptions with -to (LPN-0006). Its only ones bound
+# the crossings between clk and ring_clk, so a port path that crosses between the two
+# clocks is modelled tighter than the constraints ask, which errs on the safe side.
+check_run -allow LPN-0006
