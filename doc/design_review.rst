@@ -67,8 +67,10 @@ Bench runs are those of :doc:`verification`.
    * - R6
      - serious
      - A 4.1 by 1.05 mm outline cannot hold the column floorplan.
-     - Outline derived from the column stack, about 5.1 by 1.28 mm, fixed at
-       RTL freeze from the measured tile area.
+     - Outline derived from the column stack, fixed at RTL freeze from the
+       measured tile area. The first routes showed the plan's 400 um centre
+       column and 60 and 100 um spines too small for the measured logic and
+       buses, so the stack now gives 5.61 by 1.40 mm (``runs/top_routability.rst``).
      - trial floorplans and placements of both levels in runs/; the floorplan
        check
    * - R7

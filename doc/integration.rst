@@ -43,7 +43,7 @@ The corners are the kit's: slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 Outline and pins
 ----------------
 
-The die is 5,110.56 by 1,277.64 um (4:1), derived in :doc:`floorplan`. Its long
+The die is 5,609.76 by 1,402.38 um (4:1), derived in :doc:`floorplan`. Its long
 north edge abuts the front end and its long south edge faces the compressor
 across a channel. Neither long edge can move.
 

@@ -154,12 +154,12 @@ aside.
      - 0.092
      - not run
      - 815,627
-   * - tile with the outline of the new floorplan (routed reports; hold at the fast
+   * - tile with the outline of the new floorplan (sign-off slack; hold at the fast
        corner)
      - route
-     - +0.99
+     - +0.97
      - 0
-     - +0.06
+     - +0.08
      - 1
      - 0
      - 332,046

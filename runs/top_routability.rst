@@ -148,21 +148,21 @@ without the clock tree. Spines are south and north.
      - 45,523
      - 310
    * - **the flow now**: tile re-derived, 840 um centre, spines 170 and 115, SRAMs on
-       the far side and facing the spine, straps at 30 um
-     - +0.63
-     - 45,765
-     - 470
+       the far side and facing the spine, straps at 30 um, register copies
+     - +0.64
+     - 45,759
+     - 550
 
 The outline follows from these in the floorplan document. The die grows from 5,110.56
 by 1,277.64 um to 5,609.76 by 1,402.38 um (4:1, 20% more area), and the tile becomes
 1,152.48 by 464.94 um at the same 58%.
 
-After the clock tree, the routing stage's global route ends with 1,361 of overflow
+After the clock tree, the routing stage's global route ends with 1,179 of overflow
 against the adjusted capacity, every one of it on a gcell edge that still has free
-tracks::
+tracks, and no part of the die over its real tracks::
 
-   Total          3522343       1112764           31.59%             5 /  5 / 1361
-   [INFO GRT-9011] Tightest area (1771.2, 1108.8) (1800.0, 1137.6) um: 111% of what
+   Total          3522343       1102977           31.31%             4 /  4 / 1179
+   [INFO GRT-9011] Tightest area (1598.4, 1094.4) (1627.2, 1123.2) um: 111% of what
    detailed routing can fill; 0.0% of the die is above 100%.
 
 Detailed routing then ended with no marker (see :doc:`top_route`).

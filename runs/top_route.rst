@@ -117,7 +117,15 @@ Sign-off
 
 The worst setup path runs from a bank's capture register through the crossbar to
 another bank's write register; the worst hold is on the scan input of a pixel write
-register next to a broadcast copy.
+register next to a broadcast copy. Sign-off's routing and antenna checks also passed
+on the top (``--only routing,antenna``, 7.72 m of wire), and the project's pipeline
+slack table, on the routed and extracted levels, gives every stage of both fixed
+pipelines a positive slack at the slow corner, the least +0.43 ns at angle stage 3
+and +0.83 ns at the rotation's write register. The broadcast stage has its 152 ends
+(38 bits in four places) at +2.21 ns.
+
+The tile, rebuilt for its new outline, passed sign-off's slack, electrical, clocks,
+routing and antenna checks: setup +0.971 ns, hold +0.078 ns.
 
 Run times on 8 threads: synthesis 18 s, floorplan 3 s, placement 35 s, clock tree
 27 s, routing 264 s (detailed routing about 200 s), ECO 30 s, finishing with three
@@ -146,8 +154,7 @@ Sign-off's three checks took 5 to 6 minutes.
 Not run
 -------
 
-The design rule and layout-versus-schematic decks, the grid, drop and power checks
-and the rest of sign-off were not run on this GDS, and neither was flat timing across
-the levels. The tile's own sign-off was not repeated for its new outline; its
-routed reports give setup +0.99 ns and hold +0.06 ns at the fast corner, with no
-router marker.
+The design rule and layout-versus-schematic decks, the grid, drop and power checks,
+equivalence of the routed top with its clones, and the rest of sign-off were not run
+on this GDS, and neither were flat timing across the levels and the four-state and
+scan shift simulations of the routed netlists.
