@@ -131,7 +131,9 @@ foreach candidate $candidates {
         [$copy findITerm $pin] connect [$iterm getNet]
       }
     }
-    set net [odb::dbNet_create $block ${name}_$column]
+    # A net of the copy's own name would share the Verilog name space with the
+    # instance, so the net takes a suffix
+    set net [odb::dbNet_create $block ${name}_${column}_q]
     [$copy findITerm Q] connect $net
     place_at $copy [centroid $loads]
     foreach iterm $loads {
