@@ -358,3 +358,13 @@ is known from reset on in function mode, where the four-state check reads it, an
 never on a synchronizer's first stage. The stitching moves the nearest such
 flip-flop to the end. Chains 0 to 7 end in the tiles, so the tile's two chains end
 that way.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d239698, the last change to ``rtl/``. From there on
+the outline is fixed from the measured figures above: a tile cell area of
+305,211 um2 with scan flip-flops (15,915 cells, 2,777 flip-flops), a tile of
+1,152.48 by 464.94 um at 58% utilization, and a top die of 5,609.76 by
+1,402.38 um at 4:1. Later changes to the RTL need a reason from a report, a
+review or a failing test, and move the outline only through this derivation.
