@@ -37,7 +37,7 @@ sdc = ["constraints/pca_top_shift.sdc"]
 # Scan flip-flops are swapped in and stitched by the layout flow
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flip-flop for its scan twin after the floorplan, stitches chains 0 to 7 through the tiles' chains and chain 8 through the ring node"
 
@@ -66,3 +66,9 @@ reason = "four-phase handshakes between clk and ring_clk, each level through pca
 scheme = "qualified"
 from = ["u_ring.config_hold", "u_config.snapshot"]
 reason = "the configuration holding register and the status snapshot change only while no transfer is open, and the far side loads them behind its synchronized acknowledge or request"
+
+# The top two bits of each 16-bit sample lane carry no data
+[[allow]]
+what = "unread_input"
+names = ["pix_tdata[14]", "pix_tdata[15]", "pix_tdata[30]", "pix_tdata[31]", "pix_tdata[46]", "pix_tdata[47]", "pix_tdata[62]", "pix_tdata[63]"]
+reason = "samples are 14 bits in 16-bit lanes, and the interface ignores bits 15 and 14 of each lane"

@@ -7,7 +7,8 @@ add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-define_pdn_grid -name core -voltage_domains CORE
+# The TopMetal1 straps are the block's supply pins, where the chip grid drops onto it
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width [dict get $strap_tm1 width] \
   -pitch [dict get $strap_tm1 pitch] -offset [dict get $strap_tm1 offset]
