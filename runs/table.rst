@@ -179,3 +179,19 @@ aside.
      - 1,179
      - 0
      - 871,828
+   * - :doc:`tile_signoff_pass`, whole sign-off (hold at the fast corner)
+     - sign-off, PASS
+     - +0.97
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 333,634
+   * - :doc:`top_supply_pins` (layout tool; hold at the slow corner)
+     - route and ECO
+     - +0.46
+     - 0
+     - +0.25
+     - not read
+     - 0
+     - not read

@@ -8,13 +8,44 @@ about the previous frame's means, diagonalizes it with a parallel Jacobi method
 eigenvectors to the spectral compressor. It is hardened on IHP SG13G2 at 133 MHz
 as four copies of one tile (`pca_tile`) and a top level (`pca_top`) with 16 SRAMs.
 
-![Routed tile](doc/images/pca_tile_routed.png)
+![Routed top level: four tiles around the centre column, pixel SRAMs north, matrix banks south](doc/images/pca_top_routed.png)
 
-**Status: not signed off.** FIGURES_STATUS
+**Status: not signed off.** The tile passed a whole run of the sign-off
+command (SIGNOFF PASS, `runs/tile_signoff_pass.rst`) on a layout that the flow
+has since rebuilt for the top's new column stack, so it must pass again on the
+final layout. The top is routed with no router marker and its timing checks
+pass, but its first whole sign-off run is still open; every miss stands in
+`signoff/pending`. The RTL is frozen at commit d239698 (`doc/floorplan.rst`).
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures are from commit f5a5308 (layout) and d239698 (RTL) unless a row names
+another run. Timing is the sign-off command's, on extracted wires, at the slow
+corner (1.08 V, 125 C) for setup and the fast corner for hold, with 5% OCV.
+
+| target | required | measured |
+|---|---|---|
+| core clock, setup at slow corner | 7.5 ns, 225 ps uncertainty | tile +0.971 ns, top +0.40 ns slack (`runs/tile_signoff_pass.rst`, `runs/top_route.rst`) |
+| hold, fast corner | 50 ps uncertainty | tile +0.078 ns, top +0.034 ns slack |
+| flat timing across the levels | met | setup +0.428 ns, hold +0.097 ns (`make check-flat-timing`) |
+| ring clock | 25 MHz, asynchronous | 40 ns, crossings by handshake (sign-off crossings: pass) |
+| modes | func and shift | both timed at both corners (sign-off slack: pass at both levels) |
+| frame of 16,384 pixels | at most 720,000 cycles | 699,112 (bench workload run) |
+| accumulation | 36 cycles a pixel | 36 |
+| angle latency | at most 22 cycles | 21, on every frame |
+| rotation latency | at most 9 cycles | 7, on every frame |
+| pipeline stages, slow corner | every stage positive | least +0.428 ns (`runs/pipeline_slack.rst`) |
+| multipliers per tile | 2 to 4 | 4 |
+| placed cells | about 74,000 (estimate) | tile 18,718, top 50,677, 125,549 in all; 15,915 and 35,394 synthesized |
+| outline | 4:1, fixed at RTL freeze | 5,609.76 x 1,402.38 um (`doc/floorplan.rst`) |
+| tile utilization | 58% | 58.0% at the floorplan, 63.4% routed |
+| channels between partitions | at most 30 um | 30 um |
+| layers | tile Metal1 to Metal5, top to TopMetal1 | as required, TopMetal2 unused |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.04%; top open |
+| DRC, LVS | clean | tile clean; top open |
+| bench run time | 40 s aimed at | 76 s (`signoff/pending`) |
+| mutants | 85% and 70% | 28 of 30 and 18 of 20 |
+| coverage | 90% of lines and branches | 100% and 100% (tile), pass at the top |
 
 ## Building and testing
 
