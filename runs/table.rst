@@ -195,3 +195,11 @@ aside.
      - not read
      - 0
      - not read
+   * - :doc:`top_signoff_first`, whole sign-off, stopped in drc (hold at the fast corner)
+     - sign-off, FAIL
+     - +0.40
+     - 0
+     - +0.03
+     - 0
+     - 0
+     - 871,828
