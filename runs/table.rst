@@ -200,6 +200,6 @@ aside.
      - +0.40
      - 0
      - +0.03
-     - 0
+     - 1,179
      - 0
      - 871,828
