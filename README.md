@@ -13,9 +13,11 @@ as four copies of one tile (`pca_tile`) and a top level (`pca_top`) with 16 SRAM
 **Status: not signed off.** The tile passed a whole run of the sign-off
 command (SIGNOFF PASS, `runs/tile_signoff_pass.rst`) on a layout that the flow
 has since rebuilt for the top's new column stack, so it must pass again on the
-final layout. The top is routed with no router marker and its timing checks
-pass, but its first whole sign-off run is still open; every miss stands in
-`signoff/pending`. The RTL is frozen at commit d239698 (`doc/floorplan.rst`).
+final layout. The top is routed with no router marker. Its first whole sign-off
+run (`runs/top_signoff_first.rst`) passed 21 checks, timing, gate-level
+simulation, mutants and routing among them, and was stopped in DRC; grid,
+drop, equivalence, structure and LVS are open. Every miss stands in
+`signoff/pending` with its cause. The RTL is frozen at commit d239698 (`doc/floorplan.rst`).
 
 ## Targets and results
 
