@@ -19,8 +19,15 @@ set_dont_use $dont_use
 
 # Every port meets the logic through a buffer of its own beside the pin. An input that
 # loads nothing keeps none, since the buffer's output would be a timing end that no
-# path reaches (the unused upper bits of each pixel lane).
+# path reaches (the unused upper bits of each pixel lane). buffer_ports skips an input
+# that case analysis holds constant, so the level's long scan control nets are freed first.
+if {[info exists buffered_case_ports]} {
+  unset_case_analysis [get_ports $buffered_case_ports]
+}
 buffer_ports -buffer_cell $port_buffer
+if {[info exists buffered_case_ports]} {
+  set_case_analysis 0 [get_ports $buffered_case_ports]
+}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {

@@ -55,6 +55,8 @@ set routing_layers Metal2-TopMetal1
 set setup_margin 0.1
 set place_density 0.60
 set scan_case_ports {scan_en test_mode}
+# Scan controls that get a port buffer too: test_mode runs the die's length to the tiles
+set buffered_case_ports {scan_en test_mode}
 
 # Register clones: a register whose data loads lie over this span apart, in the columns
 # of more than one tile, and whose path has less than a quarter of the period to spare
