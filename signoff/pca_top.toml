@@ -36,10 +36,10 @@ sdc = ["constraints/pca_top_shift.sdc"]
 
 # Scan flip-flops are swapped in and stitched by the layout flow
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "pca_tile/scan_in[0]" = 0, "pca_tile/scan_in[1]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps every flip-flop for its scan twin after the floorplan, stitches chains 0 to 7 through the tiles' chains and chain 8 through the ring node"
+reason = "the layout flow swaps every flip-flop for its scan twin after the floorplan, stitches chains 0 to 7 through the tiles' chains and chain 8 through the ring node; the RTL ties each tile's scan inputs low, the layout drives them from the top's part of a chain, and the tile reads them only while scan_en is high"
 
 # Resets, each released by a two-stage synchronizer in its own domain
 [[crossing]]
@@ -72,3 +72,8 @@ reason = "the configuration holding register and the status snapshot change only
 what = "unread_input"
 names = ["pix_tdata[14]", "pix_tdata[15]", "pix_tdata[30]", "pix_tdata[31]", "pix_tdata[46]", "pix_tdata[47]", "pix_tdata[62]", "pix_tdata[63]"]
 reason = "samples are 14 bits in 16-bit lanes, and the interface ignores bits 15 and 14 of each lane"
+
+# The deck's extra rules run one script at a time on one core, over an hour on this die,
+# and a release of a block over 10,000 cells leaves them out as well
+[decks]
+extra_rules = false
