@@ -203,3 +203,12 @@ aside.
      - 1,179
      - 0
      - 871,828
+   * - :doc:`tile_signoff_final`, whole sign-off on the final layout (hold at the
+       fast corner)
+     - sign-off, PASS
+     - +0.97
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 333,634

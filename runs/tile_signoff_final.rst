@@ -1,0 +1,31 @@
+Tile, whole sign-off on the final layout
+========================================
+
+The third whole run of the sign-off command on ``signoff/pca_tile.toml``, with
+``-j 8 --record``, on the tile as the flow of commit 94a7762 builds it (the
+outline of the new column stack, 1,152.48 x 464.94 um). The flow was run from a
+clean stamp first (``make finish-tile``, 4 threads) and nothing wrote to the
+tile's build folder during the run. It took 19 minutes.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 180 s
+   PASS  lvs          9 of 9 items passed, 336 s
+   PASS  bench        11 of 11 items passed, 374 s
+           note: the runs took 77 s in all; over 40 s makes gatesim and mutants slow
+   PASS  gatesim      16 of 16 items passed, 972 s
+   PASS  ir           2 of 2 items passed, 988 s
+   PASS  mutants      2 of 2 items passed, 993 s
+   PASS  drc          3 of 3 items passed, 1126 s
+   SIGNOFF PASS pca_tile: 27 passed; not applicable: frozen, macros, rebuilt,
+   levels, goals, faults, record
+
+Every figure equals the earlier pass (:doc:`tile_signoff_pass`): setup slack
++0.971 ns at the slow corner, hold slack +0.078 ns at the fast corner, 17.3 mW
+on the workload, static drop 0.04%, 0 DRC markers, and the record in
+``runs/signoff.csv`` is unchanged. The flow repeats exactly at a fixed thread
+count (a rerun of the clock-tree stage gave the same database byte for byte),
+and the tile's settings (flow/tile/) have not changed since that pass.
+
+This GDS is the one that the top merges, so the top's ``levels`` and ``lvs``
+checks can now find the tile's pass.
