@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= 8
 
 export PDK_ROOT FLOW_HOME
 
-.PHONY: all ci test model-test bench bench-tile signoff handoff clean
+.PHONY: all ci test model-test bench bench-tile signoff feed-points handoff clean
 
 all: place-tile place-top
 
@@ -40,10 +40,16 @@ test: ci
 
 # Whole sign-off from a clean checkout, one level at a time, tile first, then the
 # project's own checks
-signoff: finish-tile finish-top
+signoff: finish-tile finish-top feed-points
 	$(SIGNOFF) run signoff/pca_tile.toml
 	$(SIGNOFF) run signoff/pca_top.toml
 	$(MAKE) checks
+
+# Supply feed points of the top's static drop, where the chip's TopMetal2 grid crosses
+# the top's TopMetal1 straps
+feed-points: finish-top
+	$(PYTHON) scripts/feed_points.py --def build/flow/top/final.def --pitch 100 --offset 25 \
+	  --out signoff/pca_top.feed.toml
 
 # Views for chip integration, from the finished databases
 HANDOFF = build/handoff

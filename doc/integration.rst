@@ -104,6 +104,14 @@ top's TopMetal1 pins down to the tiles' Metal5 pins and the top's cells, and
 1% inside each tile. Both shares are measured from the engine's own supply
 pins, so the chip's grid must deliver the supply at those pins.
 
+The top's drop is judged with the supply fed only where a chip grid crosses the
+TopMetal1 straps: TopMetal2 straps running east and west, one of each net every
+100 um (VDD at y = 25 um, VSS 50 um above it), each with a via onto every
+TopMetal1 strap of its net that it crosses. ``make feed-points`` writes those
+crossings (1,608 for VDD and 1,596 for VSS) from the routed DEF into
+``signoff/pca_top.feed.toml``. A chip grid with a coarser pitch than 100 um
+must be checked again with its own crossings.
+
 Scan
 ----
 

@@ -1,5 +1,5 @@
 # Karibibite-PCA top level: how it is built, beside its locked limits
-include = "signoff/pca_top.limits.toml"
+include = ["signoff/pca_top.limits.toml", "signoff/pca_top.feed.toml"]
 design = "design.json"
 patience = 3
 
