@@ -3,14 +3,16 @@ set dont_use {sg13g2_dlygate* sg13g2_sighold sg13g2_lgcp_1 sg13g2_ebufn* sg13g2_
 set hold_cells {sg13g2_dlygate*}
 set port_buffer sg13g2_buf_2
 
-# Clock tree. The SRAM clock pins hang on an early branch 0.7 ns ahead of the registers
-# around them, which recovers the read stage and meets the SRAM input hold.
+# Clock tree. The SRAM clock pins hang on an early branch about 0.7 ns ahead of the
+# registers around them, which recovers the read stage and meets the SRAM input hold.
+# The tree overshoots the lead that it is asked for by 0.03 to 0.22 ns, so it is asked
+# for 0.6 ns.
 set cts_cluster_size 8
 set cts_root_buffer sg13g2_buf_16
 set cts_max_skew 0.3
 set early_branch_cells RM_IHPSG13_*
 set early_branch_pins {A_CLK B_CLK}
-set early_branch_lead 0.7
+set early_branch_lead 0.6
 
 # Repair. The SRAM inputs ask for 0.1 ns of hold margin, which is given everywhere.
 set setup_margin 0.0
