@@ -212,3 +212,12 @@ aside.
      - 0
      - 0
      - 333,634
+   * - :doc:`top_sram_lead`, SRAM branch asked for 0.6 ns (sign-off slack; hold at
+       the fast corner)
+     - route and ECO
+     - +0.29
+     - 0
+     - +0.07
+     - not read
+     - 0
+     - 879,920
