@@ -31,11 +31,11 @@ The whole top flow was run again from the floorplan (4 threads).
    * - setup slack, layout tool
      - +0.47 ns
      - +0.48 ns
-   * - setup slack, sign-off
+   * - setup slack, sign-off (from its electrical check's report)
      - +0.178 ns
      - +0.286 ns
    * - hold slack, sign-off, fast corner
-     - +0.085 ns
+     - not read
      - +0.069 ns
    * - least pipeline stage slack (runs/pipeline_slack.rst)
      - not run
