@@ -66,7 +66,9 @@ handoff: finish-tile finish-top
 	    cp $$dir/final_$$corner.spef $(HANDOFF)/$${name}_$$corner.spef; \
 	  done; \
 	done
+	cp constraints/pca_tile_func.sdc constraints/pca_tile_shift.sdc $(HANDOFF)/
 	cp constraints/pca_top_func.sdc constraints/pca_top_shift.sdc $(HANDOFF)/
+	cp runs/pipeline_slack.rst $(HANDOFF)/
 
 clean:
 	rm -rf build/flow build/signoff build/signoff-ci
