@@ -316,10 +316,12 @@ Resets
      - Clears the ring register, ``ring_sdo``, a pending update and the ring
        side of both handshakes, and returns the configuration holding register
        to its defaults (``size`` 14, ``enable`` 0). The holding register is
-       loaded with the defaults only while the core has no fetch open, so a
-       fetch never samples a changing word. The status holding register keeps
-       its value. The core is not disturbed: an open fetch or push waits and
-       completes after the release, and the next fetch brings the defaults.
+       loaded with the defaults only while the ring side sees no fetch request,
+       so a fetch never samples a changing word. A fetch whose request is still
+       in the ring side's synchronizer when the defaults load brings the
+       defaults, whole. The status holding register keeps its value. The core
+       is not disturbed: an open fetch or push waits and completes after the
+       release, and the next fetch brings the defaults.
 
 Each reset must be held low for at least 160 ns, which is four ``ring_clk``
 periods and 22 ``clk`` periods. That covers the two-stage reset synchronizer of
