@@ -87,7 +87,7 @@
       "tests/cases/reset_sweep",
       "tests/cases/status"
     ],
-    "seconds": 38,
+    "seconds": 51,
     "timescale": "1ns/1ps",
     "defines": [
       "FUNCTIONAL"

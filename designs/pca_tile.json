@@ -73,7 +73,7 @@
       "tests/cases/reset_sweep",
       "tests/cases/status"
     ],
-    "seconds": 50,
+    "seconds": 51,
     "timescale": "1ns/1ps",
     "defines": [
       "FUNCTIONAL"

@@ -25,7 +25,7 @@ Bench runs are those of :doc:`verification`.
      - 32 mean registers of 14 bits in ingest, cleared by core reset and
        loaded at the end of accumulation. Band sums kept in ingest registers.
        The first drain of each sum in a frame writes.
-     - ``frames`` (three frames in a row with changing means, zero means
+     - ``frames`` (four frames in a row with changing means, zero means
        after a reset that cut a frame whose means were loaded, a power-on
        from random memory contents); the sign-off command's gate-level runs
        from random memory contents
@@ -35,8 +35,8 @@ Bench runs are those of :doc:`verification`.
        Shifting the old sum by the new size gives a mean of 128,000 and a
        deviation that wraps in 15 bits.
      - The mean uses the size latched at its own frame's ``pix_tuser``.
-     - ``frames`` (2^10, 2^11, 2^10 in a row, bands 5 and 20 constant in
-       the last two)
+     - ``frames`` (2^10, 2^11, 2^10, 2^10 in a row, bands 5 and 20 constant
+       in the last three)
    * - R3
      - serious
      - A Q1.15 cosine cannot hold 1.0, so a diagonal input loses 1.5% of every

@@ -140,14 +140,15 @@ each check that needs a result rides on one of the frames of ``frames``.
        latencies (R9)
    * - ``frames``
      - A power-on from a random state, a core reset in ingest and one in
-       decomposition, then three frames in a row, with ring resets in the
+       decomposition, then four frames in a row, with ring resets in the
        middle of them. The steps are listed below.
      - both resets from a random start and each reset alone in mid-traffic
        (R1, R5, S3), a diagonal input (R3), means of the previous frame with
        the size rising and falling (R1, R2), full scale (R12), zero 2x2 blocks
        (R13), no overlap of frames (S1), updates during a frame (S2), lost,
-       early and repeated starts, backpressure, ``clear``, a frame at the size
-       kept after a bad size code (S4)
+       early and repeated starts, backpressure, ``clear``, frames at the size
+       kept after a bad size code (S4), a frame's last beat in four of the five
+       output queue entries
    * - ``reset_sweep``
      - Five sweeps over the ``clk`` cycles of a transfer: ``rst_n`` in each of
        40 cycles after a core reset's release, which hold its first fetch and
@@ -224,6 +225,12 @@ Steps of ``frames``:
        then the bad size 15, which the core ignores.
      - ``clear``, ``bad_size`` (S4)
    * - 7
+     - A plain frame of 2^10 pixels at the size kept, with bands 5 and 20
+       constant as before, sent without gaps and read without backpressure.
+     - the mean taken with the previous frame's own size as the size falls
+       (R2), zero 2x2 blocks (R13), ``frame_cycles`` and block intervals of a
+       frame at the size kept
+   * - 8
      - The stream frame of 2^10 pixels at the size kept, with bands 5 and 20
        as before: 40 beats with no frame start, its ``pix_tuser`` on the fourth
        beat, a repeated start on frame beat 1 and an early one in pixel 500,
@@ -231,11 +238,11 @@ Steps of ``frames``:
        The sink stops at the last beat, which must be presented with
        ``res_tlast`` and the model's data, and a core reset cuts the frame
        there, with the next frame's first beat valid through the reset.
-     - the mean taken with the previous frame's own size as the size falls
-       (R2), zero 2x2 blocks (R13), ``lost`` and ``early`` (interface, Pixel
-       stream), backpressure on both streams, a reset in the output with
-       ``res_tvalid`` high
-   * - 8
+     - zero 2x2 blocks (R13), ``lost`` and ``early`` (interface, Pixel
+       stream), backpressure on both streams, a fourth frame in a row after a
+       core reset, whose last beat comes from output queue entry 0, a reset in
+       the output with ``res_tvalid`` high
+   * - 9
      - The ring is reset six cycles after that core reset's release, in its
        fetch and push. The first capture allowed may still return the busy
        snapshot. The host writes the configuration and the next frame starts.
@@ -359,8 +366,8 @@ which removes most of its own share. The cycles went down in three ways:
 * A frame's decomposition takes 107,387 cycles whatever its size, so a
   complete frame costs at least 146,152 cycles. The previous eight runs
   decomposed twelve frames in full, most of them for checks that a frame of
-  another run could carry as well. The runs now decompose four: the workload
-  and the three frames in a row of ``frames``, which carry every check that
+  another run could carry as well. The runs now decompose five: the workload
+  and the four frames in a row of ``frames``, which carry every check that
   needs a result.
 * The sweeps read the status and write the configuration in one ring access,
   read only bits 31:0 after a core reset, read the idle status once rather than
@@ -384,7 +391,7 @@ which removes most of its own share. The cycles went down in three ways:
    * - ``means``, ``stream``, ``core_reset``, ``ring_reset``, ``power_on``
      - 1,423,723
      - ``frames``
-     - 527,913
+     - 674,585
    * - ``reset_sweep``
      - 308,073
      - ``reset_sweep``
@@ -396,42 +403,61 @@ which removes most of its own share. The cycles went down in three ways:
    * - total
      - 2,621,792
      - total
-     - 1,329,705
+     - 1,476,377
 
-The sign-off command measured the runs below, four at a time in Verilator
-5.046, once on a machine that ran other jobs and once on a quiet one. The
-previous runs took 67 to 72 seconds together on the busy machine and 55.5 on
-the quiet one. The design simulates at 35,000 to 50,000 cycles a second,
-depending on the machine's load, so the total can still pass 40 seconds on a
-very busy machine, and the workload alone is half of it.
+The eight runs took 55.5 to 72 seconds together. The sign-off command
+measured the four runs below, four at a time in Verilator 5.046 on one
+machine: with three frames in a row in ``frames`` and with four, while the
+machine ran other jobs, and with four once more on the idle machine. The
+unchanged workload shows that the machine was busier in the second
+measurement than in the first. The two long runs simulate at 28,000 to
+38,000 cycles a second there, depending on the load.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - cycles
-     - seconds, busy
-     - seconds, quiet
+     - three frames, cycles
+     - three frames, seconds busy
+     - four frames, cycles
+     - four frames, seconds busy
+     - four frames, seconds idle
    * - ``workload``
      - 700,078
-     - 20.2
-     - 15.0
+     - 22.5
+     - 700,078
+     - 24.9
+     - 18.3
    * - ``frames``
      - 527,913
-     - 14.9
-     - 11.8
+     - 16.3
+     - 674,585
+     - 23.6
+     - 18.0
    * - ``reset_sweep``
      - 77,657
-     - 2.7
-     - 1.4
+     - 2.2
+     - 77,657
+     - 1.6
+     - 1.5
    * - ``status``
      - 24,057
-     - 0.7
      - 0.6
+     - 24,057
+     - 0.9
+     - 0.8
    * - total
      - 1,329,705
-     - 38.5
-     - 28.8
+     - 41.7
+     - 1,476,377
+     - 51.1
+     - 38.6
+
+The fourth frame in a row costs 146,672 cycles, about 4 seconds on the idle
+machine, so the runs together stay just under 40 seconds there and pass it
+on a busy machine. We keep it because no other run puts a frame's last beat
+in entry 0 of the output queue (see Mutants). The workload and ``frames`` are
+each about half of the total.
 
 Mutants
 -------
@@ -450,11 +476,12 @@ for them:
 * An output queue entry that never passes ``res_tlast`` on loses the last beat
   only when a frame's last beat lands in that entry. The queue has five
   entries and a frame gives 529 beats, so the entry moves by four with every
-  frame after a core reset. The three frames in a row of ``frames`` put their
-  last beats in entries 3, 2 and 1, and the workload in entry 3.
+  frame after a core reset. The four frames in a row of ``frames`` put their
+  last beats in entries 3, 2, 1 and 0, and the workload in entry 3. The fourth
+  is the stream frame, whose held last beat is checked at the port.
 
 With the default draw, 28 of 30 mutants over all modules and 18 of 20 in
-control logic are caught, and with ``--seed 2`` 28 of 30 and 16 of 20. The
+control logic are caught, and with ``--seed 2`` 28 of 30 and 17 of 20. The
 survivors below change no output under any input sequence that
 :doc:`interface` allows.
 
@@ -500,9 +527,7 @@ survivors below change no output under any input sequence that
        last drain of a frame has ended before another client takes the banks.
 
 The draw with ``--seed 2`` also leaves the core reset synchronizer bypassed,
-which changes only when the core leaves reset, and the head of the output queue
-never taking ``res_tlast`` from one entry, which only a fourth frame in a row
-after a core reset would show (see below).
+which changes only when the core leaves reset (see below).
 
 What is not covered
 -------------------
@@ -514,11 +539,10 @@ What is not covered
 * Scan: ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0. The scan shift
   simulation covers them.
 * Frame sizes 2^12 and 2^13 run only in the unit benches, and the frame count
-  never passes 2, so the wrap from 0x0FF to 0x100 of R14 is not reached.
-* Entries 0 and 4 of the output queue never hold a frame's last beat, because
-  that takes four and five frames in a row after a core reset, and ``frames``
-  has three. A fourth frame would add 146,152 cycles, about 4 seconds, and
-  take the runs past 40 seconds together.
+  never passes 3, so the wrap from 0x0FF to 0x100 of R14 is not reached.
+* Entry 4 of the output queue never holds a frame's last beat, because that
+  takes five frames in a row after a core reset, and ``frames`` has four. A
+  fifth frame would add another 146,152 cycles.
 * No frame reaches its output after the core reset that cuts the stream frame
   in its output, so the output's restart after such a reset is not seen. The
   output leaving its reset is seen in the first frame after the power-on, which

@@ -153,12 +153,12 @@ def run_workload():
 
 def run_frames():
     # After power-on, a 2^11 frame is cut in ingest and a 2^10 one in its
-    # decomposition. Three frames in a row follow from zero means: the diagonal
+    # decomposition. Four frames in a row follow from zero means: the diagonal
     # frame, a full-scale frame whose size rises to 2^11 and which carries an early
-    # start, and the stream frame, whose size falls to 2^10 while the ring holds a
-    # bad size, and which a core reset cuts before its last beat is taken. Bands 5
-    # and 20 are constant in the full-scale and the stream frames, so their
-    # deviations are zero in the stream frame.
+    # start, a plain frame whose size falls to 2^10 while the ring holds a bad size,
+    # and the stream frame, which a core reset cuts before its last beat is taken.
+    # Bands 5 and 20 are constant from the full-scale frame on, so their deviations
+    # are zero in the last two frames.
     case = Case("frames")
     rng = np.random.default_rng(1010)
     constant = {5: 8000, 20: 3000}
@@ -210,6 +210,15 @@ def run_frames():
     model.configure(size=15, enable=1, clear=0)
     assert model.size == 10 and model.bad_size
 
+    # The fourth frame after the last core reset puts its last result beat in
+    # output queue entry 0, and the stream frame is that fourth one. Its pixels
+    # come from a generator of their own, so the stream frame keeps its stimulus.
+    plain_rng = np.random.default_rng(1011)
+    pixels = correlated_pixels(plain_rng, FILE_PIXELS, band_levels(plain_rng), constant=constant)
+    result = model.frame(pixels)
+    assert all(result.means[band] == value for band, value in constant.items())
+    case.frame(4, plain(beats_of(pixels)), result)
+
     # 40 beats of a frame whose start was missed and three more before the start,
     # then a repeated start on frame beat 1 and an early one in the middle of pixel
     # 500. The bench sends it with gaps and takes the result with backpressure.
@@ -220,7 +229,8 @@ def run_frames():
     stream += [(beat, index in starts) for index, beat in enumerate(frame_beats)]
     results = model.stream(stream)
     assert len(results) == 1 and model.lost and model.early
-    case.frame(4, stream, results[0])
+    assert all(results[0].means[band] == value for band, value in constant.items())
+    case.frame(5, stream, results[0])
     return case
 
 
