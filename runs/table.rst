@@ -221,3 +221,19 @@ aside.
      - not read
      - 0
      - 879,920
+   * - :doc:`bench_cut`, tile sign-off on the four-run bench
+     - sign-off, FAIL (mutants)
+     - +0.97
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 333,634
+   * - :doc:`tile_signoff_final`, again on the eight runs
+     - sign-off, PASS
+     - +0.97
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 333,634

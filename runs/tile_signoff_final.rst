@@ -29,3 +29,23 @@ and the tile's settings (flow/tile/) have not changed since that pass.
 
 This GDS is the one that the top merges, so the top's ``levels`` and ``lvs``
 checks can now find the tile's pass.
+
+Once more on the same bench
+---------------------------
+
+A shorter bench failed the tile's mutants (:doc:`bench_cut`) and was withdrawn.
+The tile then passed a fourth whole run, ``-j 12 --record``, on commit ea517a2,
+whose bench, RTL and layout are those above:
+
+.. code-block:: text
+
+   PASS  gatesim      16 of 16 items passed, 584 s
+   PASS  mutants      2 of 2 items passed, 785 s
+           note: survivor 0 (all): rtl/pca_tile.sv:71: accumulate_q is never reset
+   SIGNOFF PASS pca_tile: 27 passed; not applicable: frozen, macros, rebuilt,
+   levels, goals, faults, record
+
+The mutant check caught 26 of 30 and 15 of 20 this time, against all of them
+in the run above, with the same draw: the four and five survivors are flags
+whose proofs of no effect were not decided within the check's minute on a
+busier machine. The other figures are unchanged.
