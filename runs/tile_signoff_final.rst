@@ -46,6 +46,7 @@ whose bench, RTL and layout are those above:
    levels, goals, faults, record
 
 The mutant check caught 26 of 30 and 15 of 20 this time, against all of them
-in the run above, with the same draw: the four and five survivors are flags
-whose proofs of no effect were not decided within the check's minute on a
-busier machine. The other figures are unchanged.
+in the run above. The draw comes from the unchanged RTL, so the difference most
+likely lies in the check's proofs that a mutant changes no output, which count
+a proof still undecided after about a minute as a survivor; this run had twelve
+jobs on the machine. That was not confirmed. The other figures are unchanged.
