@@ -393,6 +393,19 @@ survivors below change no output under any input sequence that
 The draw with ``--seed 2`` also leaves the core reset synchronizer bypassed,
 which changes only when the core leaves reset (see below).
 
+The tile's own draw, run through this bench as the four tile instances, caught
+all 30 and 20 in one whole run and 26 of 30 and 15 of 20 in a later one on the
+same RTL and bench. The survivors of the later run have not been analysed yet,
+so they stand as open weaknesses:
+
+* ``pca_tile``: ``accumulate_q`` and ``drain_q`` without reset,
+  ``accumulate_q`` stuck at 1, ``accumulate_stage1`` stuck at 1,
+  ``drain_stage2`` without reset
+* ``pca_tile_accumulator``: ``accumulate`` stuck at 1 in the clock gate enable
+  of rows 0, 3 and 7
+* ``pca_tile_multiplier``: ``bits[1] & bits[0]`` stuck at 0 in the
+  ``digit_negative`` of multiplier 2
+
 What is not covered
 -------------------
 

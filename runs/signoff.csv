@@ -15,3 +15,20 @@ pca_tile,setup_slack_ns,0.970575
 pca_tile,synth_cells,15915
 pca_tile,timed_endpoints,11308
 pca_tile,wire_length_um,991256
+pca_top,bench_angle_latency,21
+pca_top,bench_frame_cycles,699112
+pca_top,bench_pixel_cycles,36
+pca_top,bench_rotate_latency,7
+pca_top,cell_area_um2,879919
+pca_top,core_area_um2,7.76888e+06
+pca_top,die_area_um2,7.86702e+06
+pca_top,excepted_endpoints,2796
+pca_top,exceptions,16
+pca_top,hold_slack_ns,0.069207
+pca_top,max_delays_ns,17.5
+pca_top,period_ns,7.5
+pca_top,power_mw,120.214
+pca_top,setup_slack_ns,0.286112
+pca_top,synth_cells,35308
+pca_top,timed_endpoints,35832
+pca_top,wire_length_um,7.80241e+06

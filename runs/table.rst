@@ -237,3 +237,11 @@ aside.
      - 0
      - 0
      - 333,634
+   * - :doc:`top_signoff_final`, whole sign-off (hold at the fast corner)
+     - sign-off, PASS
+     - +0.29
+     - 0
+     - +0.07
+     - not read
+     - 0
+     - 879,919

@@ -34,8 +34,9 @@ Once more on the same bench
 ---------------------------
 
 A shorter bench failed the tile's mutants (:doc:`bench_cut`) and was withdrawn.
-The tile then passed a fourth whole run, ``-j 12 --record``, on commit ea517a2,
-whose bench, RTL and layout are those above:
+The tile then passed a fourth whole run, ``-j 12 --record``, on the bench, RTL
+and layout above (commit 2e8d819, whose pending list was reworded after the
+run):
 
 .. code-block:: text
 

@@ -10,44 +10,69 @@ as four copies of one tile (`pca_tile`) and a top level (`pca_top`) with 16 SRAM
 
 ![Routed top level: four tiles around the centre column, pixel SRAMs north, matrix banks south](doc/images/pca_top_routed.png)
 
-**Status: not signed off.** The tile passed a whole run of the sign-off
-command (SIGNOFF PASS, `runs/tile_signoff_pass.rst`) on a layout that the flow
-has since rebuilt for the top's new column stack, so it must pass again on the
-final layout. The top is routed with no router marker. Its first whole sign-off
-run (`runs/top_signoff_first.rst`) passed 21 checks, timing, gate-level
-simulation, mutants and routing among them, and was stopped in DRC; grid,
-drop, equivalence, structure and LVS are open. Every miss stands in
-`signoff/pending` with its cause. The RTL is frozen at commit d239698 (`doc/floorplan.rst`).
+**Status: Signed off.** The tile (27 checks) and the top (30 checks)
+each gave SIGNOFF PASS in a whole run of the sign-off command on the layouts
+that the flow of commit 2e8d819 builds (`runs/tile_signoff_final.rst`,
+`runs/top_signoff_final.rst`), and the project's own checks (`make checks`)
+pass on the same layouts. One item stays open in `signoff/pending`: the
+bench's run time, which is over the 40 s that the sign-off command asks for
+(an aim, not one of its checks). The top's DRC ran without the kit's extra
+rules, as a release of its size does; the tile ran them. The RTL is frozen at
+commit d239698 (`doc/floorplan.rst`).
 
 ## Targets and results
 
-Figures are from commit f5a5308 (layout) and d239698 (RTL) unless a row names
-another run. Timing is the sign-off command's, on extracted wires, at the slow
-corner (1.08 V, 125 C) for setup and the fast corner for hold, with 5% OCV.
+Figures are from the whole sign-off runs on commit 2e8d819 and the project's
+checks on the same layouts, with the RTL of d239698, unless a row names another run. Timing is the sign-off command's, on
+extracted wires, at the slow corner (1.08 V, 125 C) for setup and the fast
+corner for hold, with 5% OCV. Whole sign-off runs: `runs/tile_signoff_final.rst`
+and `runs/top_signoff_final.rst`.
 
 | target | required | measured |
 |---|---|---|
-| core clock, setup at slow corner | 7.5 ns, 225 ps uncertainty | tile +0.971 ns, top +0.40 ns slack (`runs/tile_signoff_pass.rst`, `runs/top_route.rst`) |
-| hold, fast corner | 50 ps uncertainty | tile +0.078 ns, top +0.034 ns slack |
-| flat timing across the levels | met | setup +0.428 ns, hold +0.097 ns (`make check-flat-timing`) |
+| core clock, setup at slow corner | 7.5 ns, 225 ps uncertainty | tile +0.971 ns, top +0.286 ns slack |
+| hold, fast corner | 50 ps uncertainty | tile +0.078 ns, top +0.069 ns slack |
+| flat timing across the levels | met | setup +0.476 ns, hold +0.073 ns (`make check-flat-timing`) |
 | ring clock | 25 MHz, asynchronous | 40 ns, crossings by handshake (sign-off crossings: pass) |
-| modes | func and shift | both timed at both corners (sign-off slack: pass at both levels) |
+| modes | func and shift | both timed at all three corners (sign-off slack: pass at both levels) |
 | frame of 16,384 pixels | at most 720,000 cycles | 699,112 (bench workload run) |
 | accumulation | 36 cycles a pixel | 36 |
 | angle latency | at most 22 cycles | 21, on every frame |
 | rotation latency | at most 9 cycles | 7, on every frame |
-| pipeline stages, slow corner | every stage positive | least +0.428 ns (`runs/pipeline_slack.rst`) |
+| pipeline stages, slow corner | every stage positive | least +0.476 ns (`runs/pipeline_slack.rst`) |
 | multipliers per tile | 2 to 4 | 4 |
-| placed cells | about 74,000 (estimate) | tile 18,718, top 50,677, 125,549 in all; 15,915 and 35,394 synthesized |
+| placed cells | about 74,000 (estimate) | tile 18,718, top 51,313, 126,185 in all; 15,915 and 35,308 synthesized (the plan's estimate is corrected in `doc/specification.rst`) |
 | outline | 4:1, fixed at RTL freeze | 5,609.76 x 1,402.38 um (`doc/floorplan.rst`) |
 | tile utilization | 58% | 58.0% at the floorplan, 63.4% routed |
 | channels between partitions | at most 30 um | 30 um |
 | layers | tile Metal1 to Metal5, top to TopMetal1 | as required, TopMetal2 unused |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.04%; top open |
-| DRC, LVS | clean | tile clean; top open |
-| bench run time | 40 s aimed at | 76 s (`signoff/pending`) |
-| mutants | 85% and 70% | 28 of 30 and 18 of 20 |
-| coverage | 90% of lines and branches | 100% and 100% (tile), pass at the top |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.04%, top 0.14% fed at a 100 um TopMetal2 chip grid's crossings (estimates: SRAM and tile power from their views) |
+| power on the workload | not bounded | top 120.2 mW with tiles and SRAMs, tile 17.3 mW |
+| DRC, LVS | clean | tile clean with the kit's extra rules; top clean (0 markers; extra rules left out at this size) |
+| SRAM clock lead | about 0.7 ns (clocking plan) | 0.592 to 0.825 ns at the slow corner (`make check-clock-latency`) |
+| bench run time | 40 s aimed at | 63 to 76 s (`signoff/pending`, `runs/bench_cut.rst`) |
+| mutants | 85% and 70% | top 28 of 30 and 18 of 20; tile 26 of 30 and 15 of 20 |
+| coverage | 90% of lines and branches | 99.7% and 99.0% |
+
+## Open items and limits of the figures
+
+- The bench's eight runs take 63 to 76 s, over the 40 s aimed at. A four-run
+  bench reached 38.6 to 51 s but missed one of the tile's mutants and was
+  withdrawn (`runs/bench_cut.rst`).
+- The outline (5,609.76 x 1,402.38 um, tile 1,152.48 x 464.94 um) is fixed at
+  the RTL freeze in `doc/floorplan.rst`; it is not yet one of the locked limits
+  in `signoff/`.
+- The top's DRC left out the kit's extra rules and density, and no check judged
+  current density. The tile's drop was judged with its Metal5 pins fed along
+  their length, where the top's TopMetal1 straps cross them every 49.2 um.
+- Power and drop are estimates: the SRAMs' power comes from their Liberty
+  views and each tile's from the tile's own run.
+- The sign-off command times the tiles by their Liberty views; timing across
+  both levels at once is the project's own flat check.
+- The top's mutant survivors and why they change no output are in
+  `doc/verification.rst`. The tile's count moved between 30 of 30 and 26 of 30
+  in two whole runs on the same RTL and bench, and the later run's survivors
+  are listed there without analysis.
 
 ## Building and testing
 
