@@ -1,7 +1,7 @@
 Bench: a four-run bench, withdrawn
 ==================================
 
-The bench's eight runs take 63 to 76 s together in Verilator, against the
+The bench's eight runs take 47 to 76 s together in Verilator, by the load, against the
 40 s that the sign-off command asks for, since gate-level simulation and
 mutants repeat them. A profile of one run (Verilator's ``--prof-cfuncs``)
 put 40% of the time in the design's logic, 51% in the simulator's scheduling

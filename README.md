@@ -50,13 +50,13 @@ and `runs/top_signoff_final.rst`.
 | power on the workload | not bounded | top 120.2 mW with tiles and SRAMs, tile 17.3 mW |
 | DRC, LVS | clean | tile clean with the kit's extra rules; top clean (0 markers; extra rules left out at this size) |
 | SRAM clock lead | about 0.7 ns (clocking plan) | 0.592 to 0.825 ns at the slow corner (`make check-clock-latency`) |
-| bench run time | 40 s aimed at | 63 to 76 s (`signoff/pending`, `runs/bench_cut.rst`) |
+| bench run time | 40 s aimed at | 47 to 76 s by load (`signoff/pending`, `runs/bench_cut.rst`) |
 | mutants | 85% and 70% | top 28 of 30 and 18 of 20; tile 26 of 30 and 15 of 20 |
 | coverage | 90% of lines and branches | 99.7% and 99.0% |
 
 ## Open items and limits of the figures
 
-- The bench's eight runs take 63 to 76 s, over the 40 s aimed at. A four-run
+- The bench's eight runs take 47 to 76 s by the machine's load, over the 40 s aimed at. A four-run
   bench reached 38.6 to 51 s but missed one of the tile's mutants and was
   withdrawn (`runs/bench_cut.rst`).
 - The outline (5,609.76 x 1,402.38 um, tile 1,152.48 x 464.94 um) is fixed at
