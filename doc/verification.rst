@@ -395,16 +395,57 @@ which changes only when the core leaves reset (see below).
 
 The tile's own draw, run through this bench as the four tile instances, caught
 all 30 and 20 in one whole run and 26 of 30 and 15 of 20 in a later one on the
-same RTL and bench. The survivors of the later run have not been analysed yet,
-so they stand as open weaknesses:
+same RTL and bench. The check proves a survivor on the tile alone, with its
+inputs free, so it finds a difference wherever the argument needs a rule of
+the top's drive, and two proofs stopped at the solver's conflict limit. No
+bench run can catch the survivors below, because none of them changes a tile
+output under the drive of ``pca_accum`` and ``pca_matrix``. Only the Booth
+digit is proved, once. The other rows are argued from the RTL and have no formal
+check of their own yet, so they stay open until one is made.
 
-* ``pca_tile``: ``accumulate_q`` and ``drain_q`` without reset,
-  ``accumulate_q`` stuck at 1, ``accumulate_stage1`` stuck at 1,
-  ``drain_stage2`` without reset
-* ``pca_tile_accumulator``: ``accumulate`` stuck at 1 in the clock gate enable
-  of rows 0, 3 and 7
-* ``pca_tile_multiplier``: ``bits[1] & bits[0]`` stuck at 0 in the
-  ``digit_negative`` of multiplier 2
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - mutant
+     - why no output changes
+   * - ``pca_tile_multiplier``, ``bits[1] & bits[0]`` stuck at 0 in
+       ``digit_negative`` of multiplier 2 (proved)
+     - Digit bits 111 select 0, and the mutant negates that 0 instead. The
+       row then holds all ones below its sign bit and the correction row adds
+       its +1 at the same weight, so the sum of the rows is the same modulo
+       2^41. The original and the mutated multiplier were proved
+       sequentially equivalent from a start of zeros, with the clock gates
+       taken as enables (ABC ``dprove``, 82 seconds), in a one-off check
+       that is not kept among the project's make targets. The same check
+       finds a difference at cycle 2 when ``digit_negative`` of digit 2 is
+       stuck at 0 instead.
+   * - ``pca_tile``, ``accumulate_q`` and ``drain_q`` without reset (argued)
+     - ``acc_ctrl`` bits 2 and 5 come from registers of ``pca_accum`` that the
+       same core reset clears, and the reset synchronizer keeps the tile in
+       reset for at least two ``clk`` edges, so both registers hold 0 from the
+       first edge in reset on. Before that edge ``drain_q`` reaches only
+       ``drain_stage1``, which is held in reset, and ``accumulate_q`` also
+       reaches the first multiplier stage. That stage is loaded again in the
+       cycle before every load of the second stage, so the extra load is
+       never used.
+   * - ``pca_tile``, ``drain_stage2`` without reset (argued)
+     - ``drain_stage1`` is held at 0 in reset, so ``drain_stage2`` is 0 from
+       the first edge in reset on, whatever the tile's inputs. Before that
+       edge it can only load ``drain_set_q``, which every drain start loads
+       again, because ``draining_q`` is held in reset.
+   * - ``pca_tile``, ``accumulate_stage1`` or ``accumulate_q`` stuck at 1,
+       and ``pca_tile_accumulator``, ``accumulate`` stuck at 1 in the clock
+       gate enable of rows 0, 3 and 7 (argued)
+     - Within a block ``pca_accum`` accumulates in every cycle, so extra row
+       loads happen only between blocks, after a frame's last slot, in
+       decomposition and in reset. They land in the set that the tile's set
+       bit names, which after each slot end is the next set to accumulate and
+       never the one being drained. Every slot begins with four cycles of
+       ``first``, which load rows 0 to 3 of its set, so every extra load is
+       overwritten before that set is drained. The extra multiplier loads
+       change the products only in cycles whose products neither the
+       accumulator nor the output register takes.
 
 What is not covered
 -------------------

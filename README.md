@@ -71,8 +71,9 @@ and `runs/top_signoff_final.rst`.
   both levels at once is the project's own flat check.
 - The top's mutant survivors and why they change no output are in
   `doc/verification.rst`. The tile's count moved between 30 of 30 and 26 of 30
-  in two whole runs on the same RTL and bench, and the later run's survivors
-  are listed there without analysis.
+  in two whole runs on the same RTL and bench. The later run's nine survivors
+  are explained there: one proved once to change no output, eight argued from
+  the RTL and the top's drive, with no formal check of their own yet.
 
 ## Building and testing
 
