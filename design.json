@@ -83,26 +83,18 @@
     "inc": [],
     "data": [
       "tests/cases/workload",
-      "tests/cases/means",
-      "tests/cases/stream",
-      "tests/cases/core_reset",
-      "tests/cases/ring_reset",
-      "tests/cases/power_on",
+      "tests/cases/frames",
       "tests/cases/reset_sweep",
       "tests/cases/status"
     ],
-    "seconds": 76,
+    "seconds": 51,
     "timescale": "1ns/1ps",
     "defines": [
       "FUNCTIONAL"
     ],
     "plusargs": [
       "+test=workload",
-      "+test=means",
-      "+test=stream +seed=3",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=power_on +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=frames +seed=3 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reset_sweep",
       "+test=status"
     ]

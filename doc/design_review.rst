@@ -25,16 +25,18 @@ Bench runs are those of :doc:`verification`.
      - 32 mean registers of 14 bits in ingest, cleared by core reset and
        loaded at the end of accumulation. Band sums kept in ingest registers.
        The first drain of each sum in a frame writes.
-     - ``means`` (four frames with changing means); ``core_reset`` (zero
-       means after a reset); ``power_on`` and the sign-off command's
-       gate-level runs from random memory contents
+     - ``frames`` (four frames in a row with changing means, zero means
+       after a reset that cut a frame whose means were loaded, a power-on
+       from random memory contents); the sign-off command's gate-level runs
+       from random memory contents
    * - R2
      - serious
      - A 2^14-pixel frame, then a 2^10 one, one band constant at 8,000.
        Shifting the old sum by the new size gives a mean of 128,000 and a
        deviation that wraps in 15 bits.
      - The mean uses the size latched at its own frame's ``pix_tuser``.
-     - ``means`` (2^10, 2^11, 2^10 with bands 5 and 20 constant)
+     - ``frames`` (2^10, 2^11, 2^10, 2^10 in a row, bands 5 and 20 constant
+       in the last three)
    * - R3
      - serious
      - A Q1.15 cosine cannot hold 1.0, so a diagonal input loses 1.5% of every
@@ -42,7 +44,7 @@ Bench runs are those of :doc:`verification`.
      - Cosine and sine as unsigned Q1.15 magnitudes with 0x8000 = 1.0 and the
        sine's sign apart. a_pq = 0 gives exactly c = 1, s = 0. V transposed in
        Q2.22.
-     - ``power_on`` (uncorrelated bands, V checked as the identity); the
+     - ``frames`` (the diagonal frame, V checked as the identity); the
        model's test of a diagonal frame
    * - R4
      - serious
@@ -60,10 +62,9 @@ Bench runs are those of :doc:`verification`.
      - The core fetches the configuration after its reset and between
        frames. The ring's holding register has no reset and changes only
        while no fetch is open. The size code is range-checked.
-     - ``core_reset`` and ``ring_reset`` (each reset alone in mid-traffic,
-       an access right after it); ``power_on`` (both together from a random
-       start); ``reset_sweep`` (each cycle of a fetch and a push);
-       ``status`` (a bad size code)
+     - ``frames`` (each reset alone in mid-traffic, an access right after
+       it, both together from a random start); ``reset_sweep`` (each cycle
+       of a fetch and a push); ``status`` (a bad size code)
    * - R6
      - serious
      - A 4.1 by 1.05 mm outline cannot hold the column floorplan.
@@ -112,14 +113,14 @@ Bench runs are those of :doc:`verification`.
      - Rounded c^2 + s^2 reaches 1 + 4.3e-5, so an entry near 2^23 can exceed
        24 bits.
      - Trace normalized below 2^22. Saturation stays in the tile.
-     - the model's saturation count; the full-scale frame of ``ring_reset``
+     - the model's saturation count; the full-scale frame of ``frames``
    * - R13
      - minor
      - A zero 2x2 block drives every CORDIC decision one way, so the angle is
        49.9 degrees and V turns every step.
      - a_pq = 0 forces the angle to zero.
-     - ``means`` (bands 5 and 20 constant) and ``power_on`` (four zero
-       bands); an RTL assertion that the angle is within 45 degrees
+     - ``frames`` (bands 5 and 20 constant, and the diagonal frame's four
+       zero bands); an RTL assertion that the angle is within 45 degrees
    * - R14
      - minor
      - Status crosses to ``ring_clk`` with no handshake, so a frame count going
@@ -127,7 +128,7 @@ Bench runs are those of :doc:`verification`.
      - A status snapshot pushed through its own handshake; ``ring_capture``
        loads the holding register.
      - ``status`` (captures in each of 16 ring cycles after a frame start);
-       the status reads across every frame's end in every run
+       the status reads across the end of every frame that completes
    * - S1
      - serious
      - Frame N+1 could enter while frame N still accumulates. It would use
@@ -135,24 +136,25 @@ Bench runs are those of :doc:`verification`.
        sums.
      - ``pix_tready`` stays low from a frame's last beat until its last result
        beat is accepted.
-     - ``means`` (four frames with ``pix_tvalid`` high throughout)
+     - ``frames`` (the full-scale frame's first beat valid from the
+       diagonal frame's last beat on)
    * - S2
      - serious
      - A back-to-back frame starts on the old size while the fetch of a new
        one is still crossing the synchronizers.
      - After each frame and each core reset, ``pix_tready`` stays low until a
        fetch begun after that event has completed.
-     - ``means`` (size written during a frame's beats, ``enable`` cleared
-       during a frame, next frame's first beat waiting); ``core_reset`` (size
-       written during a core reset)
+     - ``frames`` (size written during a frame's beats, ``enable`` cleared
+       during a frame, next frame's first beat waiting; size written during
+       a core reset)
    * - S3
      - serious
      - After a core reset in mid-frame the front end goes on with pixel 501
        and no frame start, and ingest has no rule for it.
      - While waiting for a frame, ingest accepts and discards beats until one
        has ``pix_tuser``, and sets the sticky error ``lost``.
-     - ``core_reset`` (reset after 500 pixels, the rest of the frame sent
-       on with ``pix_tuser`` low)
+     - ``frames`` (reset after 192 pixels, the rest of the frame sent on
+       with ``pix_tuser`` low)
    * - S4
      - serious
      - Status pushed only after a frame cannot show ``busy``, nor a rejected

@@ -26,12 +26,14 @@ adds ``+period_ns=7.5`` at the end:
 .. code-block:: text
 
    obj_dir/Vpca_tb +test=workload +period_ns=7.5
-   obj_dir/Vpca_tb +test=power_on +seed=1 +verilator+rand+reset+2 +verilator+seed+1 +period_ns=7.5
+   obj_dir/Vpca_tb +test=frames +seed=3 +verilator+rand+reset+2 +verilator+seed+1 +period_ns=7.5
 
 A run ends with ``BENCH PASS`` or ``BENCH FAIL`` on its last line. Every error
 is printed as it is found, with the cycle, and a result mismatch prints the
 first five differing beats with their meaning, the expected and the actual
-value. A watchdog ends any run that overruns its frames' cycle budget by half.
+value. The bench waits on events rather than looking at every cycle, and a
+watchdog ends any run that overruns its frames' cycle budget by half, naming
+what the bench was waiting for.
 
 After a change of the model the cases are written again, and the check form
 fails when a committed file differs from what the model gives:
@@ -62,13 +64,17 @@ The result sink compares every accepted beat with the model's 529 beats,
 including ``res_tlast``, and drives ``res_tready`` high or at random. It also
 checks that a stalled beat holds its data, that no beat arrives outside an
 expected result, and that ``pix_tready``, ``res_tvalid`` and ``res_tlast`` are
-never unknown once a reset has been applied.
+never unknown once a reset has been applied. It can stop taking beats at a
+given beat, so that a run can cut a frame while its last beat waits.
 
 The ring host reads the status by one capture and 64 shifts and writes the
 configuration by 64 shifts and an update, as :doc:`interface` (section
 Configuration ring) describes. It changes the ring inputs and samples
 ``ring_sdo`` on the falling edge of ``ring_clk``, half a period away from the
-edge that the ring node acts on.
+edge that the ring node acts on. Where a read is followed by a write, the host
+captures the status and shifts the new configuration in during the same 64
+shifts. A read after a core reset may stop after bit 31, because the latencies
+are free until a frame completes and bits 63:48 are always zero.
 
 Both resets are held for their minimum length, 22 ``clk`` periods or 160 ns,
 whichever is longer (165 ns at 7.5 ns). While ``rst_n`` is low, ``pix_tready``
@@ -91,7 +97,7 @@ a configuration write the bench accepts either the old or the new pair of size
 and enable until the next change of ``busy``. The latencies are free after a
 core reset until a frame completes, and from then on must equal the model's.
 
-Every frame is checked the same way:
+Every frame that runs to its end is checked the same way:
 
 1. All beats sent. Except under gaps and backpressure, the block intervals
    are checked (see Figures).
@@ -108,8 +114,16 @@ Every frame is checked the same way:
 4. The reads stop once the finished state is seen after the last result beat.
    The latencies of that read are the ones reported.
 
+The full-scale frame of ``frames`` ends in a ring reset, so its finished state
+is read after the reset instead (step 5 below). The stream frame is cut before
+its last beat is taken, so that beat is checked as it waits at the port.
+
 Runs
 ----
+
+The bench has four runs. Only ``workload`` and ``frames`` decompose a frame,
+because the decomposition takes 107,387 cycles whatever the frame size, and
+each check that needs a result rides on one of the frames of ``frames``.
 
 .. list-table::
    :header-rows: 1
@@ -124,95 +138,138 @@ Runs
        four figures. Its activity is the one used for power.
      - throughput and ``frame_cycles`` (R4, R10), output order (R11), both
        latencies (R9)
-   * - ``means``
-     - Four frames of 2^10, 2^11, 2^10 and 2^10 pixels with ``pix_tvalid``
-       high from the first beat of the first frame to the last beat of the
-       fourth, so each next frame's first beat waits while the engine finishes
-       the one before. The next frame's size is written while the beats of the
-       current one are still coming. The write during the second frame also
-       clears ``enable``, so the third frame's first beat must not be taken
-       for 2,000 cycles after the second frame's end, until the host sets
-       ``enable`` again. Band levels move between frames, and bands 5 and 20 are constant
-       at 8,000 and 3,000, so their deviations are zero from the second frame
-       on. A frame must start only after the last result beat of the one
-       before.
-     - means of the previous frame (R1), the mean taken with the frame's own
-       size when the size falls and rises (R2), zero 2x2 blocks (R13), no
-       overlap of frames (S1), a size or enable update during a frame that
-       governs the next frame only (S2)
-   * - ``stream``
-     - 40 beats with no frame start, then a frame whose ``pix_tuser`` comes on
-       its fourth beat, with a repeated start on frame beat 1 and an early one
-       in the middle of pixel 500. Random gaps on ``pix_tvalid`` (40%) and random
-       ``res_tready`` (55% high). After the frame, ``clear`` is set and removed.
-     - ``lost`` and ``early`` and the frame that does start (interface, Pixel
-       stream), backpressure on both streams, ``clear``
-   * - ``core_reset``
-     - A 2^11 frame is cut by a core reset after 500 pixels, and the ring
-       changes the size to 2^10 during that reset. The front end goes on with
-       the cut frame's beats, which must be discarded. The next frame is cut
-       5,000 cycles into its decomposition and the one after it when 100
-       result beats are out. A last frame runs whole. Through every reset the
-       front end keeps a beat valid, and ``pix_tready`` must stay low for 8
-       cycles after the release. A status read runs across one of the resets.
-     - each phase's reset, zero means after a reset even when a frame's means
-       were loaded (R1), a fetch before ingest opens (R5, S2), beats after a
-       cut frame (S3), ``res_tvalid`` dropped and the output restarted
-   * - ``ring_reset``
-     - One full-scale frame (samples of 0 or 16,383 on four random bit
-       patterns). The ring is reset in the middle of a status read during
-       ingest while the ``enable`` bit is on ``ring_sdo``, in the middle of a
-       configuration write (before its update) during decomposition, right
-       after the last result beat while the status push and the next fetch
-       are open, and in the fetch and push after a core reset. After each
-       release the first ring edge allowed is a status capture, and the host
-       then writes the configuration again. After the reset at the frame's end
-       it waits first, and ingest must close once the default configuration
-       has been fetched.
-     - ring reset alone (interface, Resets): the frame undisturbed, the status
-       kept, the configuration back to its defaults, an aborted write without
-       effect (R5); a full-scale frame (R12)
-   * - ``power_on``
-     - Every variable of the design and its SRAMs starts at random, and both
-       resets are applied together at their minimum length before the first
-       clock edge. The ring is then written with ``clear`` and the first frame
-       is the diagonal one: each pixel lights one band, bands 3, 11, 19 and 27
-       stay at zero. Besides the model's beats, the bench checks that V comes
-       out exactly as the identity.
-     - both resets at minimum length from a random start, frame sums and
-       matrices written over random SRAM contents (R1), a diagonal input
-       unchanged bit for bit (R3), zero 2x2 blocks (R13)
+   * - ``frames``
+     - A power-on from a random state, a core reset in ingest and one in
+       decomposition, then four frames in a row, with ring resets in the
+       middle of them. The steps are listed below.
+     - both resets from a random start and each reset alone in mid-traffic
+       (R1, R5, S3), a diagonal input (R3), means of the previous frame with
+       the size rising and falling (R1, R2), full scale (R12), zero 2x2 blocks
+       (R13), no overlap of frames (S1), updates during a frame (S2), lost,
+       early and repeated starts, backpressure, ``clear``, frames at the size
+       kept after a bad size code (S4), a frame's last beat in four of the five
+       output queue entries
    * - ``reset_sweep``
-     - Five sweeps over every ``clk`` cycle of a transfer: ``rst_n`` in each
-       of 40 cycles of the fetch after a core reset, ``ring_rst_n`` in each of
-       those cycles with a status capture on the first ring edge after it,
-       ``ring_update`` in each of 40 cycles around that fetch, and ``rst_n``
-       and ``ring_rst_n`` in each of 36 cycles of the status push that a frame
-       start makes. After each reset in the push, the first capture allowed
-       must return one whole snapshot, the one from before the frame start,
-       the frame's busy one or the one after the reset. After each ring reset
-       the host writes the configuration again. Then one frame.
+     - Five sweeps over the ``clk`` cycles of a transfer: ``rst_n`` in each of
+       40 cycles after a core reset's release, which hold its first fetch and
+       push, ``ring_rst_n`` in each of cycles 2 to 37 of that fetch with a
+       status capture on the first ring edge after it, ``ring_update`` in each
+       of cycles 3 to 29 of it, and ``rst_n`` and ``ring_rst_n`` in each of 36
+       cycles of the status push that a frame start makes. After each reset in
+       the push, the first capture allowed must return one whole snapshot, the
+       one from before the frame start, the frame's busy one or the one after
+       the reset. After each ring reset the host writes the configuration
+       again, in the access that makes the capture.
      - resets in each cycle of a transfer between the clocks (R5, S5), an
        update during an open fetch (interface, Requests that meet)
    * - ``status``
      - Status captures at every ring cycle from 0 to 15 after a frame start
-       and after a bad size code. The bad size (15) stays in the ring while a
-       frame runs, which must run at the size kept. Then ``clear``.
+       and after a bad size code, before any frame has run since the core
+       reset. The bad size then stays in the ring until a clear.
      - whole snapshots around a change (R14), ``bad_size`` read before any
-       frame has run since the core reset, with the old size kept (S4, R5)
+       frame has run, with the old size kept (S4, R5)
 
-The fetch repeats every 32 ``clk`` cycles while the core waits, and a fetch or
-a push is open for 30 to 34 cycles, so the sweeps of 40 and 36 cycles cover
-one whole transfer with margin. The two settings of the update sweep are size
-11 with ``enable`` set and size 12 with ``enable`` clear. A fetch that took
-bits of both would see a size code of 8, 9 or 15 in three of its mixtures and
-set ``bad_size``, or leave an enable that ``pix_tready`` contradicts.
+Steps of ``frames``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 53 42
+
+   * - step
+     - what happens
+     - what it checks
+   * - 1
+     - Every variable of the design and its SRAMs starts at random, and both
+       resets are applied together at their minimum length before the first
+       clock edge. The ring is written with ``clear``, and the access that
+       removes it reads the status.
+     - both resets together from a random start (R5)
+   * - 2
+     - A 2^11 frame is cut by a core reset after 192 pixels, while block 0
+       accumulates, and the ring writes size 10 during the reset. The front end
+       goes on with the cut frame's beats and ``pix_tready`` must stay low for
+       8 cycles after the release. A ``clear`` then removes ``lost``.
+     - a reset in ingest, beats after a cut frame (S3), a fetch before ingest
+       opens (R5, S2), ``clear``
+   * - 3
+     - A 2^10 frame is cut 1,000 cycles into its decomposition, after its
+       means were loaded, with a status read across the reset.
+     - a reset in decomposition
+   * - 4
+     - The diagonal frame: each pixel lights one band, and bands 3, 11, 19 and
+       27 stay at zero. Besides the model's beats, the bench checks that V
+       comes out exactly as the identity. The ring is reset in a status read
+       during its ingest, while the ``enable`` bit is on ``ring_sdo``, and in a
+       configuration write during its decomposition, before the update. The
+       full-scale frame's size is written during its beats with ``enable``
+       cleared.
+     - zero means after a reset that cut a frame whose means were loaded (R1),
+       a diagonal input unchanged bit for bit (R3), zero 2x2 blocks (R13),
+       frame sums and matrices written over random SRAM contents (R1), ring
+       reset alone in mid-traffic (R5)
+   * - 5
+     - The full-scale frame of 2^11 pixels, samples of 0 or 16,383 on four
+       random bit patterns with bands 5 and 20 constant at 8,000 and 3,000,
+       and an early ``pix_tuser`` in the first of its file's two copies. Its
+       first beat is valid from the diagonal frame's last beat on and must not
+       be taken until 500 cycles after the diagonal frame's end, when the host
+       sets ``enable`` again. The ring is reset right after its last result
+       beat, while the status push and the next fetch are open. Ingest must
+       then close once the default configuration has been fetched.
+     - the mean taken with the previous frame's own size as the size rises
+       (R2), full scale (R12), no overlap of frames (S1), a size and an
+       ``enable`` written during a frame that govern the next frame only (S2),
+       a ring reset at a frame's end (R5)
+   * - 6
+     - The host writes size 10 with ``clear``, which removes ``early``, and
+       then the bad size 15, which the core ignores.
+     - ``clear``, ``bad_size`` (S4)
+   * - 7
+     - A plain frame of 2^10 pixels at the size kept, with bands 5 and 20
+       constant as before, sent without gaps and read without backpressure.
+     - the mean taken with the previous frame's own size as the size falls
+       (R2), zero 2x2 blocks (R13), ``frame_cycles`` and block intervals of a
+       frame at the size kept
+   * - 8
+     - The stream frame of 2^10 pixels at the size kept, with bands 5 and 20
+       as before and every other sample within about 10 of the plain frame's
+       mean, so that its exponent is 0 and every bit of the tiles' 48-bit sums
+       reaches the result: 40 beats with no frame start, its ``pix_tuser`` on the fourth
+       beat, a repeated start on frame beat 1 and an early one in pixel 500,
+       random gaps on ``pix_tvalid`` (40%) and random ``res_tready`` (55% high).
+       The sink stops at the last beat, which must be presented with
+       ``res_tlast`` and the model's data, and a core reset cuts the frame
+       there, with the next frame's first beat valid through the reset.
+     - zero 2x2 blocks (R13), exponent 0 (the accumulators' low bits, which
+       the louder frames show only when a carry crosses the exponent),
+       ``lost`` and ``early`` (interface, Pixel stream), backpressure on both
+       streams, a fourth frame in a row after a
+       core reset, whose last beat comes from output queue entry 0, a reset in
+       the output with ``res_tvalid`` high
+   * - 9
+     - The ring is reset six cycles after that core reset's release, in its
+       fetch and push. The first capture allowed may still return the busy
+       snapshot. The host writes the configuration and the next frame starts.
+     - a ring reset in the fetch after a core reset (R5)
+
+The fetch repeats every 32 ``clk`` cycles while the core waits. In this RTL,
+counted from the release of a core reset, the first fetch is open in the core
+from cycle 3 to 35 and in the ring from cycle 11 to 31, and counted from the
+edge that takes a frame's first beat, its push is open from cycle 1 to 34, so
+each sweep covers its transfer with two cycles or more to spare on each side.
+A ring reset that comes after the core has opened a fetch but before the ring
+has seen it loads the defaults, which that fetch then returns, so after a ring
+reset in the push the busy status may show size 14 with ``enable`` clear. The
+two settings of the update sweep are size 11 with ``enable`` set and size 12
+with ``enable`` clear. A fetch that took bits of both would see a size code
+of 8, 9 or 15 in three of its mixtures and set ``bad_size``, or leave an enable
+that ``pix_tready`` contradicts.
 
 Case files
 ----------
 
 ``model/gen_cases.py`` drives the model through the same sequence as the run
-(configuration, frames, core resets, and ``stream()`` for the runs with
+(configuration, frames, core resets, and ``stream()`` for the frames with
 ``pix_tuser`` errors) and writes three files for each frame ``k`` of a run.
 The first line of each says that it is generated.
 
@@ -238,7 +295,9 @@ Frames that a run cuts before their result have a result file of zeros, which
 the bench does not read. Pixel data come from a few correlated factors with
 band loadings plus noise of each band's own width, around band levels between
 3,000 and 12,000, so the Jacobi method has real work. Only the workload has a
-2^14-pixel file (2.3 MB), and the others hold 1,024 pixels or fewer.
+2^14-pixel file (2.3 MB), and the others hold 1,024 pixels or fewer. The runs
+that only start frames, ``reset_sweep`` and ``status``, have one file of 16
+pixels each.
 
 Figures
 -------
@@ -278,51 +337,131 @@ initializes all of its own variables, so only the design starts at random.
 Run time
 --------
 
-Measured in Verilator 5.046, one run at a time on one core of a machine that
-ran other jobs, with the RTL of this version. The decomposition takes 107,387
-cycles whatever the frame size, so a complete frame costs at least 146,151
-cycles, and the design simulates at 28,000 to 44,000 cycles a second.
+The sign-off command runs every run of the bench in every gate-level start and
+for every mutant, so all runs together should stay under 40 seconds. A profile
+of a run with one 2^10 frame and ring traffic, built as the sign-off command
+builds the bench but with Verilator's ``--prof-cfuncs`` and gprof, shows where
+the time goes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - part
+     - share
+   * - the design's own logic
+     - 40%
+   * - the simulator's triggers and scheduling, mostly for about 240 gated clocks
+     - 27%
+   * - the kit's clock gate cell, whose latch is evaluated in every pass of
+       the active region at every clock edge
+     - 24%
+   * - the SRAM models
+     - 2%
+   * - the bench's processes, its waits and its clock generators
+     - 3%
+   * - RTL assertions and the rest
+     - 4%
+
+A cycle costs about the same whatever the bench does, so only fewer cycles make
+the runs shorter. The bench waits on events instead of looking at every cycle,
+which removes most of its own share. The cycles went down in three ways:
+
+* A frame's decomposition takes 107,387 cycles whatever its size, so a
+  complete frame costs at least 146,152 cycles. The previous eight runs
+  decomposed twelve frames in full, most of them for checks that a frame of
+  another run could carry as well. The runs now decompose five: the workload
+  and the four frames in a row of ``frames``, which carry every check that
+  needs a result.
+* The sweeps read the status and write the configuration in one ring access,
+  read only bits 31:0 after a core reset, read the idle status once rather than
+  in every step, and cover each transfer's window with two cycles or more to
+  spare on each side.
+* The frame cut in ingest is cut after 192 pixels instead of 500, the frame cut
+  in decomposition 1,000 cycles in instead of 5,000, and the wait with
+  ``enable`` cleared is 500 cycles instead of 2,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs before
+     - cycles
+     - runs now
+     - cycles
+   * - ``workload``
+     - 700,078
+     - ``workload``
+     - 700,078
+   * - ``means``, ``stream``, ``core_reset``, ``ring_reset``, ``power_on``
+     - 1,423,723
+     - ``frames``
+     - 674,585
+   * - ``reset_sweep``
+     - 308,073
+     - ``reset_sweep``
+     - 77,657
+   * - ``status``
+     - 189,918
+     - ``status``
+     - 24,057
+   * - total
+     - 2,621,792
+     - total
+     - 1,476,377
+
+The eight runs took 55.5 to 72 seconds together. The sign-off command
+measured the four runs below, four at a time in Verilator 5.046 on one
+machine: with three frames in a row in ``frames`` and with four, while the
+machine ran other jobs, and with four once more on the idle machine. The
+unchanged workload shows that the machine was busier in the second
+measurement than in the first. The two long runs simulate at 28,000 to
+38,000 cycles a second there, depending on the load.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - cycles
-     - seconds
+     - three frames, cycles
+     - three frames, seconds busy
+     - four frames, cycles
+     - four frames, seconds busy
+     - four frames, seconds idle
    * - ``workload``
      - 700,078
-     - 25
-   * - ``means``
-     - 625,907
-     - 16
-   * - ``stream``
-     - 150,563
-     - 4
-   * - ``core_reset``
-     - 349,022
-     - 10
-   * - ``ring_reset``
-     - 149,913
-     - 4
-   * - ``power_on``
-     - 148,318
-     - 4
+     - 22.5
+     - 700,078
+     - 24.9
+     - 18.3
+   * - ``frames``
+     - 527,913
+     - 16.3
+     - 674,585
+     - 23.6
+     - 18.0
    * - ``reset_sweep``
-     - 308,073
-     - 8
+     - 77,657
+     - 2.2
+     - 77,657
+     - 1.6
+     - 1.5
    * - ``status``
-     - 189,918
-     - 4
+     - 24,057
+     - 0.6
+     - 24,057
+     - 0.9
+     - 0.8
    * - total
-     - 2,621,792
-     - 76
+     - 1,329,705
+     - 41.7
+     - 1,476,377
+     - 51.1
+     - 38.6
 
-Four runs at a time, the same runs took between 80 and 95 seconds together,
-well over the 40 seconds that the sign-off command allows for all runs. The
-simulator spends most of its time evaluating the triggers of about 240 gated
-clocks (64 in the cosine tables, 32 in the accumulator rows, 48 at the bank
-ports, 24 at the pixel buffer), and the clock gate cell's model adds about a
-third to the run time.
+The fourth frame in a row costs 146,672 cycles, about 4 seconds on the idle
+machine, so the runs together stay just under 40 seconds there and pass it
+on a busy machine. We keep it because no other run puts a frame's last beat
+in entry 0 of the output queue (see Mutants). The workload and ``frames`` are
+each about half of the total.
 
 Mutants
 -------
@@ -335,14 +474,15 @@ for them:
   accumulation one cycle late and changes nothing but ``frame_cycles``, which
   is why every frame without gaps must match the model's count.
 * A ring reset synchronizer whose second stage has no reset asserts the ring
-  reset only at the next ``ring_clk`` edge. ``ring_reset`` therefore resets the
+  reset only at the next ``ring_clk`` edge. ``frames`` therefore resets the
   ring once while ``ring_sdo`` is high, and the check 1 ns after the falling
   edge sees the delay.
 * An output queue entry that never passes ``res_tlast`` on loses the last beat
   only when a frame's last beat lands in that entry. The queue has five
   entries and a frame gives 529 beats, so the entry moves by four with every
-  frame after a core reset, and ``means`` runs four frames in a row to reach
-  the first entry.
+  frame after a core reset. The four frames in a row of ``frames`` put their
+  last beats in entries 3, 2, 1 and 0, and the workload in entry 3. The fourth
+  is the stream frame, whose held last beat is checked at the port.
 
 With the default draw, 28 of 30 mutants over all modules and 18 of 20 in
 control logic are caught, and with ``--seed 2`` 28 of 30 and 17 of 20. The
@@ -457,7 +597,14 @@ What is not covered
 * Scan: ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0. The scan shift
   simulation covers them.
 * Frame sizes 2^12 and 2^13 run only in the unit benches, and the frame count
-  never passes 4, so the wrap from 0x0FF to 0x100 of R14 is not reached.
+  never passes 3, so the wrap from 0x0FF to 0x100 of R14 is not reached.
+* Entry 4 of the output queue never holds a frame's last beat, because that
+  takes five frames in a row after a core reset, and ``frames`` has four. A
+  fifth frame would add another 146,152 cycles.
+* No frame reaches its output after the core reset that cuts the stream frame
+  in its output, so the output's restart after such a reset is not seen. The
+  output leaving its reset is seen in the first frame after the power-on, which
+  starts from a random state.
 * The release of the core reset through its synchronizer is not timed. No
   port rule fixes the cycle in which the core leaves reset, so a release
   that bypassed the synchronizer would only move every later event two

@@ -151,82 +151,31 @@ def run_workload():
     return case
 
 
-def run_means():
-    # Sizes 2^10, 2^11, 2^10, 2^10 in a row, with moving levels and two constant
-    # bands. A 2^11 frame repeats its file's 1,024 pixels twice, which keeps the
-    # files small.
-    case = Case("means")
-    rng = np.random.default_rng(1002)
+def run_frames():
+    # After power-on, a 2^11 frame is cut in ingest and a 2^10 one in its
+    # decomposition. Four frames in a row follow from zero means: the diagonal
+    # frame, a full-scale frame whose size rises to 2^11 and which carries an early
+    # start, a plain frame whose size falls to 2^10 while the ring holds a bad size,
+    # and the quiet stream frame, which a core reset cuts before its last beat is
+    # taken. Bands 5 and 20 are constant from the full-scale frame on, so their deviations
+    # are zero in the last two frames.
+    case = Case("frames")
+    rng = np.random.default_rng(1010)
     constant = {5: 8000, 20: 3000}
-    levels = band_levels(rng)
-    model = configured(10)
-    for number, size in enumerate((10, 11, 10, 10)):
-        pixels = correlated_pixels(rng, FILE_PIXELS, levels, constant=constant)
-        model.configure(size=size, enable=1, clear=0)
-        frame = np.tile(pixels, ((1 << size) // FILE_PIXELS, 1))
-        result = model.frame(frame)
-        case.frame(number, plain(beats_of(pixels)), result, send_beats=BEATS_PER_PIXEL << size)
-        levels = np.clip(levels + rng.uniform(-2500.0, 2500.0, size=BANDS), 2000.0, 14000.0)
-    return case
-
-
-def run_stream():
-    # 40 beats of a frame whose start was missed, then a frame whose start comes
-    # late on its fourth beat, so ingest takes its beats 3 on; inside it a repeated
-    # start on frame beat 1 and an early one in the middle of pixel 500. The bench
-    # sends it with gaps and takes the result with backpressure.
-    case = Case("stream")
-    rng = np.random.default_rng(1004)
-    model = configured(10)
-    frame_beats = BEATS_PER_PIXEL * FILE_PIXELS
-    missed = beats_of(correlated_pixels(rng, 5, band_levels(rng)))[:40]
-    late = beats_of(correlated_pixels(rng, FILE_PIXELS + 1, band_levels(rng)))[:frame_beats + 3]
-    starts = {3, 4, 3 + 4003}
-    stream = [(beat, False) for beat in missed]
-    stream += [(beat, index in starts) for index, beat in enumerate(late)]
-    results = model.stream(stream)
-    assert len(results) == 1 and model.lost and model.early
-    case.frame(0, stream, results[0])
-    return case
-
-
-def run_core_reset():
-    # Frame 0 (2^11) is cut in ingest and its tail is sent after the reset; frame 1 is
-    # cut in its decomposition and frame 2 in its output; frame 3 runs whole
-    case = Case("core_reset")
-    rng = np.random.default_rng(1005)
     model = configured(11)
-    cut = correlated_pixels(rng, 560, band_levels(rng))
+
+    cut = correlated_pixels(rng, 256, band_levels(rng))
     case.frame(0, plain(beats_of(cut)), size=11)
     model.core_reset()
     model.configure(size=10, enable=1, clear=0)
-    for number in (1, 2, 3):
-        pixels = correlated_pixels(rng, FILE_PIXELS, band_levels(rng))
-        case.frame(number, plain(beats_of(pixels)), model.frame(pixels))
-        model.core_reset()
-        model.configure(size=10, enable=1, clear=0)
-    return case
 
+    pixels = correlated_pixels(rng, FILE_PIXELS, band_levels(rng))
+    case.frame(1, plain(beats_of(pixels)), model.frame(pixels))
+    model.core_reset()
+    model.configure(size=10, enable=1, clear=1)
 
-def run_ring_reset():
-    # Frame 0 is at full scale. Frame 1 is started only to show the size in force,
-    # then cut by a core reset.
-    case = Case("ring_reset")
-    rng = np.random.default_rng(1006)
-    model = configured(10)
-    pixels = full_scale_pixels(rng, FILE_PIXELS)
-    case.frame(0, plain(beats_of(pixels)), model.frame(pixels))
-    start = correlated_pixels(rng, 16, band_levels(rng))
-    case.frame(1, plain(beats_of(start)), size=10)
-    return case
-
-
-def run_power_on():
-    # The first frame after power-on is the diagonal one: uncorrelated bands, four
-    # of them constant at zero. Every angle must be exactly zero, the eigenvalues
-    # are A's diagonal and V stays the identity.
-    case = Case("power_on")
-    model = configured(10)
+    # Uncorrelated bands, four of them at zero: every angle must be exactly zero,
+    # the eigenvalues are A's diagonal and V stays the identity
     pixels = diagonal_pixels(FILE_PIXELS, zero_bands={3, 11, 19, 27})
     result = model.frame(pixels)
     covariance = pixels.T @ pixels
@@ -237,44 +186,85 @@ def run_power_on():
     assert result.exponent == exponent
     assert result.eigenvalues == [int(value) >> exponent for value in np.diag(covariance)]
     assert result.vectors == (np.eye(BANDS, dtype=np.int64) * IDENTITY).tolist()
-    case.frame(0, plain(beats_of(pixels)), result, checks=CHECK_IDENTITY)
+    case.frame(2, plain(beats_of(pixels)), result, checks=CHECK_IDENTITY)
+    model.configure(size=11, enable=0, clear=0)
+    model.configure(size=11, enable=1, clear=0)
+
+    # A 2^11 frame repeats its file's 1,024 pixels, which keeps the files small.
+    # Only the first copy carries the early start.
+    pixels = full_scale_pixels(rng, FILE_PIXELS)
+    for band, value in constant.items():
+        pixels[:, band] = value
+    frame_beats = beats_of(np.tile(pixels, (2, 1)))
+    early = 5000
+    stream = [(beat, index in (0, early)) for index, beat in enumerate(frame_beats)]
+    results = model.stream(stream)
+    assert len(results) == 1 and model.early
+    case.frame(3, stream[:len(frame_beats) // 2], results[0], send_beats=len(frame_beats))
+
+    # The ring reset at that frame's end brings the defaults. The host then writes
+    # size 10 with clear, and a bad size.
+    model.configure(size=pca_model.SIZE_RESET, enable=0, clear=0)
+    model.configure(size=10, enable=1, clear=1)
+    assert not model.early
+    model.configure(size=15, enable=1, clear=0)
+    assert model.size == 10 and model.bad_size
+
+    # The fourth frame after the last core reset puts its last result beat in
+    # output queue entry 0, and the stream frame is that fourth one. Its pixels
+    # come from a generator of their own, so the stream frame keeps its stimulus.
+    plain_rng = np.random.default_rng(1011)
+    pixels = correlated_pixels(plain_rng, FILE_PIXELS, band_levels(plain_rng), constant=constant)
+    result = model.frame(pixels)
+    assert all(result.means[band] == value for band, value in constant.items())
+    case.frame(4, plain(beats_of(pixels)), result)
+
+    # 40 beats of a frame whose start was missed and three more before the start,
+    # then a repeated start on frame beat 1 and an early one in the middle of pixel
+    # 500. The bench sends it with gaps and takes the result with backpressure.
+    # Its samples stay within about 10 of the plain frame's means, so its exponent
+    # is 0 and every bit of the tiles' 48-bit sums reaches the result. In the
+    # louder frames a wrong low bit shows only when a carry crosses the exponent.
+    quiet_rng = np.random.default_rng(1012)
+    scores = quiet_rng.normal(size=(FILE_PIXELS, 4))
+    loads = quiet_rng.normal(size=(4, BANDS)) * quiet_rng.uniform(300.0, 1500.0, size=(4, 1))
+    noise = quiet_rng.normal(size=(FILE_PIXELS, BANDS)) * quiet_rng.uniform(20.0, 250.0, size=BANDS)
+    quiet = np.asarray(model.means)[None, :] + 0.005 * (scores @ loads + noise)
+    for band, value in constant.items():
+        quiet[:, band] = value
+    frame_beats = beats_of(np.clip(np.rint(quiet), 0, SAMPLE_MAX).astype(np.int64))
+    missed = beats_of(correlated_pixels(rng, 6, band_levels(rng)))[:43]
+    starts = {0, 1, 4003}
+    stream = [(beat, False) for beat in missed]
+    stream += [(beat, index in starts) for index, beat in enumerate(frame_beats)]
+    results = model.stream(stream)
+    assert len(results) == 1 and model.lost and model.early
+    assert all(results[0].means[band] == value for band, value in constant.items())
+    assert results[0].exponent == 0
+    case.frame(5, stream, results[0])
+    return case
+
+
+def start_only(name, seed):
+    # One beat of this file starts a frame that a core reset then cuts
+    case = Case(name)
+    rng = np.random.default_rng(seed)
+    start = correlated_pixels(rng, 16, band_levels(rng))
+    case.frame(0, plain(beats_of(start)), size=10)
     return case
 
 
 def run_reset_sweep():
-    # Frame 0 starts the frames that the sweep cuts; frame 1 runs whole at the end
-    case = Case("reset_sweep")
-    rng = np.random.default_rng(1008)
-    model = configured(10)
-    start = correlated_pixels(rng, 16, band_levels(rng))
-    case.frame(0, plain(beats_of(start)), size=10)
-    pixels = correlated_pixels(rng, FILE_PIXELS, band_levels(rng))
-    case.frame(1, plain(beats_of(pixels)), model.frame(pixels))
-    return case
+    return start_only("reset_sweep", 1008)
 
 
 def run_status():
-    # Frame 0 starts the frames cut during the capture sweep. Frame 1 runs while the
-    # ring holds a bad size, so it must run at the size kept from before.
-    case = Case("status")
-    rng = np.random.default_rng(1009)
-    model = configured(10)
-    start = correlated_pixels(rng, 16, band_levels(rng))
-    case.frame(0, plain(beats_of(start)), size=10)
-    model.configure(size=15, enable=1, clear=0)
-    assert model.size == 10 and model.bad_size
-    pixels = correlated_pixels(rng, FILE_PIXELS, band_levels(rng))
-    case.frame(1, plain(beats_of(pixels)), model.frame(pixels))
-    return case
+    return start_only("status", 1009)
 
 
 RUNS = {
     "workload": run_workload,
-    "means": run_means,
-    "stream": run_stream,
-    "core_reset": run_core_reset,
-    "ring_reset": run_ring_reset,
-    "power_on": run_power_on,
+    "frames": run_frames,
     "reset_sweep": run_reset_sweep,
     "status": run_status,
 }
