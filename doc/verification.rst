@@ -534,8 +534,9 @@ The draw with ``--seed 2`` also leaves the core reset synchronizer bypassed,
 which changes only when the core leaves reset (see below).
 
 The tile's own draw, run through this bench as the four tile instances, caught
-all 30 and 20 in one whole run and 26 of 30 and 15 of 20 in a later one on the
-same RTL and bench. The check proves a survivor on the tile alone, with its
+all 30 and 20 in one whole run of the eight runs that this bench had before,
+and 26 of 30 and 15 of 20 in later runs, both on those eight runs and on the
+four runs, with the same nine survivors. The check proves a survivor on the tile alone, with its
 inputs free, so it finds a difference wherever the argument needs a rule of
 the top's drive, and two proofs stopped at the solver's conflict limit. No
 bench run can catch the survivors below, because none of them changes a tile

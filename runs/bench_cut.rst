@@ -1,5 +1,5 @@
-Bench: a four-run bench, withdrawn
-==================================
+Bench: four runs instead of eight
+=================================
 
 The bench's eight runs take 47 to 76 s together in Verilator, by the load, against the
 40 s that the sign-off command asks for, since gate-level simulation and
@@ -52,15 +52,51 @@ The tile's whole sign-off on the four runs failed ``mutants``:
            note: survivor 2 (all): rtl/pca_tile_accumulator.sv:50:
            u_accumulator.g_row[7].sums_q[148] inverted (Yosys's $dff, pin Q, bit 4 of 48)
 
-On the eight runs the same mutant is caught by the means run. Why the frames
-run misses it was not found in this session. The other survivors of both runs
-(unreset or stuck accumulate and drain flags of the tile, and one partial
-product sign) are the same in both, and an earlier whole run of the tile on the
-eight runs, on a less loaded machine, caught or proved all of them. The mutant
-check counts a proof still undecided after about a minute as a survivor, so its
-count depends on the machine's load.
+On the eight runs the same mutant is caught by the means run. The other
+survivors (unreset or stuck accumulate and drain flags of the tile, and one
+partial product sign) are the same on both benches, and an earlier whole run of
+the tile on the eight runs, on a less loaded machine, caught or proved all of
+them; they are explained in the verification plan.
 
-The eight runs were restored unchanged (commit 2e8d819), the tile passed its
-whole sign-off on them again, and the run time stays in ``signoff/pending``.
-The four-run bench stays in the history as the starting point for a shorter
-bench that keeps the means run's check.
+The eight runs were restored for a while (commit 2e8d819), and the tile and the
+top passed whole runs on them.
+
+Cause and fix
+-------------
+
+The inverted bit 4 of a tile sum adds or removes 16 at each of the two reads of
+the register in every accumulation, so a block's error is a random walk of
+steps of 16, a few hundred over a frame. The result only sees the sum shifted
+right by the frame's exponent, 15 to 23 in every frame of both benches, so the
+error shows only when it moves a sum across a multiple of 2^exponent. The means
+run happened to move two sums across such a boundary (a change of -384 across
+2^19, and of -512 across 2^17); no frame of the four runs did. The diagonal
+frame, whose exponent is 15, cannot show it either, since its products are zero
+and the steps cancel. A simulation of that mutant, with the bit inverted by
+hand in a copy of the RTL, confirmed both: every run of the four-run bench
+passed, and the eight runs' means run failed in frames 0 and 1.
+
+The stream frame of the frames run now has samples within about 10 of the
+previous frame's means (bands 5 and 20 stay constant), so its exponent is 0
+and every bit of every sum reaches the result, at the same cycle count. With
+the mutant, 495 of its first 528 result beats differ from the model; without
+it, the run passes. Commit e71bf94 brings the four runs back with that frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eight runs
+     - four runs, quiet stream frame
+   * - cycles of all runs
+     - 2,621,792
+     - 1,476,377
+   * - run time in the tile's whole sign-off (``-j 12``)
+     - 63 s
+     - 39.7 s
+   * - tile coverage, lines and branches
+     - 100%, 100%
+     - 100%, 100%
+   * - tile mutants, whole tile sign-off at ``-j 12``
+     - 26 of 30, 15 of 20
+     - 26 of 30, 15 of 20, the same survivors

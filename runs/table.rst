@@ -245,3 +245,19 @@ aside.
      - not read
      - 0
      - 879,919
+   * - :doc:`tile_signoff_final`, on the four-run bench
+     - sign-off, PASS
+     - +0.97
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 333,634
+   * - :doc:`top_signoff_final`, on the four-run bench
+     - sign-off, PASS
+     - +0.29
+     - 0
+     - +0.07
+     - not read
+     - 0
+     - 879,919

@@ -51,3 +51,22 @@ in the run above. The draw comes from the unchanged RTL, so the difference most
 likely lies in the check's proofs that a mutant changes no output, which count
 a proof still undecided after about a minute as a survivor; this run had twelve
 jobs on the machine. That was not confirmed. The other figures are unchanged.
+
+On the four-run bench
+---------------------
+
+With the four runs and the quiet stream frame (:doc:`bench_cut`, commit
+e71bf94) the tile passed a fifth whole run, ``-j 12 --record``, on the same RTL
+and layout:
+
+.. code-block:: text
+
+   PASS  bench        7 of 7 items passed, 52 s
+   PASS  gatesim      8 of 8 items passed, 440 s
+   PASS  mutants      2 of 2 items passed, 851 s
+   SIGNOFF PASS pca_tile: 27 passed; not applicable: frozen, macros, rebuilt,
+   levels, goals, faults, record
+
+The runs took 39.7 s together, coverage is 100% of lines and branches, and the
+mutant check caught 26 of 30 and 15 of 20, with the nine survivors of the run
+before. The layout's figures are unchanged.

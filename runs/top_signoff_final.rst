@@ -77,3 +77,26 @@ Not run or not judged here: the kit's extra DRC rules at the top (the tile ran
 them), its density rules, and current density. The slack check times the tiles
 by their Liberty views; flat timing across both levels is the project's own
 check (``make check-flat-timing``: setup +0.476 ns, hold +0.073 ns).
+
+On the four-run bench
+---------------------
+
+With the four runs and the quiet stream frame (:doc:`bench_cut`, commit
+e71bf94), and after the tile's pass on the same bench, the top passed a third
+whole run, ``-j 12 --record``, on the same layout:
+
+.. code-block:: text
+
+   PASS  bench        8 of 8 items passed, 53 s
+           note: the runs took 40 s in all; over 40 s makes gatesim and mutants slow
+   PASS  gatesim      8 of 8 items passed, 348 s
+   PASS  mutants      2 of 2 items passed, 915 s
+   PASS  lvs          12 of 12 items passed, 1313 s
+   PASS  drc          3 of 3 items passed, 1314 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS pca_top: 30 passed; not applicable: frozen, rebuilt, faults,
+   record
+
+Coverage (99.7% of lines, 99.0% of branches), mutants (28 of 30 and 18 of 20,
+the same four survivors) and every layout figure equal the run above; the
+record in ``runs/signoff.csv`` is unchanged.

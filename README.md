@@ -12,17 +12,17 @@ as four copies of one tile (`pca_tile`) and a top level (`pca_top`) with 16 SRAM
 
 **Status: Signed off.** The tile (27 checks) and the top (30 checks)
 each gave SIGNOFF PASS in a whole run of the sign-off command on the layouts
-that the flow of commit 2e8d819 builds (`runs/tile_signoff_final.rst`,
+that the flow of commit e71bf94 builds, with its bench (`runs/tile_signoff_final.rst`,
 `runs/top_signoff_final.rst`), and the project's own checks (`make checks`)
 pass on the same layouts. One item stays open in `signoff/pending`: the
-bench's run time, which is over the 40 s that the sign-off command asks for
-(an aim, not one of its checks). The top's DRC ran without the kit's extra
+bench's run time, 39.7 to 40 s in those runs, at the 40 s that the sign-off
+command asks for (an aim, not one of its checks). The top's DRC ran without the kit's extra
 rules, as a release of its size does; the tile ran them. The RTL is frozen at
 commit d239698 (`doc/floorplan.rst`).
 
 ## Targets and results
 
-Figures are from the whole sign-off runs on commit 2e8d819 and the project's
+Figures are from the whole sign-off runs on commit e71bf94 and the project's
 checks on the same layouts, with the RTL of d239698, unless a row names another run. Timing is the sign-off command's, on
 extracted wires, at the slow corner (1.08 V, 125 C) for setup and the fast
 corner for hold, with 5% OCV. Whole sign-off runs: `runs/tile_signoff_final.rst`
@@ -50,15 +50,16 @@ and `runs/top_signoff_final.rst`.
 | power on the workload | not bounded | top 120.2 mW with tiles and SRAMs, tile 17.3 mW |
 | DRC, LVS | clean | tile clean with the kit's extra rules; top clean (0 markers; extra rules left out at this size) |
 | SRAM clock lead | about 0.7 ns (clocking plan) | 0.592 to 0.825 ns at the slow corner (`make check-clock-latency`) |
-| bench run time | 40 s aimed at | 47 to 76 s by load (`signoff/pending`, `runs/bench_cut.rst`) |
+| bench run time | 40 s aimed at | 39.7 to 40 s in the sign-off runs, up to 51 s under heavier load (`signoff/pending`, `runs/bench_cut.rst`) |
 | mutants | 85% and 70% | top 28 of 30 and 18 of 20; tile 26 of 30 and 15 of 20 |
-| coverage | 90% of lines and branches | 99.7% and 99.0% |
+| coverage | 90% of lines and branches | top 99.7% and 99.0%, tile 100% and 100% |
 
 ## Open items and limits of the figures
 
-- The bench's eight runs take 47 to 76 s by the machine's load, over the 40 s aimed at. A four-run
-  bench reached 38.6 to 51 s but missed one of the tile's mutants and was
-  withdrawn (`runs/bench_cut.rst`).
+- The bench's four runs take 39.7 to 40 s in the whole sign-off runs and up
+  to 51 s on a busier machine, at or over the 40 s aimed at. An earlier
+  four-run bench missed a tile mutant until its stream frame was made quiet
+  enough for the accumulators' low bits to reach the result (`runs/bench_cut.rst`).
 - The outline (5,609.76 x 1,402.38 um, tile 1,152.48 x 464.94 um) is fixed at
   the RTL freeze in `doc/floorplan.rst`; it is not yet one of the locked limits
   in `signoff/`.
