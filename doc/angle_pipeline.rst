@@ -60,7 +60,8 @@ handled without overflow, although only ``0 <= a_pp, a_qq < 2^22`` and
      - the sine is negative
 
 All outputs come straight from the broadcast register, which layout clones
-next to every tile. ``cs_valid`` is cleared by ``rst_n``, and the other
+next to every tile, except bit 15 of ``cs_sin``, which is tied to 0 (see the
+widths below). ``cs_valid`` is cleared by ``rst_n``, and the other
 registers have no reset. The input register loads only with ``in_valid``, so
 the stages hold still between pairs.
 
@@ -146,7 +147,8 @@ rotation iteration read only the sign of ``y`` and ``r``.
    * - 3 to 7
      - 5 to 9
      - vectoring iterations 1 to 10, two a stage
-     - ``x`` 21 (10 after stage 7), ``y`` 20, 18, 16, 14, 12, ``z`` 22
+     - ``x`` 21 (10 after stage 7), ``y`` 20, 18, 16, 14, 12, ``z`` 19
+       after stage 3, then 22
    * - 8
      - 10
      - vectoring iterations 11 to 15
@@ -162,7 +164,7 @@ rotation iteration read only the sign of ``y`` and ``r``.
    * - 17
      - 19
      - rotation iteration 17, step 6
-     - ``cos`` 16, ``sin`` 16, ``neg``
+     - ``cos`` 16, ``sin`` 15, ``neg``
    * - broadcast
      - 20
      - none
@@ -183,6 +185,14 @@ the value is bounded:
   iteration's truncation adds at most ``sqrt(2)`` and ``START * K`` is below
   ``2^22``. So ``x + 64`` stays below ``2^22 + 128`` and ``cos`` never
   exceeds ``0x8000``.
+* Stage 3's ``z`` starts at ``ATAN[0]`` and is turned by ``ATAN[1]`` and
+  ``ATAN[2]`` only, so it is one of four values (997,327, 670,259, 378,317 or
+  51,249), all odd, positive and below ``2^20``. The register keeps bits 19
+  to 1; bit 0 is a constant 1 and bits 21 and 20 are constant 0.
+* A positive ``y + 64`` before the last shift stays below ``2^22``, so the
+  sine is below ``0x8000`` and its register keeps 15 bits. ``cs_sin[15]`` is
+  a constant 0. Synthesis had found these four register bits constant and tied
+  their inputs, which left them without a timing path.
 
 Accuracy
 --------

@@ -17,6 +17,22 @@ ANGLE_STAGES = ["u_magnitude", "u_normalize", "u_vector3", "u_vector4", "u_vecto
                 "u_vector7", "u_vector8", "u_turn", "u_rotate10", "u_rotate11", "u_rotate12",
                 "u_rotate13", "u_rotate14", "u_rotate15", "u_rotate16", "u_round"]
 
+# Endpoints that are constant by design, and why. They are listed under the table when
+# they are untimed, and every other untimed endpoint fails the check.
+CONSTANT = {"top": [(TILE_PIN + r"rot_cs_sin\[15\]$",
+                     "The sine never reaches 1.0 (0x8000), so the top drives bit 15 of every "
+                     "tile's rot_cs_sin low. The tile's own register behind that pin is timed "
+                     "in the tile's session.")]}
+
+# Long wires between the bank ports and the tiles, named under the rotation path: the
+# group of the path records, the edge, the ports, and the names of their starts and ends
+LONG_PATHS = [
+    ("rot_xy", "2", "rot_x, rot_y", r".", r"."),
+    ("rot_xy", "2", "rot_x, rot_y from capture", BANK_PORT + r"capture_q\[\d+\]/Q$", r"."),
+    ("out_data", "6", "out_data to write", r".", BANK_PORT + r"wdata_q\[\d+\]/D$"),
+    ("acc_row", "-", "acc_row", r".", r"."),
+]
+
 BANK_PIN_REGISTER = {"top": [BANK_PORT + r"(addr_q\[\d+\]|read_q)/D$"]}
 SRAM_READ = {"top": [SRAM_PIN + r"(ADDR\[\d+\]|MEN|REN)$"]}
 
@@ -74,29 +90,63 @@ def normalize(name):
 
 
 def read_endpoints(path):
+    """Header, endpoint slacks and path records (group, start, end, um, ns, slack) of a session."""
     header = ""
     endpoints = []
+    paths = []
     with open(path) as handle:
         for line in handle:
             if line.startswith("#"):
                 header = line[1:].strip()
                 continue
             words = line.split()
+            if len(words) == 7 and words[0] == "path":
+                paths.append((words[1], normalize(words[2]), normalize(words[3]),
+                              float(words[4]), float(words[5]), float(words[6])))
+                continue
             if len(words) != 2:
                 raise ValueError(f"{path}: unreadable line {line.strip()!r}")
             slack = math.inf if words[1] in ("INF", "inf") else float(words[1])
             endpoints.append((normalize(words[0]), slack))
     if not header:
         raise ValueError(f"{path}: no header line, so the session did not finish")
-    return header, endpoints
+    return header, endpoints, paths
 
 
 def stage_slack(endpoints, patterns):
-    """Number of matching endpoints, of those that are timed, and the worst slack."""
+    """Number of matching endpoints, of those that are timed, the worst slack and the untimed names."""
     compiled = [re.compile(pattern) for pattern in patterns]
-    matched = [slack for name, slack in endpoints if any(pattern.search(name) for pattern in compiled)]
-    timed = [slack for slack in matched if math.isfinite(slack)]
-    return len(matched), len(timed), min(timed) if timed else None
+    matched = [(name, slack) for name, slack in endpoints if any(pattern.search(name) for pattern in compiled)]
+    timed = [slack for _, slack in matched if math.isfinite(slack)]
+    untimed = [name for name, slack in matched if not math.isfinite(slack)]
+    return len(matched), len(timed), min(timed) if timed else None, untimed
+
+
+def constant_reason(level, name):
+    for pattern, reason in CONSTANT.get(level, []):
+        if re.search(pattern, name):
+            return reason
+    return None
+
+
+def long_path_rows(paths):
+    """The worst and the longest path of each group, as table rows."""
+    rows = [("edge", "ports", "path", "start", "end", "um", "ns", "slack ns")]
+    missing = []
+    for group, edge, ports, start_pattern, end_pattern in LONG_PATHS:
+        records = [record for record in paths if record[0] == group
+                   and re.search(start_pattern, record[1]) and re.search(end_pattern, record[2])]
+        if not records:
+            missing.append(ports)
+            continue
+        worst = min(records, key=lambda record: record[5])
+        longest = max(records, key=lambda record: record[3])
+        for label, record in (("worst", worst), ("longest", longest)):
+            _, start, end, length, delay, slack = record
+            if any(row[0] == edge and row[3:5] == (start, end) for row in rows):
+                continue
+            rows.append((edge, ports, label, start, end, f"{length:,.0f}", f"{delay:.3f}", f"{slack:.3f}"))
+    return rows, missing
 
 
 def main():
@@ -113,7 +163,7 @@ def main():
         return 1
 
     lines = [
-        ".. Written by scripts/pipeline_slack.py; do not edit.",
+        ".. Written by scripts/pipeline_slack.py (make check-pipeline-slack); do not edit.",
         "",
         "Pipeline setup slack",
         "====================",
@@ -123,7 +173,7 @@ def main():
         "budgets, and the top's session ends them at the tile's pins through its view.",
         "",
     ]
-    for level, (header, _) in sessions.items():
+    for level, (header, _, _) in sessions.items():
         lines.append(f"- {level}: {header}")
     lines.append("")
 
@@ -131,6 +181,7 @@ def main():
     for title, path in (("Angle path", ANGLE_PATH), ("Rotation path", ROTATION_PATH)):
         lines += [title, "-" * len(title), ""]
         rows = [("edge", "stage", "top ns", "top ends", "tile ns", "tile ends", "worst ns")]
+        notes = []
         for edge, stage, levels in path:
             cells = {}
             worst = []
@@ -138,7 +189,17 @@ def main():
                 if level not in levels:
                     cells[level] = ("", "")
                     continue
-                count, timed, slack = stage_slack(sessions[level][1], levels[level])
+                count, timed, slack, untimed = stage_slack(sessions[level][1], levels[level])
+                reasons = {}
+                for name in untimed:
+                    reason = constant_reason(level, name)
+                    if reason is None:
+                        faults.append(f"{title.lower()}, {stage}: {name} is untimed at the {level}")
+                        reason = "No path is timed to these, so each is constant or unconstrained."
+                    reasons.setdefault(reason, []).append(name)
+                for reason, names in reasons.items():
+                    notes.append(f"- {stage} ({level}), untimed: " + ", ".join(f"``{name}``" for name in names)
+                                 + ". " + reason)
                 if count == 0:
                     faults.append(f"{title.lower()}, {stage}: no {level} endpoint matches its names")
                 elif slack is None:
@@ -151,6 +212,21 @@ def main():
             rows.append((str(edge), stage, *cells["top"], *cells["tile"],
                          f"{min(worst):.3f}" if worst else "-"))
         lines += simple_table(rows) + [""]
+        if notes:
+            lines += notes + [""]
+
+    # Long wires of the rotation operands, the results and the accumulator's row operand
+    title = "Long paths at the top"
+    rows, missing = long_path_rows(sessions["top"][2])
+    for ports in missing:
+        faults.append(f"{title.lower()}: no path record for {ports}")
+    lines += [title, "-" * len(title), "",
+              "The worst path and the longest path into the tiles' operand pins and out of",
+              "their result pins, at the top at the slow corner. The length is the Manhattan",
+              "distance from the launching register's output (or the tile's output pin) to the",
+              "end pin, and the delay is the wire and logic between them, in ns.",
+              ""]
+    lines += simple_table(rows) + [""]
 
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines))

@@ -22,10 +22,11 @@ set hold_margin 0.1
 set design_margin 10
 
 # Routing, with TopMetal1 above the tiles. The stage stops at global route below
-# -0.4 ns of setup slack.
+# -0.4 ns of setup slack or -0.05 ns of hold slack. Hold misses that the legalization
+# after repair leaves are repaired by the ECO on the extracted wires.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set global_route_setup_floor -0.4
-set global_route_hold_floor 0.0
+set global_route_hold_floor -0.05
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set block_masters {pca_tile}
