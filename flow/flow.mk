@@ -129,11 +129,15 @@ early: place-tile place-top
 	signoff run signoff/pca_tile.toml --early $(TILE_BUILD)/place.def --out build/signoff-early/pca_tile
 	signoff run signoff/pca_top.toml --early $(TOP_BUILD)/place.def --out build/signoff-early/pca_top
 
-# The placed levels against the floorplan and scan targets, and the bad case that the
-# check must refuse
+# The placed levels against the frozen outline and the floorplan and scan targets, and
+# the bad cases that the check must refuse
 check-floorplan: place-tile place-top
 	python3 scripts/check_floorplan.py --level tile --def $(TILE_BUILD)/place.def \
 	  --floorplan-def $(TILE_BUILD)/floorplan.def
-	python3 scripts/check_floorplan.py --level top --def $(TOP_BUILD)/place.def --tile-def $(TILE_BUILD)/place.def
+	TILE_VIEWS=$(TILE_HANDOFF) python3 scripts/check_floorplan.py --level top --def $(TOP_BUILD)/place.def \
+	  --tile-def $(TILE_BUILD)/place.def
 	python3 scripts/check_floorplan.py --expect-fail --level tile --def tests/floorplan/bad_tile.def
 	python3 scripts/check_floorplan.py --expect-fail --level top --def tests/floorplan/bad_top.def
+	python3 scripts/check_floorplan.py --expect-miss outline --level tile --def tests/floorplan/wide_tile.def
+	TILE_VIEWS=$(TILE_HANDOFF) python3 scripts/check_floorplan.py --expect-miss outline --level top \
+	  --def tests/floorplan/short_top.def --tile-lef tests/floorplan/short_tile.lef

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Hold a placed level and its flow settings to the floorplan and scan targets.
 
-Checks the tile's utilization, the keep-outs around macros and in the channels between
-tiles, the edge of every pin, the orientation of every macro and the side that the SRAMs'
-pins face, the scan chains and their last flip-flops, and the routing layers. Exit 1 names every miss; with --expect-fail, the check itself must
-find a miss (for the case under tests/floorplan).
+Checks the frozen outline (the die, the tile's size and the tile columns), the tile's
+utilization, the keep-outs around macros and in the channels between tiles, the edge of
+every pin, the orientation of every macro and the side that the SRAMs' pins face, the
+scan chains and their last flip-flops, and the routing layers. Exit 1 names every miss.
+With --expect-fail the check itself must find a miss (for the cases under
+tests/floorplan), and with --expect-miss a miss that starts with the given word.
 """
 import argparse
 import collections
@@ -14,11 +16,11 @@ import re
 import subprocess
 import sys
 
-SETTINGS = ["design", "macro_lefs", "utilization", "north_pins", "south_pins", "centre_pins",
+SETTINGS = ["design", "macro_lefs", "die_width", "die_height", "tile_width", "tile_height", "column_x",
+            "utilization", "utilization_tolerance", "north_pins", "south_pins", "centre_pins",
             "centre_span", "west_pins", "routing_layers", "scan_chains", "sync_first_stage",
             "sram_halo", "tile_channel", "pin_layer_vertical"]
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-UTILIZATION_TOLERANCE = 0.005
 CHAIN_BALANCE = 0.10
 
 
@@ -384,30 +386,71 @@ def check_macros(design, sizes, classes, edges, settings, checker):
                       f"keep-outs: {len(channels)} channels found between tiles, {len(in_channel)} cells in them")
 
 
+def microns(value):
+    return round(float(value) * 1000)
+
+
+def check_outline(design, settings, tile_settings, sizes, checker, level):
+    """The die, the tile's LEF size and the tile columns against the frozen constants."""
+    wanted = (0, 0, microns(settings["die_width"][0]), microns(settings["die_height"][0]))
+    found = tuple(microns(value) for value in design.die)
+    checker.check(found == wanted, f"outline: die {wanted[2] / 1000:.2f} x {wanted[3] / 1000:.2f} um as frozen",
+                  f"outline: die from ({found[0] / 1000:.2f}, {found[1] / 1000:.2f}) to "
+                  f"({found[2] / 1000:.2f}, {found[3] / 1000:.2f}) um, frozen at {wanted[2] / 1000:.2f} x "
+                  f"{wanted[3] / 1000:.2f} um")
+    if level != "top":
+        return
+    tile = (microns(tile_settings["die_width"][0]), microns(tile_settings["die_height"][0]))
+    frozen = (microns(settings["tile_width"][0]), microns(settings["tile_height"][0]))
+    checker.check(frozen == tile, "outline: the top's tile size is the tile's frozen die",
+                  f"outline: the top's tile size {frozen[0] / 1000:.2f} x {frozen[1] / 1000:.2f} um differs "
+                  f"from the tile's frozen die {tile[0] / 1000:.2f} x {tile[1] / 1000:.2f} um")
+    lef = tuple(microns(value) for value in sizes.get("pca_tile", (0, 0)))
+    checker.check(lef == frozen, f"outline: the tile's LEF is {lef[0] / 1000:.2f} x {lef[1] / 1000:.2f} um as frozen",
+                  f"outline: the tile's LEF is {lef[0] / 1000:.2f} x {lef[1] / 1000:.2f} um, frozen at "
+                  f"{frozen[0] / 1000:.2f} x {frozen[1] / 1000:.2f} um")
+    columns = sorted(microns(value) for value in settings["column_x"])
+    placed = sorted(microns(location[0]) for master, location in design.components.values()
+                    if master == "pca_tile" and location)
+    checker.check(placed == columns, "outline: the four tiles stand at the frozen column edges",
+                  f"outline: tiles at x {', '.join(f'{x / 1000:.2f}' for x in placed) or 'nowhere'} um, frozen at "
+                  f"{', '.join(f'{x / 1000:.2f}' for x in columns)} um")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["tile", "top"], required=True)
     parser.add_argument("--def", dest="def_path", required=True, help="the placed level")
     parser.add_argument("--floorplan-def", help="the level before placement, for the tile's utilization")
     parser.add_argument("--tile-def", help="the placed tile, whose chains the top's chains go through")
+    parser.add_argument("--tile-lef", help="the tile's LEF in place of the one that the settings name")
     parser.add_argument("--expect-fail", action="store_true")
+    parser.add_argument("--expect-miss", metavar="WORD", help="as --expect-fail, and a miss must start with WORD")
     args = parser.parse_args()
+    if args.expect_miss:
+        args.expect_fail = True
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef")
 
     checker = Checker()
     try:
         settings = read_settings(args.level, root)
+        tile_settings = read_settings("tile", root)
+        if args.tile_lef:
+            settings["macro_lefs"] = [path for path in settings.get("macro_lefs", [])
+                                      if os.path.basename(path) != "pca_tile.lef"] + [args.tile_lef]
         lefs = [os.path.join(platform, "sg13g2_stdcell.lef")] + settings.get("macro_lefs", [])
         sizes, classes = lef_sizes(lefs)
         edges = pin_edges(settings.get("macro_lefs", []))
         design = Def(args.def_path)
         row_height = sizes["sg13g2_inv_1"][1]
+        check_outline(design, settings, tile_settings, sizes, checker, args.level)
         if args.level == "tile":
             target = float(settings["utilization"][0])
+            tolerance = float(settings["utilization_tolerance"][0])
             start = Def(args.floorplan_def) if args.floorplan_def else design
             used = std_cell_area(start, sizes, classes) / row_area(start, row_height)
-            checker.check(abs(used - target) <= UTILIZATION_TOLERANCE,
+            checker.check(abs(used - target) <= tolerance,
                           f"utilization: {used:.1%} at the floorplan, target {target:.0%}",
                           f"utilization: {used:.1%} at the floorplan, target {target:.0%}")
             placed = std_cell_area(design, sizes, classes) / row_area(design, row_height)
@@ -417,7 +460,6 @@ def main():
         tile_chains = {}
         if args.tile_def:
             tile = Def(args.tile_def)
-            tile_settings = read_settings("tile", root)
             tile_checker = Checker()
             tile_chains = check_scan(tile, tile_settings, tile_checker, "tile", {}) or {}
         check_scan(design, settings, checker, args.level, tile_chains)
@@ -432,6 +474,11 @@ def main():
         print(f"MISS  {line}")
     failed = bool(checker.misses)
     name = f"{args.level} {args.def_path}"
+    if args.expect_miss:
+        failed = any(line.startswith(args.expect_miss) for line in checker.misses)
+        print(f"check_floorplan: {name} refused on its {args.expect_miss}, as it must be" if failed
+              else f"check_floorplan: {name} not refused on its {args.expect_miss}, but it must be")
+        return 0 if failed else 1
     if args.expect_fail:
         print(f"check_floorplan: {name} refused, as it must be" if failed
               else f"check_floorplan: {name} passed, but it must be refused")

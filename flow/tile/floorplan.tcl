@@ -20,17 +20,17 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 
-# Outline. The die is 4:1, so 4 (W + row_extra / 4) = die_aspect (H + column_stack),
-# and W H holds the cells at the utilization. We solve for H, then round to rows and sites.
-set core_area [expr {$cell_area / $utilization}]
-set offset [expr {$column_stack * $die_aspect / 4 - $row_extra / 4}]
-set height [expr {(-$offset + sqrt($offset * $offset + 4 * $core_area)) / 2}]
-set height [expr {round($height / $row_height) * $row_height}]
-set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
-set die_width [expr {$width + 2 * $core_margin_x}]
-set die_height [expr {$height + 2 * $core_margin_y}]
+# Outline, frozen. Cell area outside the utilization band stops the flow here, because
+# a resized tile would move every tile and SRAM column of the top.
+set width [expr {$die_width - 2 * $core_margin_x}]
+set height [expr {$die_height - 2 * $core_margin_y}]
+set used [expr {$cell_area / ($width * $height)}]
 puts [format "floorplan: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
-  $cell_area $width $height $die_width $die_height [expr {100 * $cell_area / ($width * $height)}]]
+  $cell_area $width $height $die_width $die_height [expr {100 * $used}]]
+if {abs($used - $utilization) > $utilization_tolerance} {
+  error [format "floorplan: utilization %.2f%% of the frozen %.2f x %.2f um tile is outside %.1f%% +/- %.1f" \
+    [expr {100 * $used}] $die_width $die_height [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

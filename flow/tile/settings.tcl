@@ -5,20 +5,18 @@ set macro_libs {slow {} typ {} fast {}}
 set sdc_func constraints/pca_tile_func.sdc
 set sdc_shift constraints/pca_tile_shift.sdc
 
-# Floorplan: standard cells over the whole core at this utilization
+# Floorplan: the outline frozen at RTL freeze, and the band of cell area that it
+# holds. The floorplan stops with an error outside the band instead of resizing, since
+# the top's columns and the tile's hand-off views are built on this outline.
+set die_width 1152.48
+set die_height 464.94
 set utilization 0.58
+set utilization_tolerance 0.005
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
 set core_margin_x 0.96
 set core_margin_y 3.78
-
-# The top's column around a tile (pixel SRAM pair with its pin channel, north spine,
-# south spine, bank pair with its pin channel, halos) and the die's width beside
-# the four tiles (centre column, two channels, west and east strips)
-set column_stack [expr {2 * 118.78 + 50 + 115 + 170 + 2 * 136.97 + 50 + 40}]
-set row_extra [expr {840 + 2 * 30 + 2 * 30}]
-set die_aspect 4.0
 
 # Pins
 set pin_layer_vertical Metal4

@@ -1,4 +1,4 @@
-# Top floorplan: outline from the tile column, macros, pins and power grid
+# Top floorplan: frozen outline, tile columns, macros, pins and power grid
 source $::env(FLOW_DIR)/load.tcl
 set out $::env(OUT)
 
@@ -9,9 +9,6 @@ read_sdc $sdc_func
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set tile_master [$db findMaster pca_tile]
-set tile_width [expr {[$tile_master getWidth] / 1000.0}]
-set tile_height [expr {[$tile_master getHeight] / 1000.0}]
 set pixel_height [expr {[[$db findMaster $pixel_sram] getHeight] / 1000.0}]
 set pixel_width [expr {[[$db findMaster $pixel_sram] getWidth] / 1000.0}]
 set bank_height [expr {[[$db findMaster $bank_sram] getHeight] / 1000.0}]
@@ -21,24 +18,46 @@ proc snap {value step} {
   expr {round($value / $step) * $step}
 }
 
+proc microns {value} {
+  expr {round($value * 1000)}
+}
+
+# The hardened tile must have the frozen size, since every column is placed around it
+set tile_master [$db findMaster pca_tile]
+if {[$tile_master getWidth] != [microns $tile_width] || [$tile_master getHeight] != [microns $tile_height]} {
+  error [format "floorplan: the tile's LEF gives %.2f x %.2f um, the frozen tile is %.2f x %.2f um" \
+    [expr {[$tile_master getWidth] / 1000.0}] [expr {[$tile_master getHeight] / 1000.0}] $tile_width $tile_height]
+}
+
 # Rows of the column, south to north: bank pair around its pin channel, south spine,
-# tile, north spine, pixel SRAM pair around its pin channel
+# tile, north spine, pixel SRAM pair around its pin channel. The stack must fill the
+# frozen die height to the row.
 set bank_low_y $edge_halo
 set bank_high_y [expr {$bank_low_y + $bank_height + $pin_channel}]
 set tile_y [snap [expr {$bank_high_y + $bank_height + $south_spine}] $row_height]
 set pixel_low_y [expr {$tile_y + $tile_height + $north_spine}]
 set pixel_high_y [expr {$pixel_low_y + $pixel_height + $pin_channel}]
-set die_height [snap [expr {$pixel_high_y + $pixel_height + $edge_halo}] $row_height]
+set stack_height [snap [expr {$pixel_high_y + $pixel_height + $edge_halo}] $row_height]
+if {[microns $stack_height] != [microns $die_height]} {
+  error [format "floorplan: the column stack needs a die %.2f um high, the frozen die is %.2f um" \
+    $stack_height $die_height]
+}
 
-# Columns, west to east: tiles 0 and 1, the centre column, tiles 2 and 3. The die is
-# 4:1, and what the row leaves over goes to the west and east strips.
-set row_width [expr {4 * $tile_width + $centre_width + 2 * $tile_channel}]
-set die_width [snap [expr {max($die_aspect * $die_height, $row_width + 2 * $tile_channel)}] $site_width]
-set strip [snap [expr {($die_width - $row_width) / 2}] $site_width]
-set column_x [list $strip [expr {$strip + $tile_width + $tile_channel}]]
+# Columns, west to east: tiles 0 and 1, the centre column, tiles 2 and 3. The frozen
+# column edges must leave exactly the channels and the centre column between the tiles,
+# and a strip at least a channel wide at each end.
 set centre_x [expr {[lindex $column_x 1] + $tile_width}]
-lappend column_x [expr {$centre_x + $centre_width}]
-lappend column_x [expr {[lindex $column_x 2] + $tile_width + $tile_channel}]
+set gaps [list [expr {[lindex $column_x 1] - [lindex $column_x 0] - $tile_width}] \
+  [expr {[lindex $column_x 2] - $centre_x}] \
+  [expr {[lindex $column_x 3] - [lindex $column_x 2] - $tile_width}]]
+set wanted [list $tile_channel $centre_width $tile_channel]
+set strips [list [lindex $column_x 0] [expr {$die_width - [lindex $column_x 3] - $tile_width}]]
+if {[lmap gap $gaps {microns $gap}] ne [lmap gap $wanted {microns $gap}]
+    || [tcl::mathfunc::min {*}$strips] < $tile_channel} {
+  error [format "floorplan: columns at x %s leave gaps of %s um (wanted %s) and end strips of %s um" \
+    $column_x [lmap gap $gaps {format %.2f $gap}] [lmap gap $wanted {format %.2f $gap}] \
+    [lmap strip $strips {format %.2f $strip}]]
+}
 puts [format "floorplan: die %.2f x %.2f um, tiles %.2f x %.2f um at y %.2f, centre column from x %.2f" \
   $die_width $die_height $tile_width $tile_height $tile_y $centre_x]
 

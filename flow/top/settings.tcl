@@ -17,10 +17,17 @@ foreach {corner sram_corner} {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1
 set sdc_func constraints/pca_top_func.sdc
 set sdc_shift constraints/pca_top_shift.sdc
 
-# Floorplan: the column stack from south to north, in um. The spines and the centre
-# column are sized in the floorplan document, from the global route and from the top's
-# cell area.
-set die_aspect 4.0
+# Floorplan: the outline, the tile's size and the west edge of each tile column, frozen
+# at RTL freeze, in um. The floorplan stops with an error where the tile's LEF or the
+# column stack below no longer fits them.
+set die_width 5609.76
+set die_height 1402.38
+set tile_width 1152.48
+set tile_height 464.94
+set column_x {49.92 1232.40 3224.88 4407.36}
+
+# The column stack from south to north, in um. The spines and the centre column are
+# sized in the floorplan document, from the global route and from the top's cell area.
 set edge_halo 20.0
 set pin_channel 50.0
 set south_spine 170.0
