@@ -6,6 +6,8 @@ THREADS ?= 4
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+# --record at a release build, which writes its figures into runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 export PDK_ROOT FLOW_HOME
 
@@ -15,6 +17,7 @@ all: place-tile place-top
 
 include flow/flow.mk
 -include flow/backend.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 
 # Reference model
@@ -41,8 +44,8 @@ test: ci
 # Whole sign-off from a clean checkout, one level at a time, tile first, then the
 # project's own checks
 signoff: finish-tile finish-top feed-points
-	$(SIGNOFF) run signoff/pca_tile.toml
-	$(SIGNOFF) run signoff/pca_top.toml
+	$(SIGNOFF) run signoff/pca_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/pca_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
 # Supply feed points of the top's static drop, where the chip's TopMetal2 grid crosses
@@ -51,24 +54,5 @@ feed-points: finish-top
 	$(PYTHON) scripts/feed_points.py --def build/flow/top/final.def --pitch 100 --offset 25 \
 	  --out signoff/pca_top.feed.toml
 
-# Views for chip integration, from the finished databases
-HANDOFF = build/handoff
-
-handoff: finish-tile finish-top
-	mkdir -p $(HANDOFF)
-	for level in tile top; do \
-	  name=pca_$$level; dir=build/flow/$$level; \
-	  cp $$dir/final.gds $(HANDOFF)/$$name.gds; \
-	  cp $$dir/final.v $(HANDOFF)/$$name.v; \
-	  cp $$dir/final/$$name.lef $(HANDOFF)/; \
-	  for corner in slow typ fast; do \
-	    cp $$dir/final/$${name}_$$corner.lib $(HANDOFF)/; \
-	    cp $$dir/final_$$corner.spef $(HANDOFF)/$${name}_$$corner.spef; \
-	  done; \
-	done
-	cp constraints/pca_tile_func.sdc constraints/pca_tile_shift.sdc $(HANDOFF)/
-	cp constraints/pca_top_func.sdc constraints/pca_top_shift.sdc $(HANDOFF)/
-	cp runs/pipeline_slack.rst $(HANDOFF)/
-
 clean:
-	rm -rf build/flow build/signoff build/signoff-ci
+	rm -rf build/flow build/signoff build/signoff-ci build/handoff build/handoff-check

@@ -1,0 +1,97 @@
+# Views of both levels for chip integration, their read-back in a fresh timing session,
+# and the manifest. Included by the Makefile after flow/backend.mk, whose stages and
+# variables it uses.
+HANDOFF ?= build/handoff
+HANDOFF_CHECK ?= build/handoff-check
+HANDOFF_LEVELS = tile top
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow typ fast
+RELEASE_RUN ?=
+STA ?= sta
+READBACK_SESSION = $(STA) -no_splash -threads $(THREADS) -exit
+# Both timers read the same netlist, parasitics and cell tables. Their delay calculation
+# differs by up to 19 ps on the top's reset tree, whose slews reach 1.1 ns, and by under
+# a picosecond elsewhere. A view read differently moves slack by far more than 25 ps.
+READBACK_TOLERANCE = 0.025
+READBACK_ENV = env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) TOLERANCE=$(READBACK_TOLERANCE)
+
+.PHONY: handoff handoff-views handoff-sdc handoff-sdc-tile handoff-sdc-top handoff-readback \
+  handoff-selftest
+
+# The manifest names the release run, so the hand-off does not start without one
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifeq ($(strip $(RELEASE_RUN)),)
+$(error name the release run: make handoff RELEASE_RUN=...)
+endif
+endif
+
+handoff: handoff-readback
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --release-run "$(RELEASE_RUN)" \
+	  --readback $(HANDOFF_CHECK)/readback.txt --out $(HANDOFF)/MANIFEST.txt
+
+# Layout, abstract, timing models, netlist and parasitics as the back end wrote them
+handoff-views: finish-tile finish-top
+	mkdir -p $(HANDOFF)
+	for level in $(HANDOFF_LEVELS); do \
+	  name=pca_$$level; build=$(FLOW_BUILD)/$$level; \
+	  cp -pu $$build/final.gds $(HANDOFF)/$$name.gds && \
+	  cp -pu $$build/final.v $(HANDOFF)/$$name.v && \
+	  cp -pu $$build/final/$$name.lef $(HANDOFF)/ || exit 1; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp -pu $$build/final/$${name}_$$corner.lib $(HANDOFF)/ && \
+	    cp -pu $$build/final_$$corner.spef $(HANDOFF)/$${name}_$$corner.spef || exit 1; \
+	  done; \
+	done
+	cp -pu runs/pipeline_slack.rst $(HANDOFF)/
+
+# Stand-alone constraints, one file a level, mode and corner, each timed once more on
+# the final database for the read-back to compare with
+handoff-sdc: handoff-sdc-tile handoff-sdc-top
+
+HANDOFF_SDC_SCRIPTS = $(FLOW_DIR)/handoff_sdc.tcl $(FLOW_DIR)/handoff_figures.tcl $(PNR_SCRIPTS) \
+  $(BACKEND_HOOKS)
+handoff_sdc_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF)/pca_$(1)_$(mode)_$(corner).sdc $(HANDOFF_CHECK)/pca_$(1)_$(mode)_$(corner).level \
+  $(HANDOFF_CHECK)/pca_$(1)_$(mode)_$(corner).flow))
+
+# $(call handoff_sdc,LEVEL,BUILD,LAYOUT COMMAND,SDC FILES)
+handoff_sdc = $(STAGE) handoff-sdc-$(1) --stamp $(HANDOFF_CHECK)/sdc_$(1).stamp --log $(HANDOFF_CHECK)/sdc_$(1).log \
+	  --inputs $(2)/final.odb $(2)/final_*.spef $(4) $(HANDOFF_SDC_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl \
+	  --outputs $(call handoff_sdc_files,$(1)) -- \
+	  sh -c 'mkdir -p $(HANDOFF) $(HANDOFF_CHECK) && \
+	    for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	      name=pca_$(1)_$${mode}_$$corner; \
+	      $(BACKEND_ENV) LEVEL=$(1) OUT=$(2) CORNER=$$corner MODE=$$mode SDC_OUT=$(HANDOFF)/$$name.sdc \
+	        FIGURES_OUT=$(HANDOFF_CHECK)/$$name.level $(3) $(FLOW_DIR)/handoff_sdc.tcl || exit 1; \
+	      $(BACKEND_ENV) LEVEL=$(1) OUT=$(2) CORNER=$$corner SDC=$(HANDOFF)/$$name.sdc \
+	        FIGURES_OUT=$(HANDOFF_CHECK)/$$name.flow $(3) $(FLOW_DIR)/handoff_figures.tcl || exit 1; \
+	    done; done'
+
+handoff-sdc-tile: finish-tile
+	$(call handoff_sdc,tile,$(TILE_BUILD),$(PNR),$(TILE_SDC))
+
+handoff-sdc-top: finish-top
+	$(call handoff_sdc,top,$(TOP_BUILD),$(PNR_TOP),$(TOP_SDC))
+
+# Read-back: each level, mode and corner in a fresh session of the open timer
+# $(call readback,LEVEL,MODE,CORNER,VIEWS FOLDER,CHECK FOLDER)
+readback = $(READBACK_ENV) LEVEL=$(1) MODE=$(2) CORNER=$(3) HANDOFF=$(4) \
+  FIGURES=$(HANDOFF_CHECK)/pca_$(1)_$(2)_$(3).flow ORIGINAL=$(HANDOFF_CHECK)/pca_$(1)_$(2)_$(3).level \
+  OUT=$(5)/pca_$(1)_$(2)_$(3).txt $(READBACK_SESSION) $(FLOW_DIR)/readback.tcl
+
+handoff-readback: handoff-views handoff-sdc
+	mkdir -p $(HANDOFF_CHECK)/readback
+	rm -f $(HANDOFF_CHECK)/readback.txt $(HANDOFF_CHECK)/readback/*.txt
+	failed=0; \
+	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  log=$(HANDOFF_CHECK)/readback/pca_$${level}_$${mode}_$$corner.log; \
+	  $(call readback,$${level},$${mode},$${corner},$(HANDOFF),$(HANDOFF_CHECK)/readback) > $$log 2>&1 || failed=1; \
+	  grep -h "^READBACK" $$log; \
+	  cat $(HANDOFF_CHECK)/readback/pca_$${level}_$${mode}_$$corner.txt >> $(HANDOFF_CHECK)/readback.txt 2>/dev/null; \
+	done; done; done; \
+	exit $$failed
+
+# Bad hand-off folders that the read-back must refuse, each made from the good one
+handoff-selftest: handoff-views handoff-sdc
+	python3 tests/handoff/run_cases.py --views $(HANDOFF) --work $(HANDOFF_CHECK)/selftest \
+	  --figures $(HANDOFF_CHECK) -- $(READBACK_ENV) $(READBACK_SESSION) $(FLOW_DIR)/readback.tcl

@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+"""Run the read-back on bad copies of the hand-off folder; each must be refused."""
+
+import argparse
+import glob
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+def read_case(path):
+    case = {"actions": []}
+    with open(path) as stream:
+        for line in stream:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            word, _, rest = line.partition(" ")
+            if word in ("level", "mode", "corner", "expect"):
+                case[word] = rest
+            else:
+                case["actions"].append((word, rest))
+    for key in ("level", "mode", "corner", "expect"):
+        if key not in case:
+            raise ValueError(f"{path} names no {key}")
+    if not case["actions"]:
+        raise ValueError(f"{path} changes nothing")
+    return case
+
+
+def materialize(folder, name):
+    """Replace the link to a good view with a copy that the case may change."""
+    path = os.path.join(folder, name)
+    if not os.path.lexists(path):
+        raise ValueError(f"the hand-off folder has no {name}")
+    source = os.path.realpath(path)
+    os.remove(path)
+    shutil.copyfile(source, path)
+    return path
+
+
+def apply(folder, action, rest):
+    name, _, argument = rest.partition(" ")
+    if action == "remove":
+        os.remove(os.path.join(folder, name))
+    elif action == "replace":
+        os.remove(os.path.join(folder, name))
+        shutil.copyfile(argument, os.path.join(folder, name))
+    elif action == "append":
+        with open(materialize(folder, name), "a") as stream:
+            stream.write(argument + "\n")
+    elif action == "keep_lines":
+        path = materialize(folder, name)
+        with open(path) as stream:
+            lines = stream.readlines()
+        with open(path, "w") as stream:
+            stream.writelines(lines[:int(len(lines) * float(argument))])
+    elif action == "keep_bytes":
+        path = materialize(folder, name)
+        with open(path, "rb") as stream:
+            data = stream.read()
+        cut = int(len(data) * float(argument))
+        if data[cut - 1:cut] == b"\n":
+            cut -= 2
+        with open(path, "wb") as stream:
+            stream.write(data[:cut])
+    elif action == "keep_nets":
+        path = materialize(folder, name)
+        with open(path) as stream:
+            lines = stream.readlines()
+        starts = [index for index, line in enumerate(lines) if line.startswith("*D_NET")]
+        if not starts:
+            raise ValueError(f"{name} holds no net")
+        with open(path, "w") as stream:
+            stream.writelines(lines[:starts[int(len(starts) * float(argument))]])
+    else:
+        raise ValueError(f"unknown action {action}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", required=True, help="the good hand-off folder")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--figures", required=True, help="folder of the flow's figures")
+    parser.add_argument("--cases", nargs="*", default=sorted(glob.glob(os.path.join(HERE, "*.case"))))
+    parser.add_argument("command", nargs="+", help="the read-back command, after --")
+    args = parser.parse_args()
+
+    refused = 0
+    missed = []
+    for case_path in args.cases:
+        name = os.path.splitext(os.path.basename(case_path))[0]
+        case = read_case(case_path)
+        folder = os.path.abspath(os.path.join(args.work, name))
+        shutil.rmtree(folder, ignore_errors=True)
+        os.makedirs(folder)
+        for view in os.listdir(args.views):
+            os.symlink(os.path.abspath(os.path.join(args.views, view)), os.path.join(folder, view))
+        for action, rest in case["actions"]:
+            apply(folder, action, rest)
+
+        stem = f"pca_{case['level']}_{case['mode']}_{case['corner']}"
+        environment = dict(os.environ, LEVEL=case["level"], MODE=case["mode"], CORNER=case["corner"],
+                           HANDOFF=folder, FIGURES=os.path.join(args.figures, stem + ".flow"),
+                           ORIGINAL=os.path.join(args.figures, stem + ".level"),
+                           OUT=os.path.join(folder, "result.txt"))
+        result = subprocess.run(args.command, env=environment, capture_output=True, text=True)
+        output = result.stdout + result.stderr
+        with open(os.path.join(args.work, name + ".log"), "w") as stream:
+            stream.write(output)
+        verdicts = [line for line in output.splitlines() if line.startswith("READBACK")]
+        if result.returncode != 0 and re.search(case["expect"], output):
+            refused += 1
+            print(f"{name}: refused as expected ({verdicts[0] if verdicts else output.strip().splitlines()[-1]})")
+        else:
+            missed.append(name)
+            print(f"CHECK FAIL {name}: exit {result.returncode}, no line matches '{case['expect']}'")
+            print("\n".join(verdicts[-5:]))
+
+    print(f"handoff selftest: {refused} passed, {len(missed)} failed")
+    sys.exit(1 if missed else 0)
+
+
+if __name__ == "__main__":
+    main()
