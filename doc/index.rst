@@ -23,3 +23,4 @@ tile and a top level with 16 SRAMs.
    design_review
    checks
    integration
+   release_notes

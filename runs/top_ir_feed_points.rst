@@ -29,7 +29,7 @@ committed one.
    * - figure
      - value
    * - power on the workload, tiles and SRAMs included
-     - 120.2 mW (SRAMs 86.1 mW)
+     - 120.2 mW (tiles and SRAMs 86.1 mW)
    * - worst static drop, feed points of a 100 um chip grid
      - 1.70 mV, 0.14% (the top's share is 2%)
 

@@ -66,7 +66,7 @@ structure, rtl, equiv and lvs and was stopped in drc:
      - pass, 0 markers
 
 Figures (runs/signoff.csv): setup slack +0.286 ns at the slow corner, hold
-slack +0.069 ns at the fast corner, 120.2 mW on the workload (SRAMs 86.1 mW,
+slack +0.069 ns at the fast corner, 120.2 mW on the workload (tiles and SRAMs 86.1 mW,
 tiles 17.3 mW each from the tile's own run, so an estimate), static drop
 1.70 mV (0.14%), 35,308 synthesized and 51,313 placed cells at the top, cell
 area 879,919 um2, 7,802 mm of signal wire, 0 router and DRC markers. Coverage

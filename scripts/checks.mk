@@ -201,7 +201,7 @@ PIPELINE_BAD = $(CHECKS_BUILD)/selftest/pipeline_slack
 
 selftest-pipeline-slack:
 	$(call require,$(TILE_BUILD)/place.def $(TOP_BUILD)/place.def $(TILE_VIEWS)/pca_tile_slow.lib,make place-top)
-	rm -rf $(PIPELINE_BAD)
+	rm -rf $(PIPELINE_BAD) && mkdir -p $(CHECKS_BUILD)/selftest
 	@$(call expect_fail,$(call pipeline_slack,$(PIPELINE_BAD),tests/checks/pipeline_slack/tight_uncertainty.sdc),multiplier stage 1: -[0-9.]* ns at the tile,$(PIPELINE_BAD).log)
 
 # Flat setup and hold across both levels at the slow and fast corners
@@ -252,3 +252,24 @@ check-clock-latency:
 selftest-clock-latency:
 	@mkdir -p $(CHECKS_BUILD)/selftest
 	@$(call expect_fail,python3 scripts/clock_latency.py top:slow=tests/checks/clock_latency/sram_on_register_branch.txt,CLOCK FAIL .* leads the registers by 0.0,$(CHECKS_BUILD)/selftest/clock_latency.log)
+
+# Tables of the integration notes, from the finished views, the final netlists and the
+# last whole sign-off of both levels
+
+INTEGRATION_BUILD = $(CHECKS_BUILD)/integration
+INTEGRATION_INPUTS = $(TOP_BUILD)/final/pca_top.lef $(TOP_BUILD)/final.def $(TOP_FINAL_NETLIST) \
+  $(TILE_FINAL_NETLIST) $(ROUTED_TILE_VIEWS)/pca_tile.lef $(SIGNOFF_BUILD)/pca_top/report.json \
+  $(SIGNOFF_BUILD)/pca_tile/report.json $(foreach corner,slow typ fast, \
+  $(TOP_BUILD)/final/pca_top_$(corner).lib $(ROUTED_TILE_VIEWS)/pca_tile_$(corner).lib)
+
+.PHONY: integration-tables
+
+integration-tables:
+	$(call require,$(INTEGRATION_INPUTS),make finish-top and a whole sign-off of both levels)
+	mkdir -p $(INTEGRATION_BUILD)
+	$(SCAN_CHAINS) trace --netlist $(TOP_FINAL_NETLIST) --netlist $(TILE_FINAL_NETLIST) --top pca_top \
+	  $(addprefix --lef ,$(CELL_LEFS)) --json $(INTEGRATION_BUILD)/chains.json
+	python3 scripts/integration_tables.py --top-views $(TOP_BUILD)/final --tile-views $(ROUTED_TILE_VIEWS) \
+	  --top-def $(TOP_BUILD)/final.def --chains $(INTEGRATION_BUILD)/chains.json \
+	  --top-report $(SIGNOFF_BUILD)/pca_top/report.json --tile-report $(SIGNOFF_BUILD)/pca_tile/report.json \
+	  --out doc/generated

@@ -1,0 +1,164 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Karibibite-PCA computes a new spectral basis for every frame of a
+hyperspectral imager. It takes frames of 2^10 to 2^14 pixels of 32 bands from
+the band-binning front end on a 64-bit AXI4-Stream, accumulates the band
+covariance about the previous frame's band means, diagonalizes it with a
+parallel Jacobi method (eight sweeps of 31 steps), and streams the
+eigenvalues, the frame exponent and the eigenvectors to the spectral
+compressor. A serial configuration ring sets the frame size and the enable and
+reads the status. The results match the reference model bit for bit.
+
+The engine is one hard macro, ``pca_top``, on IHP SG13G2 at 133 MHz. It
+contains four copies of the hardened tile ``pca_tile``, 16 kit SRAMs and the
+top's own logic, with two clocks (``clk`` and the asynchronous ``ring_clk``),
+full scan in nine chains and clock gating throughout. :doc:`interface` gives
+its ports and behaviour, and :doc:`integration` everything needed to place and
+close it on the chip.
+
+Hand-off views
+--------------
+
+The release consists of the views that ``make handoff`` builds for both
+levels: GDS, LEF, Liberty at the slow, typical and fast corners, the netlist,
+SPEF for each corner, stand-alone SDC for each level, mode and corner, the
+routed pipeline slack table, and a manifest that names the commit and the
+release run. The integration notes list every file under Hand-off views.
+
+Figures
+-------
+
+The release run has not been made yet. The figures below come from the last
+whole sign-off run of each level and from the project's own checks on the
+same layouts, as recorded in the run records "Tile, whole sign-off on the
+final layout" and "Top, whole sign-off passed". Timing is on extracted wires
+with 5% on-chip variation, setup at the slow corner (1.08 V, 125 C) and hold at
+the fast corner (1.32 V, -40 C).
+
+*Last whole sign-off runs, to be replaced by the release run.*
+
+.. list-table::
+   :header-rows: 1
+
+   * - timing
+     - required
+     - ``pca_tile``
+     - ``pca_top``
+   * - setup slack, function mode, slow
+     - at least 0 at 7.5 ns, 225 ps uncertainty
+     - +0.971 ns
+     - +0.286 ns
+   * - hold slack, function mode, fast
+     - at least 0, 50 ps uncertainty
+     - +0.078 ns
+     - +0.069 ns
+   * - setup slack, scan shift, slow
+     - at least 0 at 40 ns
+     - +28.377 ns
+     - +4.106 ns
+   * - hold slack, scan shift, fast
+     - at least 0
+     - +0.078 ns
+     - +0.069 ns
+   * - both levels flat, setup at slow and hold at fast
+     - at least 0
+     - +0.476 ns and +0.073 ns
+     -
+   * - least stage of the two fixed pipelines, slow
+     - every stage positive
+     - +0.476 ns (angle stage 12)
+     -
+
+*Last whole sign-off runs, to be replaced by the release run.*
+
+.. list-table::
+   :header-rows: 1
+
+   * - function, from the testbench
+     - required
+     - measured
+   * - cycles for a 16,384-pixel frame with its decomposition
+     - at most 720,000
+     - 699,112
+   * - cycles a pixel while accumulating
+     - 36
+     - 36
+   * - angle latency, every frame
+     - at most 22 cycles
+     - 21
+   * - rotation latency, every frame
+     - at most 9 cycles
+     - 7
+   * - line and branch coverage
+     - at least 90%
+     - tile 100% and 100%, top 99.7% and 99.0%
+   * - mutants caught, all and control
+     - at least 85% and 70%
+     - tile 26 of 30 and 15 of 20, top 28 of 30 and 18 of 20
+
+*Last whole sign-off runs, to be replaced by the release run.*
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout and power
+     - ``pca_tile``
+     - ``pca_top``
+   * - outline (um)
+     - 1,152.48 x 464.94
+     - 5,609.76 x 1,402.38
+   * - placed cells
+     - 18,718
+     - 51,313 (the tiles' own cells aside)
+   * - standard-cell area (um2)
+     - 333,634
+     - 879,919
+   * - signal wire (mm)
+     - 991
+     - 7,802
+   * - router and DRC markers
+     - 0 and 0
+     - 0 and 0
+   * - LVS
+     - clean
+     - clean
+   * - power on the workload, typical corner
+     - 17.3 mW
+     - 120.2 mW with the tiles and SRAMs (estimate)
+   * - static drop, worst rail
+     - 0.46 mV, 0.04% (share 1%)
+     - 1.70 mV, 0.14% (share 2%)
+
+The top's power counts each tile with the tile's own run and the SRAMs with
+their Liberty views, so it is an estimate, and so is the top's drop. Of the
+120.2 mW, the tiles take 69.2 mW, the SRAMs 16.9 mW and the top's own cells
+34.1 mW.
+
+Known limits
+------------
+
+- The Liberty views describe function mode only. Scan shift is timed at chip
+  level on the netlist with the SPEF and the shift-mode constraints.
+- The SRAMs' BIST ports are tied inactive inside the engine, so the chip has no
+  memory test of them. The arrays are not in the scan chains, and their contents
+  are lost in a scan test. No test patterns are delivered, and no ATPG was run.
+- The top's drop was judged with the supply fed only at the crossings of a
+  TopMetal2 chip grid with straps of each net every 100 um. A coarser chip grid,
+  or one at other heights, must be checked again with its own crossings.
+- The top's DRC ran without the kit's extra rules, which the tile ran. Density
+  was checked at neither level, and the macro holds no metal fill. Current
+  density and dynamic drop were not judged.
+- Power and drop rest on the SRAMs' Liberty views and on the tile's own run,
+  and leave glitch power out.
+- The sign-off command times the tiles by their Liberty views. Timing across
+  both levels at once is the project's own check.
+- The tile's mutant count moved between 30 of 30 and 26 of 30 in two whole
+  runs on the same RTL and bench. The survivors and why they change no output
+  are in :doc:`verification`.
+- One row is open in ``signoff/pending``: the testbench's four runs take
+  about 40 s in a whole sign-off run and up to 51 s on a busier machine,
+  against the 40 s aimed at.
