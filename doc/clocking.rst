@@ -32,17 +32,55 @@ The top's tree has three kinds of sinks: the top's own registers, the clock
 pins of the 16 SRAMs, and the ``clk`` pins of the four tiles, each of which
 feeds the tile's own tree.
 
-SRAM clock pins sit on an early branch, about 0.7 ns ahead of the registers
-around them. The reason is the SRAM's timing at the slow corner. The read
-takes 5.3 ns from clock to output, 5.6 ns with the 5% derate, and the capture
-register beside the macro needs its setup and the 225 ps of uncertainty, which
-leaves about 1.3 ns of the 7.5 ns period. The SRAM's inputs, on the other hand,
-need 0.8 to 1.0 ns of hold, and a register beside the macro launches its
-address and data only 0.33 ns after the clock. Clocking the SRAM 0.7 ns early
-moves both margins the right way: the read path gains 0.7 ns and the input
-hold is met without a delay cell on each of the 1,290 SRAM input pins. The
-address and write-data paths lose the same 0.7 ns, which they can spare
-(their logic is one multiplexer deep).
+SRAM clock pins sit on an early branch of the tree. The tree builder is asked for a
+lead of 0.6 ns, and the routed top gives 0.592 to 0.825 ns at the slow corner and
+0.247 to 0.338 ns at the fast corner, each against the mean arrival at the top's
+registers. The reason is the read path at the slow corner. The read takes 5.3 ns from
+clock to output, 5.6 ns with the 5% derate, and the capture register beside the macro
+needs its setup and the 225 ps of uncertainty, which leaves about 1.3 ns of the
+7.5 ns period. Clocking the SRAM early adds the lead to that. The
+address and write-data paths lose the same lead, which they can spare (their logic
+is one multiplexer deep).
+
+The lead does not cover the hold time of the SRAM's inputs. A register beside the
+macro launches its address or data one clock to output after its own clock, and the
+SRAM wants the input held for its library hold time after the SRAM's clock, plus
+50 ps of uncertainty, and the flow repairs hold to a margin of 0.1 ns. On the routed
+top, with the derates of the hold check, the paths into the SRAMs show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, per path into an SRAM input
+     - slow corner (ns)
+     - fast corner (ns)
+   * - library hold time, address and data
+     - 0.49 to 1.03
+     - 0.21 to 0.40
+   * - library hold time, enables
+     - 0.10 to 0.43
+     - 0.06 to 0.19
+   * - lead of the SRAM clock over the launching register
+     - 0.22 to 1.25
+     - 0.09 to 0.49
+   * - clock to output of the launching register
+     - 0.27 to 0.83
+     - 0.11 to 0.33
+   * - least hold slack, hold cells included
+     - +0.210
+     - +0.100
+
+On many address and data pins the lead and the clock to output together fall short
+of the hold time, the uncertainty and the margin, and hold repair adds delay cells
+there. The routed top has
+1,786 hold cells (18,454 um2) on 1,002 of the 1,288 SRAM inputs that a register or
+logic drives: 136 of the 192 address pins, 859 of the 1,024 data pins and 7 of the
+72 enables. With the delay of these cells taken off, 457 inputs would miss hold at
+the fast corner (by up to 0.108 ns) and 459 at the slow corner (by up to 0.299 ns).
+The other 545 were buffered only to reach the 0.1 ns margin. Most hold cells stand in the
+register strips in front of the SRAMs and are counted in their area (see
+:doc:`floorplan`). The early branch is kept for the read path. The figures are in the
+run record "Top: SRAM input hold and tile port paths".
 
 Each tile's tree is built inside the hardened tile. Its insertion delay is in
 the tile's Liberty view, and the top's tree builder balances each tile's

@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who were given only the requirements and the plan. Each finding below
 comes with the case that fails, and the plan was changed before the RTL was
 written. A second reading of the plan against the requirements gave the cases
-S1 to S5. The last column names the test or run that covers each finding.
+S1 to S5, and the review of the grown outline gave F1 to F5 (see below). The last
+column names the test or run that covers each finding.
 Bench runs are those of :doc:`verification`.
 
 .. list-table::
@@ -71,7 +72,8 @@ Bench runs are those of :doc:`verification`.
      - Outline derived from the column stack, fixed at RTL freeze from the
        measured tile area. The first routes showed the plan's 400 um centre
        column and 60 and 100 um spines too small for the measured logic and
-       buses, so the stack now gives 5.61 by 1.40 mm (``runs/top_routability.rst``).
+       buses, so the stack now gives 5.61 by 1.40 mm (run record "Top:
+       routability at global route"). The outline is frozen since (F1).
      - trial floorplans and placements of both levels in runs/; the floorplan
        check
    * - R7
@@ -85,7 +87,9 @@ Bench runs are those of :doc:`verification`.
      - A register beside an SRAM meets 0.8 to 1.0 ns of SRAM input hold at the
        slow corner with 0.33 ns of clock to output, so every SRAM input would
        need a delay cell. The read stage leaves 1.3 ns.
-     - SRAM clock pins on an early branch of the tree, about 0.7 ns ahead.
+     - SRAM clock pins on an early branch of the tree, now 0.6 ns ahead. The
+       lead serves the read path. It does not cover the input hold, which hold
+       cells meet (F4).
      - routed setup and hold of the SRAM paths at both corners; the clock tree
        report of SRAM pin latency
    * - R9
@@ -170,3 +174,83 @@ Bench runs are those of :doc:`verification`.
        open on either side.
      - ``reset_sweep`` (a core reset in each of 36 cycles of a push, then a
        capture)
+
+Outline change
+--------------
+
+The outline grew from the plan's 5.1 by 1.28 mm to 5,609.76 by 1,402.38 um, with an
+840 um centre column and spines of 115 and 170 um, and the specification's limits now
+hold the tile and top die areas and the 4:1 aspect. This change of the architecture
+was reviewed like the plan, with the routed and signed-off top as the concrete case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - serious
+     - The tile floorplan solved the outline from the cell area on every build.
+       10 um2 more cells gave 2,398 sites (a 1,152.96 um tile), which moved every
+       tile and SRAM of the top in x. 0.87% less gave 120 rows and a die of
+       5,594.40 by 1,398.60 um. No check held the die.
+     - Tile size, die size and tile columns are constants in the layout settings.
+       The tile floorplan stops when utilization leaves 58% +/- 0.5, and the top
+       floorplan when the tile's LEF, the column stack or the columns do not fit.
+       The floorplan check compares both DIEAREAs, the tile's LEF size and the
+       tiles' x with the constants.
+     - ``make check-floorplan`` with two bad outlines under ``tests/floorplan``;
+       the run record "Floorplan: the outline frozen in the settings" (floorplans
+       and placements of both levels rebuilt byte for byte)
+   * - F2
+     - serious
+     - The centre column was sized from about 674,000 um2. The signed-off top
+       has 879,919 um2 of cells, 700,819 um2 without the 179,100 um2 of register
+       strips, which at 0.6 needs 858 um, 2% over the 840 um column.
+     - Sized again from the routed top: 515,262 um2 in the column (density
+       0.455), 569,213 um2 with the logic within 100 um of its edges, which needs
+       703 um at 0.6. The 840 um column keeps a margin of 19%, and all logic
+       outside the strips would fill it to 0.600. Outline unchanged.
+     - the run record "Top: centre column and spine margins"; the floorplan
+       document's centre column
+   * - F3
+     - serious
+     - The spines had no stated routing margin: 768 tracks for about 800 nets in
+       the south band and 595 for about 600 in the north band, and the global
+       route still overflows.
+     - Margin measured on the routed wires at the tightest cuts: the open rows
+       carry 78% (south) and 85% (north) of their adjusted tracks, each band 60%
+       with Metal5 over the SRAMs. Metal3 in the open rows is fullest (120% of
+       its global-route share), and the detailed route resolves it with no
+       violation. Stated in the floorplan document.
+     - the run record "Top: centre column and spine margins"; the routing and DRC
+       checks of sign-off
+   * - F4
+     - serious
+     - The early SRAM clock was said to meet input hold without delay cells, but
+       0.7 ns of lead and 0.33 ns of clock to output fall short of 1.0 ns of hold
+       and 0.05 ns of uncertainty, and the fast corner's lead is only 0.25 to
+       0.34 ns.
+     - Text and figures corrected from the routed top. Hold repair puts 1,786
+       hold cells (18,454 um2) on 1,002 of the 1,288 driven SRAM inputs, and the
+       register strips' area counts the 1,481 of them that stand there.
+     - hold at both corners in sign-off; the run record "Top: SRAM input hold and
+       tile port paths"
+   * - F5
+     - serious
+     - The tile's 5.0 ns outside budget assumed registers half a tile away, but
+       ``rot_x`` and ``rot_y`` come from the capture register of any bank through
+       an 8-way multiplexer (up to 5.5 mm), and ``out_data`` runs as far back.
+     - Budget derived from the worst routed paths: ``out_data`` takes 5.53 ns and
+       ``rot_x`` 5.30 ns outside, the inside 1.2 ns at most. The pair and result
+       ports should get 6.0 ns outside and 1.5 ns inside. Open: with that split
+       the tile missed setup by 0.5 ps at sign-off on an inner path to the
+       ``out_data`` registers, so its constraints still give 5.0 and 2.5 ns, and
+       the tile's own sign-off does not hold the real budget of these ports.
+     - the flat timing of both levels (passes); the run records "Top: SRAM
+       input hold and tile port paths" and "Tile: pair and result ports at 6.0 ns
+       outside"

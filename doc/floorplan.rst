@@ -19,15 +19,17 @@ only Metal5 across it, which a net reaches through TopMetal1 alone. The floorpla
 therefore built around the open height of those bands and around the edges of the
 centre column, where the buses meet.
 
-The scripts in ``flow/`` compute every size below from the synthesized netlist and
-the macros' LEF. The figures here are those of the present RTL.
+The outline was derived once, at RTL freeze, from the measured tile and the macros'
+LEF, and it is frozen since. The tile's die, the top's die and the west edges of the
+four tile columns are constants in the layout settings, and the floorplan scripts place
+everything else from them and from the macros' LEF.
 
 Tile outline
 ------------
 
-The tile is sized from its measured cell area, with every flip-flop counted at the
-size of its scan twin, at 58% utilization. Its aspect follows from the top's 4:1
-die. The column around a tile adds 936.5 um of height:
+The tile was sized at RTL freeze from its measured cell area, with every flip-flop
+counted at the size of its scan twin, at 58% utilization. Its aspect follows from the
+top's 4:1 die. The column around a tile adds 936.5 um of height:
 
 .. list-table::
    :header-rows: 1
@@ -49,30 +51,66 @@ die. The column around a tile adds 936.5 um of height:
 Across the die the four tiles share the width with an 840 um centre column, two
 30 um channels between tiles and two 30 um strips at the west and east ends,
 960 um in all. A 4:1 die then needs ``4 W + 960 = 4 (H + 936.5)``, so
-``W = H + 696.5``, and the utilization needs ``W H = A / 0.58``. We solve for ``H``,
-round it to whole rows of 3.78 um and take ``W`` in whole sites of 0.48 um.
+``W = H + 696.5``, and the utilization needs ``W H = A / 0.58``. We solved for ``H``,
+rounded it to whole rows of 3.78 um and took ``W`` in whole sites of 0.48 um.
 
-For the present tile, ``A`` is 305,211 um2 (15,915 cells, of which 2,777 are
-flip-flops), so the core needs 526,226 um2. That gives 121 rows (457.38 um) and a
-core width of 1,150.56 um. The die adds two sites on each side and one row at the
-top and bottom, which keeps the rails inside the die, for a tile of 1,152.48 by
-464.94 um. The check in ``scripts/check_floorplan.py`` holds the floorplan to 58%
-within half a point.
+At RTL freeze ``A`` was 305,211 um2 (15,915 cells, of which 2,777 are
+flip-flops), so the core needed 526,226 um2. That gave 121 rows (457.38 um) and a
+core width of 2,397 sites (1,150.56 um). The die adds two sites on each side and one
+row at the top and bottom, which keeps the rails inside the die, for a tile of
+1,152.48 by 464.94 um.
+
+The tile floorplan no longer solves for the outline. It measures ``A`` and stops with
+an error when the frozen core of 526,243 um2 would be used outside 58% +/- 0.5
+points, that is, outside 302,590 to 307,852 um2 of cells. The derivation was far
+more sensitive than that: 10 um2 more cells gave 2,398 sites and a tile of
+1,152.96 um, which moved every tile and SRAM of the top in x, and 0.87% less gave
+120 rows and a die of 5,594.40 by 1,398.60 um. ``scripts/check_floorplan.py`` holds
+the DIEAREA of both levels, the size in the tile's LEF and the x of every tile to the
+frozen constants, and the tile to 58% within half a point.
 
 Centre column
 -------------
 
 The centre column holds the top's logic other than the registers in front of the
-SRAMs. The placed top has 819,500 um2 of cells, of which 179,100 um2 stand in the
-register strips (see Keep-outs), and the clock tree and hold repair add about 5%
-more, so about 674,000 um2 must find room in and next to the centre column. At the
-placement density of 0.6 over the 1,362 um between the edge halos that asks for a
-column of 824 um, and we take 840 um.
+SRAMs. The routed top has 878,161 um2 of standard cells (fill, decap and antenna cells
+aside). Of these, 198,327 um2 stand in the register strips (see Keep-outs), hold cells
+included, which leaves 679,834 um2 of logic. The column's rows between the edge halos
+are 840 by 1,348.8 um, 1,133,008 um2, so at the placement density of 0.6 the column
+holds 679,805 um2, just the logic outside the strips.
+
+Not all of that logic belongs in the column, and the placer does not put it there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where, in the routed top
+     - cell area (um2)
+   * - centre column
+     - 515,262
+   * - within 100 um of the column's edges, in the bands (mostly the sequencer's
+       logic next to the SRAMs of columns 1 and 2)
+     - 53,951
+   * - further out (broadcast copies beside their tiles, repair and slew buffers along
+       the spines, hold cells and clock buffers beside their loads)
+     - 110,621
+   * - register strips
+     - 198,327
+
+The column itself stands at a density of 0.455. With the logic within 100 um of its
+edges, 569,213 um2, it would stand at 0.502, and at 0.6 that logic needs a column of
+703 um. The 840 um column therefore has a margin of about 110,000 um2 (19%) over the
+logic that gathers around it, and all 679,834 um2 outside the strips would fill it to
+0.600. We keep 840 um. The plan's first estimate (819,500 um2 placed, of which
+179,100 um2 in the strips, plus 5% for the clock tree and hold repair) was short by
+about 6,000 um2 of logic and 19,000 um2 of strips, mostly hold cells (see
+:doc:`clocking`).
 
 The first floorplans kept the 400 um of the plan, which holds less than half of
 that. The logic then spread into the spines of columns 1 and 2, right where the
 buses of the outer columns squeeze past the centre, and the trial routes of
-the run record "Top: routability at global route" overflowed there first.
+the run record "Top: routability at global route" overflowed there first. The figures
+above are in the run record "Top: centre column and spine margins".
 
 Spines
 ------
@@ -92,10 +130,64 @@ routes overflowed until the south band had about 240 um of open height and the
 north band about 185 um, so the south spine is 170 um and the north spine 115 um.
 The trials and their overflow are in the run record "Top: routability at global route".
 
+At that height the estimate leaves no margin (768 tracks for about 800 nets in the
+south band, 595 for about 600 in the north band), so we measured the routed top. The
+tightest cuts are those through the SRAMs of columns 1 and 2, just short of the open
+part next to the centre column. There every wire of the outer column and of the
+SRAMs to the west or east must pass. We counted the nets and the routed east-west
+wires that cross each cut, and the tracks that the band offers there (0.42 um pitch
+on Metal3 and Metal5, the SRAM straps taken off, the router's adjustments of 0.5 on
+Metal3 and 0.15 on Metal5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - nets crossing
+     - wires in the open rows (Metal3 + Metal5)
+     - open-row tracks, after adjustment
+     - Metal5 wires over the SRAMs
+     - whole band, wires of adjusted tracks
+   * - south, x = 1,900 um
+     - 761
+     - 344 + 253
+     - 771 (77%)
+     - 152 of 482
+     - 749 of 1,253 (60%)
+   * - south, x = 3,710 um
+     - 763
+     - 338 + 260
+     - 771 (78%)
+     - 159 of 482
+     - 757 of 1,253 (60%)
+   * - north, x = 2,000 um
+     - 583
+     - 247 + 260
+     - 597 (85%)
+     - 100 of 416
+     - 607 of 1,012 (60%)
+   * - north, x = 3,600 um
+     - 550
+     - 227 + 236
+     - 597 (78%)
+     - 121 of 448
+     - 584 of 1,045 (56%)
+
+The margin of the spines is therefore 22% of the open-row tracks in the south band
+and 15% in the north band, and 40% of each band with Metal5 over the SRAMs, which the
+router uses for a fifth to a third. Metal3 is the fullest layer. In the open rows it
+carries 344 wires on 571 tracks, 60% of them but 120% of the share that the global
+route allows it. Of the 1,551 tracks of overflow that the global route of the routed
+top still reports, 1,118 are on Metal3, and the tightest spot is 109% at
+(1,728, 1,094) um over the pin edge of pixel SRAM 2. The detailed route resolves them
+with no violation. A change that
+adds wires to a spine should be judged against these figures. The measurement is in
+the run record "Top: centre column and spine margins".
+
 Top outline and columns
 -----------------------
 
-The rows of a column, south to north, with the present tile:
+The rows of a column, south to north, with the frozen tile:
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +244,9 @@ The rows of a column, south to north, with the present tile:
 The tile stands on a whole row, which adds 0.14 um to the south spine, and the die
 height is rounded to whole rows, 1,402.38 um. The die width is four times that,
 5,609.76 um, and the 99.84 um that the row of columns leaves over goes to the west
-and east strips.
+and east strips. The top floorplan rebuilds this stack from the macros' LEF and the
+spine settings and stops unless it gives the frozen die height, and it checks that the
+frozen column edges below leave the channels and the centre column.
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +318,34 @@ and its register crossed the spine on two wires. Every cell that a later stage p
 on an SRAM pin (tie cells for the constant inputs, hold buffers, the read enable's
 inverter) joins the same region before it is legalized, since cells outside a region
 are kept out of it.
+
+In the routed top the 16 strips cover 356,954 um2 and hold 198,327 um2 of cells, a
+density of 0.56:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells in the strips
+     - count
+     - area (um2)
+   * - pin and capture registers
+     - 2,188
+     - 139,346
+   * - tie cells of the constant SRAM inputs
+     - 3,678
+     - 26,693
+   * - hold cells, 1,481 of them on SRAM inputs (16,047 um2)
+     - 1,951
+     - 19,795
+   * - other buffers and inverters
+     - 987
+     - 10,068
+   * - clock gates and other logic
+     - 92
+     - 2,424
+
+Hold repair puts 1,786 cells (18,454 um2) on the SRAM inputs in all, so 305 of them
+(2,407 um2) stand outside the strips, next to them. The reason is in :doc:`clocking`.
 
 Pins
 ----
@@ -312,10 +434,63 @@ Tile port budgets
 
 Every tile port is registered at the tile boundary, and the long spine wires lie
 outside the tile. Inside, a port path is a pin, a buffer and the boundary register
-next to the pin, about 0.5 ns at the slow corner. Outside, the broadcast and
-operand clones near each tile and the crossbar registers reach the pins over up to
-half a tile width of spine, and the result bus reaches the bank write registers
-over the south spine. We therefore give the top two thirds of the period.
+next to the pin. Outside, the ports differ a great deal. The operands, the cosine and
+sine bus and the accumulation controls come from registers that are copied beside
+each tile (see :doc:`clocking`). The pair data ``rot_x`` and ``rot_y``, on the other
+hand, come from the capture register beside whichever of the eight banks holds the
+element, through the 8-way multiplexer in the centre column, so the wire from bank 7
+(x = 4,857 to 5,560 um) to the south pins of tile 0 (x = 50 to 1,202 um) is 3.7 to
+5.5 mm long. ``out_data`` runs back over the same distance to the write registers of
+the banks.
+
+The budgets are derived from the worst of these paths, timed on the routed top at the
+slow corner with its parasitics. The outside delay of an input is its arrival at the
+tile pin after the clock at the tile's registers (the tile's ``clk`` pin plus its
+0.996 ns insertion delay). For an output it is the period less the slack and less
+the time from that clock to the pin. What is left of the period is the inside,
+setup and uncertainty included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - worst path (slow corner)
+     - outside (ns)
+     - inside (ns)
+     - slack (ns)
+   * - ``rot_x``
+     - ``u_matrix.u_jacobi.x_bank_q[2]`` through the bank multiplexer to tile 0
+     - 5.30
+     - 1.14
+     - +1.065
+   * - ``rot_y``
+     - capture register of bank 1 to tile 0
+     - 4.87
+     - 1.18
+     - +1.450
+   * - ``out_data``
+     - tile 0 to the write register of bank 0 (``g_port[1].wdata_q[26]``)
+     - 5.53
+     - 0.56
+     - +1.411
+   * - ``out_valid``
+     - tile 0 to an address clock gate of the banks
+     - 4.38
+     - 1.12
+     - +2.005
+   * - ``acc_row``
+     - ``u_accum.acc_row[4]`` to tile 0
+     - 2.43
+     -
+     - +3.774
+   * - ``acc_ctrl``, ``rot_pair``, ``rot_dir``, ``rot_valid``, ``rot_cs_*``, ``acc_col``
+     - all tiles
+     - 2.13 or less
+     -
+     - +4.118 or more
+
+The present split gives the top 5.0 ns and the tile 2.5 ns of the period on the pair
+and result ports:
 
 .. list-table::
    :header-rows: 1
@@ -338,6 +513,20 @@ over the south spine. We therefore give the top two thirds of the period.
 
 In scan shift every port has a quarter of the 40 ns period outside. The minimum
 delays are 0, which leaves hold at the ports to the tile.
+
+The worst paths do not fit that split. ``out_data`` takes 5.53 ns outside and
+``rot_x`` 5.30 ns, over the 5.0 ns budget, and the flat timing of both levels closes
+(+0.476 ns) only because the inside of these ports needs 1.2 ns at most. Derived from
+these paths, the pair and result ports (``rot_x``, ``rot_y``, ``rot_valid``,
+``rot_pair``, ``rot_dir``, ``out_*``) should get 6.0 ns outside and 1.5 ns inside,
+which leaves 0.3 to 0.5 ns on either side of the boundary. The operand ports (``acc_*``,
+``rot_cs_*``) need 2.5 ns outside at most and keep 5.0 ns. This split is not in the
+tile's constraints. Laid out with it, the tile missed setup by 0.5 ps at sign-off on
+an inner path to the ``out_data`` registers, which placement had pulled toward the
+pins (run record "Tile: pair and result ports at 6.0 ns outside"). So the tile keeps
+5.0 and 2.5 ns, and its own sign-off does not cover the real budget of ``rot_x`` and
+``out_data``. The top's sign-off and the flat check time the assembled paths. The paths are in the run record
+"Top: SRAM input hold and tile port paths".
 
 Scan chains
 -----------
@@ -362,9 +551,13 @@ that way.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d239698, the last change to ``rtl/``. From there on
-the outline is fixed from the measured figures above: a tile cell area of
-305,211 um2 with scan flip-flops (15,915 cells, 2,777 flip-flops), a tile of
-1,152.48 by 464.94 um at 58% utilization, and a top die of 5,609.76 by
-1,402.38 um at 4:1. Later changes to the RTL need a reason from a report, a
-review or a failing test, and move the outline only through this derivation.
+The RTL was frozen at commit d239698, and the outline with it: a tile of 1,152.48
+by 464.94 um, measured at 305,211 um2 of cells with scan flip-flops (15,915 cells,
+2,777 flip-flops) at 58% utilization, and a top die of 5,609.76 by 1,402.38 um at
+4:1 with its tile columns at x = 49.92, 1,232.40, 3,224.88 and 4,407.36 um. The
+specification's limits hold the same die areas and the aspect. A later change of the
+RTL needs a reason from a report, a review or a failing test, and it must fit the
+frozen outline. A tile that leaves the utilization band stops at its floorplan, and
+the top's floorplan stops when the tile's LEF, the column stack or the columns no
+longer fit the constants. The outline itself changes only as a change of the
+architecture, with its own review.
