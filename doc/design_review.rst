@@ -254,3 +254,39 @@ was reviewed like the plan, with the routed and signed-off top as the concrete c
      - the flat timing of both levels (passes); the run records "Top: SRAM
        input hold and tile port paths" and "Tile: pair and result ports at 6.0 ns
        outside"
+
+Readings of the signed-off build
+--------------------------------
+
+A reading of the signed-off build ahead of the release gave two findings that
+changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - B1
+     - minor
+     - The slack table timed 67 of 70 registers at angle stage 3 and 37 of 38
+       at stage 17. Stage 3's ``z`` bits 0, 20 and 21 and the sine's bit 15 are
+       constant, so synthesis tied their inputs and kept cells that serve no
+       function.
+     - The RTL keeps 19 bits of stage 3's ``z`` and 15 bits of the sine, and
+       ``cs_sin[15]`` is tied to 0 (:doc:`angle_pipeline`). The slack table
+       names every untimed endpoint and fails on one without a written reason.
+     - ``make check-pipeline-slack``; the angle unit bench and the top bench
+   * - B2
+     - serious
+     - The hand-off copied the project's constraints, which load the sign-off
+       command's helper and name reference registers. The chip team has
+       neither.
+     - ``make handoff`` writes stand-alone constraints per level, mode and
+       corner from the final databases, with every reference resolved to its
+       clock arrival.
+     - the read-back in a fresh timing session (``make handoff``) and its six
+       bad inputs (``make handoff-selftest``)
