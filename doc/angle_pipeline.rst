@@ -148,19 +148,19 @@ rotation iteration read only the sign of ``y`` and ``r``.
      - 5 to 9
      - vectoring iterations 1 to 10, two a stage
      - ``x`` 21 (10 after stage 7), ``y`` 20, 18, 16, 14, 12, ``z`` 19
-       after stage 3, then 22
+       after stage 3, then 21 (bit 0 known)
    * - 8
      - 10
      - vectoring iterations 11 to 15
-     - ``z`` 22, sign of ``y``
+     - ``z`` 21, sign of ``y``
    * - 9
      - 11
      - vectoring iteration 16, step 4, ``r`` of rotation iterations 1 and 2
-     - ``r`` 20, two decisions
+     - ``r`` 19, two decisions
    * - 10 to 16
      - 12 to 18
      - rotation iterations 3 to 16, two a stage
-     - ``x`` 23, ``y`` 23, ``r`` 18, 16, 14, 12, 10, 8, sign
+     - ``x`` 23, ``y`` 23, ``r`` 17, 15, 13, 11, 9, 7, sign
    * - 17
      - 19
      - rotation iteration 17, step 6
@@ -185,14 +185,21 @@ the value is bounded:
   iteration's truncation adds at most ``sqrt(2)`` and ``START * K`` is below
   ``2^22``. So ``x + 64`` stays below ``2^22 + 128`` and ``cos`` never
   exceeds ``0x8000``.
+* Each vectoring iteration adds or subtracts a fixed step, so bit 0 of ``z``
+  after a stage does not depend on the data. ``angle_parity`` in the package
+  gives it from the steps, and no ``z`` register keeps bit 0. In the rotation
+  ``z`` holds twice the rest angle and the steps are doubled, so bit 0 is
+  always 0 there and is not kept either.
 * Stage 3's ``z`` starts at ``ATAN[0]`` and is turned by ``ATAN[1]`` and
   ``ATAN[2]`` only, so it is one of four values (997,327, 670,259, 378,317 or
-  51,249), all odd, positive and below ``2^20``. The register keeps bits 19
-  to 1; bit 0 is a constant 1 and bits 21 and 20 are constant 0.
+  51,249), all positive and below ``2^20``. Its register keeps bits 19 to 1.
 * A positive ``y + 64`` before the last shift stays below ``2^22``, so the
   sine is below ``0x8000`` and its register keeps 15 bits. ``cs_sin[15]`` is
-  a constant 0. Synthesis had found these four register bits constant and tied
-  their inputs, which left them without a timing path.
+  a constant 0.
+
+Synthesis had found four of these bits constant and tied their register inputs,
+which left them without a timing path. The rest are constant for the same reasons
+but hidden behind a register, so the RTL leaves out all of them.
 
 Accuracy
 --------

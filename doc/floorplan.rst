@@ -560,4 +560,7 @@ RTL needs a reason from a report, a review or a failing test, and it must fit th
 frozen outline. A tile that leaves the utilization band stops at its floorplan, and
 the top's floorplan stops when the tile's LEF, the column stack or the columns no
 longer fit the constants. The outline itself changes only as a change of the
-architecture, with its own review.
+architecture, with its own review. The RTL changed once since, at commit 2e13912,
+when four register bits of the angle pipeline that synthesis had found constant were
+removed (finding B1 of :doc:`design_review`). Only the top was synthesized again, and
+its floorplan held.
