@@ -87,7 +87,7 @@
       "tests/cases/reset_sweep",
       "tests/cases/status"
     ],
-    "seconds": 51,
+    "seconds": 47,
     "timescale": "1ns/1ps",
     "defines": [
       "FUNCTIONAL"

@@ -363,9 +363,21 @@ the time goes:
    * - RTL assertions and the rest
      - 4%
 
-A cycle costs about the same whatever the bench does, so only fewer cycles make
-the runs shorter. The bench waits on events instead of looking at every cycle,
-which removes most of its own share. The cycles went down in three ways:
+An instruction count of the workload run (callgrind) puts a quarter of the
+instructions in the triggers of the active region, which are evaluated in four
+passes at every clock edge, and another quarter in the tile logic. It also
+shows a bench cost that the profile above counted as the simulator's
+scheduling. Every wait on an expression and every distinct event control gives
+the simulator a list of waiting processes, which it polls in every pass whether
+anything waits on it or not. The bench had 23 such lists, which took 8% of the
+instructions. Its waits on expressions now test their condition again on one
+event, ``cycle_updated``, which the sink fires in every cycle, and the waiting
+processes resume after all clk processes of that edge, in the same time step
+as before. That took 3% off the workload run and left the trace of every port
+unchanged in all four runs.
+
+Otherwise a cycle costs about the same whatever the bench does, so only fewer
+cycles make the runs shorter. The cycles went down in three ways:
 
 * A frame's decomposition takes 107,387 cycles whatever its size, so a
   complete frame costs at least 146,152 cycles. The previous eight runs
@@ -463,6 +475,13 @@ on a busy machine. We keep it because no other run puts a frame's last beat
 in entry 0 of the output queue (see Mutants). The workload and ``frames`` are
 each about half of the total.
 
+With the waits on one event, the sign-off command measured 35 to 47 seconds for
+the four runs together at the top and 38 seconds at the tile, on a machine with
+other work (run record "Bench run time: profile of the four runs"). The runs
+therefore stay close to 40 seconds, and no change inside the bench can bring
+them well under it, because the cycles and the design's gated clocks set about
+95% of the time.
+
 Mutants
 -------
 
@@ -533,16 +552,24 @@ survivors below change no output under any input sequence that
 The draw with ``--seed 2`` also leaves the core reset synchronizer bypassed,
 which changes only when the core leaves reset (see below).
 
-The tile's own draw, run through this bench as the four tile instances, caught
-all 30 and 20 in one whole run of the eight runs that this bench had before,
-and 26 of 30 and 15 of 20 in later runs, both on those eight runs and on the
-four runs, with the same nine survivors. The check proves a survivor on the tile alone, with its
-inputs free, so it finds a difference wherever the argument needs a rule of
-the top's drive, and two proofs stopped at the solver's conflict limit. No
-bench run can catch the survivors below, because none of them changes a tile
-output under the drive of ``pca_accum`` and ``pca_matrix``. Only the Booth
-digit is proved, once. The other rows are argued from the RTL and have no formal
-check of their own yet, so they stay open until one is made.
+The tile's own draw, run through this bench as the four tile instances, is
+caught 26 of 30 and 15 of 20, with the nine survivors below. One whole run on a
+heavily loaded machine reported all 30 and 20. The check gives every mutant run
+a CPU time limit of about five times the unmutated run, and counts a run that
+reaches it as a hang, so that run most likely counted the survivors as caught
+(run record "Tile mutants: why one run caught all fifty"). Load can only add
+such catches, so the count does not fall under 26, but over all modules it has
+no margin. The check proves a survivor on the tile alone, with its inputs free,
+so it finds a difference wherever the argument needs a rule of the top's drive,
+and two proofs stopped at the solver's conflict limit. No bench run can catch
+the survivors below, because none of them changes a tile output under the drive
+of ``pca_accum`` and ``pca_matrix``. Each of the eight argued ones, applied by
+hand to a copy of the RTL, leaves ``out_data`` and ``out_valid`` of all four
+tiles unchanged in every cycle of the four runs, while a caught mutant
+(``row_index_q[1]`` inverted) changes them. That shows the arguments hold for
+this bench's drive, not for every drive. Only the Booth digit is proved, once.
+The other rows are argued from the RTL and have no formal check of their own
+yet, so they stay open until one is made.
 
 .. list-table::
    :header-rows: 1
