@@ -17,9 +17,10 @@ set early_branch_lead 0.6
 # Repair. The SRAM inputs ask for 0.1 ns of hold margin, which is given everywhere.
 set setup_margin 0.0
 set hold_margin 0.1
-# The ECO repairs slew and load with 10% in hand: sign-off's extraction reads the SRAM
-# input slews up to 4% above the layout tool's
-set design_margin 10
+# The ECO repairs slew and load with 20% in hand: sign-off's extraction reads the SRAM
+# input slews up to 4% above the layout tool's, and the load of a 1.4 mm scan input
+# wire 11% above (300.9 fF against 270)
+set design_margin 20
 
 # Routing, with TopMetal1 above the tiles. The stage stops at global route below
 # -0.4 ns of setup slack or -0.05 ns of hold slack. Hold misses that the legalization
