@@ -141,6 +141,22 @@ foreach column {0 1 2 3} {
 
 # Keep-outs: no rows near a macro, and none in the channels between tiles
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# A Metal1 ring of 0.1 um round every SRAM. The macro's Metal1 obstruction is one wide
+# shape, and the router held a wire 0.20 um from it where rule M1.e asks 0.22 um.
+set metal1 [[$db getTech] findLayer Metal1]
+set ring [microns 0.1]
+foreach sram [concat $pixels $banks] {
+  set box [$sram getBBox]
+  set x1 [expr {[$box xMin] - $ring}]
+  set x2 [expr {[$box xMax] + $ring}]
+  set y1 [expr {[$box yMin] - $ring}]
+  set y2 [expr {[$box yMax] + $ring}]
+  odb::dbObstruction_create $block $metal1 $x1 $y1 $x2 [$box yMin]
+  odb::dbObstruction_create $block $metal1 $x1 [$box yMax] $x2 $y2
+  odb::dbObstruction_create $block $metal1 $x1 $y1 [$box xMin] $y2
+  odb::dbObstruction_create $block $metal1 [$box xMax] $y1 $x2 $y2
+}
 foreach west {0 2} {
   set from [expr {[lindex $column_x $west] + $tile_width}]
   set to [expr {$from + $tile_channel}]
