@@ -19,16 +19,17 @@ pca_top,bench_angle_latency,21
 pca_top,bench_frame_cycles,699112
 pca_top,bench_pixel_cycles,36
 pca_top,bench_rotate_latency,7
-pca_top,cell_area_um2,879919
+pca_top,cell_area_um2,885055
 pca_top,core_area_um2,7.76888e+06
 pca_top,die_area_um2,7.86702e+06
-pca_top,excepted_endpoints,2796
+pca_top,die_aspect,4.00017
+pca_top,excepted_endpoints,2806
 pca_top,exceptions,16
-pca_top,hold_slack_ns,0.069207
+pca_top,hold_slack_ns,0.069912
 pca_top,max_delays_ns,17.5
 pca_top,period_ns,7.5
-pca_top,power_mw,120.214
-pca_top,setup_slack_ns,0.286112
-pca_top,synth_cells,35308
-pca_top,timed_endpoints,35832
-pca_top,wire_length_um,7.80241e+06
+pca_top,power_mw,119.264
+pca_top,setup_slack_ns,0.299528
+pca_top,synth_cells,35595
+pca_top,timed_endpoints,35790
+pca_top,wire_length_um,7.72945e+06
