@@ -237,8 +237,8 @@ corners with its parasitics and propagated clocks, and writes the arrival of
 ``B_CLK``) and every tile clock pin. ``scripts/clock_latency.py`` reports the
 tile's insertion delay (minimum, mean and maximum over its registers) at each
 corner, and at the top the lead of each SRAM clock pin over the mean arrival at
-the top's registers. The clocking plan puts that lead at about 0.7 ns, and the
-check fails if any SRAM clock pin leads by less than 0.5 ns or more than 0.9 ns
+the top's registers. The flow asks the tree for a lead of 0.6 ns (see
+:doc:`clocking`), and the check fails if any SRAM clock pin leads by less than 0.5 ns or more than 0.9 ns
 at the slow corner, where the read stage needs it. The fast corner's leads are
 reported only. The table goes to ``build/checks/clock_latency.rst``, with the
 sign-off command's own clock latency and skew figures from its

@@ -258,8 +258,8 @@ was reviewed like the plan, with the routed and signed-off top as the concrete c
 Readings of the signed-off build
 --------------------------------
 
-A reading of the signed-off build ahead of the release gave two findings that
-changed the plan.
+A reading of the signed-off build ahead of the release, and the clean build of
+the release itself, gave three findings that changed the plan.
 
 .. list-table::
    :header-rows: 1
@@ -290,3 +290,12 @@ changed the plan.
        clock arrival.
      - the read-back in a fresh timing session (``make handoff``) and its six
        bad inputs (``make handoff-selftest``)
+   * - B3
+     - serious
+     - The first clean build and sign-off failed DRC on one marker (M1.e): the
+       router ran a Metal1 wire 0.20 um below a pixel SRAM, whose Metal1
+       obstruction is one wide shape that asks 0.22 um, and its own checker
+       passed the wire.
+     - A 0.1 um Metal1 ring round every SRAM in the top's floorplan.
+     - the run record "Release sign-off: one clean build and run at both
+       levels" (DRC 0 markers in the clean run and the release run)

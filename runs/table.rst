@@ -261,3 +261,35 @@ aside.
      - not read
      - 0
      - 879,919
+   * - :doc:`tile_port_budget`, 6.0 / 1.5 ns split
+     - sign-off slack only, FAIL
+     - -0.0005
+     - not read
+     - +0.075
+     - not read
+     - not run
+     - not read
+   * - :doc:`release_signoff`, first clean run (15864e4)
+     - sign-off, top FAIL (DRC M1.e)
+     - +0.32
+     - 0
+     - +0.07
+     - not read
+     - 1
+     - 884,820
+   * - :doc:`release_signoff`, tile (b392987)
+     - release, PASS
+     - +0.97
+     - 0
+     - +0.08
+     - not read
+     - 0
+     - 333,634
+   * - :doc:`release_signoff`, top (b392987)
+     - release, PASS
+     - +0.30
+     - 0
+     - +0.07
+     - not read
+     - 0
+     - 885,055

@@ -1,0 +1,190 @@
+Release sign-off: one clean build and run at both levels
+=========================================================
+
+The release is signed off on commit b392987. We cloned it into a new checkout
+with ``build/`` linked to an empty folder and ran::
+
+   make signoff THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record
+
+which synthesizes and lays out both levels from nothing, runs the sign-off
+command on the tile and then the top, and ends with the project's own checks
+(``make checks``). The thread counts were pinned, so the layouts repeat
+exactly. Then, on the same build, ``signoff run --release`` ran on each level,
+one after the other, each with its own ``--out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - verdict
+   * - synthesis and layout of both levels, feed points
+     - 6.5 min
+     - all stages built, no stage error
+   * - sign-off of ``pca_tile``
+     - 16.8 min
+     - SIGNOFF PASS, 28 passed
+   * - sign-off of ``pca_top``
+     - 24.7 min
+     - SIGNOFF PASS, 30 passed
+   * - ``make checks``
+     - 6.7 min
+     - XPROP, SCAN, PIPELINE, FLAT and CLOCK PASS
+   * - whole ``make signoff``
+     - 54.7 min
+     - exit 0
+   * - ``signoff run --release``, ``pca_tile``
+     - 13.6 min
+     - SIGNOFF PASS, 29 passed
+   * - ``signoff run --release``, ``pca_top``
+     - 28.1 min
+     - SIGNOFF PASS, 31 passed
+
+The verdict lines of the clean run:
+
+.. code-block:: text
+
+   SIGNOFF PASS pca_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS pca_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PIPELINE PASS every stage of both paths has positive setup slack
+   FLAT PASS setup and hold met at every corner
+   CLOCK PASS every SRAM clock pin leads by 0.5 to 0.9 ns
+   SCAN PASS 9 chains of pca_top, 18317 flip-flops of 18317
+
+and of the release runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS pca_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS pca_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+With ``--record`` the clean run wrote its figures into ``runs/signoff.csv``,
+the top's new ``die_aspect`` among them, and the release runs' ``record``
+check compared theirs with those.
+
+Figures
+-------
+
+Against the whole runs of commit e71bf94, which passed before the RTL changed
+(finding B1 of the design review) and the top's floorplan and ECO changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile, e71bf94
+     - tile, release
+     - top, e71bf94
+     - top, release
+   * - setup slack, slow (ns)
+     - +0.971
+     - +0.971
+     - +0.286
+     - +0.300
+   * - hold slack, fast (ns)
+     - +0.078
+     - +0.078
+     - +0.069
+     - +0.070
+   * - power on the workload (mW)
+     - 17.29
+     - 17.29
+     - 120.2
+     - 119.3
+   * - static drop, worst rail
+     - 0.04%
+     - 0.04%
+     - 0.14%
+     - 0.14%
+   * - synthesized cells
+     - 15,915
+     - 15,915
+     - 35,308
+     - 35,595
+   * - placed cells
+     - 18,718
+     - 18,718
+     - 51,313
+     - 52,092
+   * - standard-cell area (um2)
+     - 333,634
+     - 333,634
+     - 879,919
+     - 885,055
+   * - signal wire (mm)
+     - 991
+     - 991
+     - 7,802
+     - 7,729
+   * - die (um), aspect
+     - 1,152.48 x 464.94
+     - 1,152.48 x 464.94
+     - 5,609.76 x 1,402.38
+     - 5,609.76 x 1,402.38, 4.0002
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 100%, 100%
+     - 99.7%, 99.0%
+     - 99.7%, 99.0%
+   * - mutants caught, all and control
+     - 26 of 30, 15 of 20
+     - 26 of 30, 15 of 20
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+     - 0, clean
+     - 0, clean
+
+The tile's RTL, constraints and flow did not change, and it came out
+bit for bit as before. The top has 287 more synthesized cells although it lost
+16 flip-flops: its synthesis starts from the changed angle pipeline. Its cell
+area grew by 0.6%, mostly from the ECO's larger slew and load margin. The
+project's own checks on the release layouts: least pipeline stage +0.581 ns
+(angle stage 8), flat timing +0.581 ns setup at slow and +0.096 ns hold at
+fast, SRAM clock lead 0.593 to 0.811 ns at slow.
+
+The hand-off views were built from the same build (``make handoff``) and read
+back in a fresh timing session: all twelve levels, modes and corners passed
+(top function mode +0.581 ns setup at slow and +0.096 ns hold at fast, which
+follow the flow's extraction as the run record "Hand-off views read back in a
+fresh timing session" explains).
+
+First clean run
+---------------
+
+The first clean run, on commit 15864e4, built both levels from an empty
+folder in 6.5 minutes and passed the tile (28 checks, 15.5 minutes). The top
+failed one check after 25.5 minutes:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1524 s
+           fail rule/M1.e: 1 of '5.16. M1.e Min. space of Metal1 lines if, at least one line
+           is wider than 0.15 µm and the parallel run is more than 1.0 µm is 0.22 um' at
+           (3736.80, 1262.70) in pca_top
+   SIGNOFF FAIL pca_top (not signed off): 29 passed; failed: drc
+
+The marker is the pair of edges (3719.92, 1262.6) to (3753.68, 1262.6) and
+(3719.83, 1262.8) to (3753.77, 1262.8): a signal wire on Metal1, 0.16 um wide,
+run for 33.8 um at 0.20 um below the bottom edge of pixel SRAM 5. The SRAM's
+Metal1 obstruction is one shape over the whole macro, so the kit asks 0.22 um
+there. The router held the 0.18 um of a narrow line and its own checker passed
+the wire (the routing check of the same run passed). The earlier layouts had
+no wire there, so the same gap was never met before.
+
+The fix is a Metal1 ring of 0.1 um round every SRAM in the top's floorplan
+(commit b392987). The router then keeps 0.18 um from the ring, 0.28 um from the
+SRAM. Every other check of the top passed in that run, with setup slack
++0.318 ns, hold slack +0.068 ns and 119.3 mW.
+
+What was left out
+-----------------
+
+The top's DRC ran without the kit's extra rules, as the sign-off command does
+for a release of over 10,000 cells, and neither level's DRC checked density.
+No check judged current density or dynamic drop. The tile's port budget of
+5.0 ns outside on the pair and result ports is below what the top uses
+(design review F5). The bench's four runs took 48 s in the clean run and 48
+and 50 s in the release runs, over the 40 s aimed at (``signoff/pending``).
