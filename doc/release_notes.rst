@@ -32,14 +32,11 @@ release run. The integration notes list every file under Hand-off views.
 Figures
 -------
 
-The release run has not been made yet. The figures below come from the last
-whole sign-off run of each level and from the project's own checks on the
-same layouts, as recorded in the run records "Tile, whole sign-off on the
-final layout" and "Top, whole sign-off passed". Timing is on extracted wires
-with 5% on-chip variation, setup at the slow corner (1.08 V, 125 C) and hold at
-the fast corner (1.32 V, -40 C).
-
-*Last whole sign-off runs, to be replaced by the release run.*
+The figures come from the release run, one ``make signoff`` from a clean
+checkout of commit b392987 with the sign-off command's release runs after it,
+as recorded in the run record "Release sign-off: one clean build and run at
+both levels". Timing is on extracted wires with 5% on-chip variation, setup at
+the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C).
 
 .. list-table::
    :header-rows: 1
@@ -51,29 +48,27 @@ the fast corner (1.32 V, -40 C).
    * - setup slack, function mode, slow
      - at least 0 at 7.5 ns, 225 ps uncertainty
      - +0.971 ns
-     - +0.286 ns
+     - +0.300 ns
    * - hold slack, function mode, fast
      - at least 0, 50 ps uncertainty
      - +0.078 ns
-     - +0.069 ns
+     - +0.070 ns
    * - setup slack, scan shift, slow
      - at least 0 at 40 ns
      - +28.377 ns
-     - +4.106 ns
+     - +3.847 ns
    * - hold slack, scan shift, fast
      - at least 0
      - +0.078 ns
-     - +0.069 ns
+     - +0.070 ns
    * - both levels flat, setup at slow and hold at fast
      - at least 0
-     - +0.476 ns and +0.073 ns
+     - +0.581 ns and +0.096 ns
      -
    * - least stage of the two fixed pipelines, slow
      - every stage positive
-     - +0.476 ns (angle stage 12)
+     - +0.581 ns (angle stage 8)
      -
-
-*Last whole sign-off runs, to be replaced by the release run.*
 
 .. list-table::
    :header-rows: 1
@@ -100,8 +95,6 @@ the fast corner (1.32 V, -40 C).
      - at least 85% and 70%
      - tile 26 of 30 and 15 of 20, top 28 of 30 and 18 of 20
 
-*Last whole sign-off runs, to be replaced by the release run.*
-
 .. list-table::
    :header-rows: 1
 
@@ -113,13 +106,13 @@ the fast corner (1.32 V, -40 C).
      - 5,609.76 x 1,402.38
    * - placed cells
      - 18,718
-     - 51,313 (the tiles' own cells aside)
+     - 52,092 (the tiles' own cells aside)
    * - standard-cell area (um2)
      - 333,634
-     - 879,919
+     - 885,055
    * - signal wire (mm)
      - 991
-     - 7,802
+     - 7,729
    * - router and DRC markers
      - 0 and 0
      - 0 and 0
@@ -128,15 +121,15 @@ the fast corner (1.32 V, -40 C).
      - clean
    * - power on the workload, typical corner
      - 17.3 mW
-     - 120.2 mW with the tiles and SRAMs (estimate)
+     - 119.3 mW with the tiles and SRAMs (estimate)
    * - static drop, worst rail
      - 0.46 mV, 0.04% (share 1%)
      - 1.70 mV, 0.14% (share 2%)
 
 The top's power counts each tile with the tile's own run and the SRAMs with
 their Liberty views, so it is an estimate, and so is the top's drop. Of the
-120.2 mW, the tiles take 69.2 mW, the SRAMs 16.9 mW and the top's own cells
-34.1 mW.
+119.3 mW, the tiles take 69.2 mW, the SRAMs 16.9 mW and the top's own cells
+33.2 mW.
 
 Known limits
 ------------
@@ -156,9 +149,13 @@ Known limits
   and leave glitch power out.
 - The sign-off command times the tiles by their Liberty views. Timing across
   both levels at once is the project's own check.
-- The tile's mutant count moved between 30 of 30 and 26 of 30 in two whole
-  runs on the same RTL and bench. The survivors and why they change no output
-  are in :doc:`verification`.
-- One row is open in ``signoff/pending``: the testbench's four runs take
-  about 40 s in a whole sign-off run and up to 51 s on a busier machine,
-  against the 40 s aimed at.
+- The tile's mutants are caught 26 of 30 and 15 of 20, on the bar of 26 over
+  all modules. The four survivors of that draw change no tile output under the
+  top's drive (:doc:`verification`). One earlier run counted 30 of 30, most likely because a
+  loaded machine stopped the survivors at their time limits.
+- The tile's pair and result ports take up to 5.53 ns outside the tile against
+  the 5.0 ns of its constraints. The top's sign-off and the flat check time the
+  assembled paths, which pass, but the tile's own sign-off does not hold the
+  budget that the top uses (:doc:`design_review`, F5).
+- One row is open in ``signoff/pending``: the testbench's four runs took 48 s
+  in the release run, against the 40 s aimed at.

@@ -10,71 +10,83 @@ as four copies of one tile (`pca_tile`) and a top level (`pca_top`) with 16 SRAM
 
 ![Routed top level: four tiles around the centre column, pixel SRAMs north, matrix banks south](doc/images/pca_top_routed.png)
 
-**Status: Signed off.** The tile (27 checks) and the top (30 checks)
-each gave SIGNOFF PASS in a whole run of the sign-off command on the layouts
-that the flow of commit e71bf94 builds, with its bench (`runs/tile_signoff_final.rst`,
-`runs/top_signoff_final.rst`), and the project's own checks (`make checks`)
-pass on the same layouts. One item stays open in `signoff/pending`: the
-bench's run time, 39.7 to 40 s in those runs, at the 40 s that the sign-off
-command asks for (an aim, not one of its checks). The top's DRC ran without the kit's extra
-rules, as a release of its size does; the tile ran them. The RTL is frozen at
-commit d239698 (`doc/floorplan.rst`).
+**Status: Release 1.0, signed off.** One `make signoff` from a clean checkout
+of commit b392987, with an empty build folder, gave SIGNOFF PASS for the tile
+(28 checks) and the top (30 checks), and the project's own checks passed
+(`make checks`). `signoff run --release` then passed at both levels on the same
+build. The record is `runs/release_signoff.rst`, and every figure below comes
+from that run unless a row names another. The commits after b392987 change
+only records and documents.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs on commit e71bf94 and the project's
-checks on the same layouts, with the RTL of d239698, unless a row names another run. Timing is the sign-off command's, on
-extracted wires, at the slow corner (1.08 V, 125 C) for setup and the fast
-corner for hold, with 5% OCV. Whole sign-off runs: `runs/tile_signoff_final.rst`
-and `runs/top_signoff_final.rst`.
+Timing is the sign-off command's, on extracted wires, at the slow corner
+(1.08 V, 125 C) for setup and the fast corner for hold, with 5% OCV.
 
-| target | required | measured |
+| target | required | measured (release run, commit b392987) |
 |---|---|---|
-| core clock, setup at slow corner | 7.5 ns, 225 ps uncertainty | tile +0.971 ns, top +0.286 ns slack |
-| hold, fast corner | 50 ps uncertainty | tile +0.078 ns, top +0.069 ns slack |
-| flat timing across the levels | met | setup +0.476 ns, hold +0.073 ns (`make check-flat-timing`) |
+| core clock, setup at slow corner | 7.5 ns, 225 ps uncertainty | tile +0.971 ns, top +0.300 ns slack |
+| hold, fast corner | 50 ps uncertainty | tile +0.078 ns, top +0.070 ns slack |
+| flat timing across the levels | met | setup +0.581 ns, hold +0.096 ns (`make check-flat-timing`) |
 | ring clock | 25 MHz, asynchronous | 40 ns, crossings by handshake (sign-off crossings: pass) |
 | modes | func and shift | both timed at all three corners (sign-off slack: pass at both levels) |
 | frame of 16,384 pixels | at most 720,000 cycles | 699,112 (bench workload run) |
 | accumulation | 36 cycles a pixel | 36 |
 | angle latency | at most 22 cycles | 21, on every frame |
 | rotation latency | at most 9 cycles | 7, on every frame |
-| pipeline stages, slow corner | every stage positive | least +0.476 ns (`runs/pipeline_slack.rst`) |
+| pipeline stages, slow corner | every stage positive, every register timed | least +0.581 ns, every register timed; bit 15 of each tile's sine pins is tied by design (`runs/pipeline_slack.rst`) |
 | multipliers per tile | 2 to 4 | 4 |
-| placed cells | about 74,000 (estimate) | tile 18,718, top 51,313, 126,185 in all; 15,915 and 35,308 synthesized (the plan's estimate is corrected in `doc/specification.rst`) |
-| outline | 4:1, fixed at RTL freeze | 5,609.76 x 1,402.38 um (`doc/floorplan.rst`) |
+| placed cells | about 74,000 (estimate) | tile 18,718, top 52,092, 126,964 in all; 15,915 and 35,595 synthesized (the plan's estimate is corrected in `doc/specification.rst`) |
+| outline | 4:1, fixed at RTL freeze | tile 1,152.48 x 464.94 um, top 5,609.76 x 1,402.38 um, aspect 4.0002 (locked limits, sign-off goals pass) |
 | tile utilization | 58% | 58.0% at the floorplan, 63.4% routed |
 | channels between partitions | at most 30 um | 30 um |
 | layers | tile Metal1 to Metal5, top to TopMetal1 | as required, TopMetal2 unused |
 | static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.04%, top 0.14% fed at a 100 um TopMetal2 chip grid's crossings (estimates: SRAM and tile power from their views) |
-| power on the workload | not bounded | top 120.2 mW with tiles and SRAMs, tile 17.3 mW |
+| power on the workload | not bounded | top 119.3 mW with tiles and SRAMs, tile 17.3 mW |
 | DRC, LVS | clean | tile clean with the kit's extra rules; top clean (0 markers; extra rules left out at this size) |
-| SRAM clock lead | about 0.7 ns (clocking plan) | 0.592 to 0.825 ns at the slow corner (`make check-clock-latency`) |
-| bench run time | 40 s aimed at | 39.7 to 40 s in the sign-off runs, up to 51 s under heavier load (`signoff/pending`, `runs/bench_cut.rst`) |
+| SRAM clock lead | 0.6 ns asked of the tree (`doc/clocking.rst`) | 0.593 to 0.811 ns at the slow corner (`make check-clock-latency`) |
+| bench run time | 40 s aimed at | 48 s in the clean sign-off run, 48 and 50 s in the release runs (`signoff/pending`) |
 | mutants | 85% and 70% | top 28 of 30 and 18 of 20; tile 26 of 30 and 15 of 20 |
 | coverage | 90% of lines and branches | top 99.7% and 99.0%, tile 100% and 100% |
 
-## Open items and limits of the figures
+## Release 1.0
 
-- The bench's four runs take 39.7 to 40 s in the whole sign-off runs and up
-  to 51 s on a busier machine, at or over the 40 s aimed at. An earlier
-  four-run bench missed a tile mutant until its stream frame was made quiet
-  enough for the accumulators' low bits to reach the result (`runs/bench_cut.rst`).
-- The outline (5,609.76 x 1,402.38 um, tile 1,152.48 x 464.94 um) is fixed at
-  the RTL freeze in `doc/floorplan.rst`; it is not yet one of the locked limits
-  in `signoff/`.
-- The top's DRC left out the kit's extra rules and density, and no check judged
-  current density. The tile's drop was judged with its Metal5 pins fed along
-  their length, where the top's TopMetal1 straps cross them every 49.2 um.
+Release 1.0 is the design of commit b392987, signed off as above. `make
+handoff RELEASE_RUN=...` builds its views from a clean checkout: GDS, LEF,
+Liberty at three corners, netlists, SPEF per corner, stand-alone SDC per
+level, mode and corner, the slack table and a manifest with checksums, and
+reads them back in a fresh timing session (all twelve cases passed on the
+release build). `doc/integration.rst` is what the chip owner needs, and
+`doc/release_notes.rst` sums the release up.
+
+Closed since the last sign-off: the outline joined the locked limits and the
+layout settings (the floorplans stop if it moves); four, then all, angle
+registers that held constants were removed; the hand-off constraints stand
+alone; the floorplan change was reviewed (design review F1 to F5); the
+tile's mutant count is explained (`runs/tile_mutants_margin.rst`).
+
+Open:
+
+- `bench_seconds` in `signoff/pending`: the four bench runs took 48 s in the
+  release run against the 40 s aimed at. A profile puts 95% of the time in
+  the design's gated clocks and logic under Verilator, not in the bench
+  (`runs/bench_speed.rst`).
+- The tile's pair and result ports take up to 5.53 ns outside the tile
+  against their 5.0 ns budget. The assembled paths pass at the top and in the
+  flat check, but the tile's own sign-off does not hold the budget that the
+  top uses. A 6.0 / 1.5 ns split left the tile 0.5 ps short
+  (`runs/tile_port_budget.rst`, design review F5).
+- Not run: the kit's extra DRC rules and density at the top, density at the
+  tile, current density and dynamic drop. The tile's drop was judged with its
+  Metal5 pins fed along their length.
 - Power and drop are estimates: the SRAMs' power comes from their Liberty
   views and each tile's from the tile's own run.
 - The sign-off command times the tiles by their Liberty views; timing across
   both levels at once is the project's own flat check.
-- The top's mutant survivors and why they change no output are in
-  `doc/verification.rst`. The tile's count moved between 30 of 30 and 26 of 30
-  in two whole runs on the same RTL and bench. The later run's nine survivors
-  are explained there: one proved once to change no output, eight argued from
-  the RTL and the top's drive, with no formal check of their own yet.
+- The tile's mutant margin over all modules is zero: its four survivors of
+  that draw change no tile output under the top's drive and cannot be caught
+  (`doc/verification.rst`); eight survivors have arguments and a hand
+  simulation, no kept formal check.
 
 ## Building and testing
 
@@ -91,8 +103,14 @@ from a clean checkout to GDS at both levels:
 
     make signoff
 
-`make handoff` collects the views (GDS, LEF, Liberty, netlist, SPEF, SDC) of both
-levels in `build/handoff/`. `make checks` runs the project's own checks
+The release was made with `make signoff THREADS=4 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record`, then `signoff run signoff/pca_tile.toml --release -j 12
+--out build/signoff-release/pca_tile` and the same for `pca_top`.
+
+`make handoff RELEASE_RUN=...` writes the views (GDS, LEF, Liberty, netlist,
+SPEF, stand-alone SDC) of both levels into `build/handoff/`, reads them back in
+a fresh timing session and writes their manifest; `make handoff-selftest`
+shows the read-back refusing bad views. `make checks` runs the project's own checks
 (`doc/checks.rst`). `build/` may be a link to a folder outside the checkout.
 
 Required tools: the sign-off command `signoff`, which is the project's sign-off,
