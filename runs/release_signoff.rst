@@ -188,3 +188,8 @@ No check judged current density or dynamic drop. The tile's port budget of
 5.0 ns outside on the pair and result ports is below what the top uses
 (design review F5). The bench's four runs took 48 s in the clean run and 48
 and 50 s in the release runs, over the 40 s aimed at (``signoff/pending``).
+
+After the release commits, ``.ci/run`` on a fresh clone of commit 9aa838a with
+an empty ``HOME`` passed in 15.4 minutes (``make ci``: model checks, bench,
+coverage and mutants, the tile's flow through placement, equivalence, early
+sign-off and the floorplan check with its bad outlines).
