@@ -11,10 +11,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Shift: every scan flip-flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-# Shift: test mode is on at the top, which drives this port
-set_case_analysis 1 [get_ports test_mode]
+# Scan enable is not held here. It switches between shift and capture, so its paths to
+# the scan enables and clock gates are timed at the shift rate, together with the shift
+# and capture paths that it selects.
 
 # Port drivers and loads
 set_load 0.020 [all_outputs]

@@ -16,10 +16,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Shift: every scan flip-flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-# Shift: the resets reach the registers directly, past their synchronizers
-set_case_analysis 1 [get_ports test_mode]
+# Scan enable and test mode are not held here. They switch between shift and capture,
+# so their paths to the scan enables, clock gates and reset multiplexers are timed at the
+# shift rate, together with the shift and capture paths that they select.
 
 # Port drivers and loads
 set_load 0.020 [all_outputs]
@@ -84,9 +83,11 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Configuration fetch and status push cross between the clocks through request and
 # acknowledge synchronizers, and the held data are stable while the handshake is open,
-# so only a bound of one core period is needed, whatever the clocks' phase
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# so only a bound of one core period is needed, whatever the clocks' phase. The bound
+# starts at the registers. Scan enable and test mode carry an input delay on each clock,
+# and the one on the other clock than the register's is timed at the shift period.
+set_max_delay 7.5 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
+set_max_delay 7.5 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
 # Crossings: the clocks are unrelated, so hold between them has no meaning
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Crossings: the same, from the ring to the core

@@ -11,7 +11,7 @@ TILE_GDS = $(PLATFORM)/gds/sg13g2_stdcell.gds
 TOP_LEFS = $(TILE_LEFS) $(KIT_SRAM)/lef/$(PIXEL_SRAM).lef $(KIT_SRAM)/lef/$(BANK_SRAM).lef $(TILE_HANDOFF)/pca_tile.lef
 TOP_GDS = $(TILE_GDS) $(KIT_SRAM)/gds/$(PIXEL_SRAM).gds $(KIT_SRAM)/gds/$(BANK_SRAM).gds $(TILE_BUILD)/final.gds
 
-.PHONY: cts-tile route-tile finish-tile cts-top route-top eco-top finish-top backend
+.PHONY: cts-tile route-tile eco-tile finish-tile cts-top route-top eco-top finish-top backend
 
 # Tile
 
@@ -27,17 +27,24 @@ route-tile: cts-tile
 	  --outputs $(TILE_BUILD)/route.odb -- \
 	  $(BACKEND_ENV) LEVEL=tile OUT=$(TILE_BUILD) $(PNR) $(FLOW_DIR)/route.tcl
 
+# The last misses on the extracted wires are repaired on the routed database
+eco-tile: route-tile
+	$(STAGE) $@ --stamp $(TILE_BUILD)/eco.stamp --log $(TILE_BUILD)/eco.log \
+	  --inputs $(TILE_BUILD)/route.odb $(TILE_SDC) $(call BACKEND_SCRIPTS,tile) $(FLOW_DIR)/eco.tcl \
+	  --outputs $(TILE_BUILD)/eco.odb -- \
+	  $(BACKEND_ENV) LEVEL=tile OUT=$(TILE_BUILD) $(PNR) $(FLOW_DIR)/eco.tcl
+
 # One session a corner for the timing views, since with several corners loaded every view
 # gets the slow corner's clock to output
-finish-tile: route-tile
+finish-tile: eco-tile
 	$(STAGE) $@ --stamp $(TILE_BUILD)/finish.stamp --log $(TILE_BUILD)/finish.log \
-	  --inputs $(TILE_BUILD)/route.odb $(TILE_SDC) $(call BACKEND_SCRIPTS,tile) $(FLOW_DIR)/finish.tcl \
+	  --inputs $(TILE_BUILD)/eco.odb $(TILE_SDC) $(call BACKEND_SCRIPTS,tile) $(FLOW_DIR)/finish.tcl \
 	    $(FLOW_DIR)/gds_merge.py $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/png_note.py \
 	  --outputs $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v \
 	    $(TILE_BUILD)/final.gds $(TILE_BUILD)/final/pca_tile.lef $(TILE_BUILD)/final/pca_tile_slow.lib \
 	    $(TILE_BUILD)/final/pca_tile_typ.lib $(TILE_BUILD)/final/pca_tile_fast.lib $(IMAGES)/pca_tile_routed.png -- \
 	  sh -c 'for corner in slow typ fast; do \
-	    $(BACKEND_ENV) LEVEL=tile OUT=$(TILE_BUILD) CORNER=$$corner $(PNR) $(FLOW_DIR)/finish.tcl || exit 1; done && \
+	    $(BACKEND_ENV) LEVEL=tile OUT=$(TILE_BUILD) ROUTED=eco CORNER=$$corner $(PNR) $(FLOW_DIR)/finish.tcl || exit 1; done && \
 	    $(GDS_MERGE) --def $(TILE_BUILD)/final.def --lef $(TILE_LEFS) --gds $(TILE_GDS) \
 	      --out $(TILE_BUILD)/final.gds && \
 	    $(PNR_ENV) LEVEL=tile DEF=$(TILE_BUILD)/final.def WIDTH=900 IMAGE=$(TILE_BUILD)/routed.png \

@@ -35,7 +35,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports $scan_case_ports]
 repair_design -slew_margin $design_margin -cap_margin $design_margin
 set_case_analysis 0 [get_ports $scan_case_ports]
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 unset_case_analysis [get_ports $scan_case_ports]
 repair_timing -hold -hold_margin $hold_margin

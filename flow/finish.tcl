@@ -43,6 +43,9 @@ report_clock_skew >> $out/final_$corner.rpt
 report_check_types -max_slew -max_capacitance -max_fanout >> $out/final_$corner.rpt
 
 if {$write_views} {
+  if {$views_all_modes} {
+    unset_case_analysis [get_ports $scan_case_ports]
+  }
   file mkdir $out/final
   write_timing_model -library_name ${design}_$corner $out/final/${design}_$corner.lib
   if {$corner eq "slow"} {

@@ -10,6 +10,8 @@ read_sdc $sdc_func
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement
 
+# Scan enable and test mode are left free, so that the views carry both modes' arcs
+unset_case_analysis [get_ports $scan_case_ports]
 file mkdir $out/views
 write_timing_model -library_name ${design}_$corner $out/views/${design}_$corner.lib
 if {$corner eq "slow"} {

@@ -11,9 +11,12 @@ set early_branch_cells ""
 set early_branch_pins {}
 set early_branch_lead 0.0
 
-# Repair
+# Repair. Sign-off has read inner paths of the tile up to 0.18 ns slower than the
+# finishing stage, so the ECO on the extracted wires repairs setup to 0.2 ns.
 set setup_margin 0.0
 set hold_margin 0.08
+set eco_setup_margin 0.2
+set design_margin 20
 
 # Routing. The stage stops at global route below -0.4 ns of setup slack, which is more
 # than extraction has given back so far.
@@ -25,5 +28,8 @@ set antenna_margin 10
 set block_masters {}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Finishing: the tile is handed to the top as a block with its own views
+# Finishing: the tile is handed to the top as a block with its own views. Scan enable
+# and test mode are left free while the views are written, so that they carry the arcs
+# of both modes and the top's case analysis chooses between them.
 set write_views 1
+set views_all_modes 1

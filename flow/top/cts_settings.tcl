@@ -17,6 +17,7 @@ set early_branch_lead 0.6
 # Repair. The SRAM inputs ask for 0.1 ns of hold margin, which is given everywhere.
 set setup_margin 0.0
 set hold_margin 0.1
+set eco_setup_margin 0.0
 # The ECO repairs slew and load with 20% in hand: sign-off's extraction reads the SRAM
 # input slews up to 4% above the layout tool's, and the load of a 1.4 mm scan input
 # wire 11% above (300.9 fF against 270)
@@ -35,3 +36,4 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Finishing: the top is handed on with its own views too
 set write_views 1
+set views_all_modes 0
