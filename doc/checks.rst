@@ -31,10 +31,14 @@ Results go to ``build/checks/``. The simulator and its command lines are set in
      - every stage of both pipelines has positive setup slack at the slow corner
    * - ``check-flat-timing``
      - both final netlists and their parasitics at the slow and fast corners
-     - setup and hold slack are positive at both corners
+     - setup and hold slack are positive at both corners in both modes, and the
+       window of ``scan_en`` and ``test_mode`` is reported in full
    * - ``check-clock-latency``
      - routed databases with parasitics at the slow and fast corners
      - every SRAM clock pin leads the top's registers by 0.5 to 0.9 ns at the slow corner
+   * - ``check-tile-port-budget``
+     - the routed top with sign-off's slow parasitics, the routed tile's slow view
+     - every tile port group keeps the tile's outside budget at the slow corner
 
 Unknown outputs after reset
 ---------------------------
@@ -211,22 +215,55 @@ Flat timing
 
 ``scripts/flat_timing.tcl`` links both levels' final netlists into one design,
 reads the top's parasitics and each tile copy's own with ``read_spef -path
-u_tileN``, and times it with the top's function-mode constraints and propagated
-clocks, once at the slow and once at the fast corner. The tile's timing view is
-not read, so every path inside a tile is timed as placed there. The check
-reports setup and hold WNS and TNS of each corner in
-``build/checks/flat_timing.rst`` and fails on a negative setup or hold slack
-at either corner. The worst paths of each group, for setup and hold, are kept in
+u_tileN``, and times it with the top's constraints and propagated clocks, in
+function and in shift mode, each once at the slow and once at the fast corner.
+The parasitics are read before the constraints, so that the port budgets find
+their reference register from the propagated arrivals, as in sign-off. The
+tile's timing view is not read, so every path inside a tile is timed as placed
+there. The check reports setup and hold WNS and TNS of each mode and corner in
+``build/checks/flat_timing.rst`` and fails on a negative setup or hold slack. The
+worst paths of each group, for setup and hold, are kept in
 ``build/checks/flat_timing/``. It runs in the standalone timer, which needs no
 technology data.
+
+The shift-mode sessions also measure the window of ``scan_en`` and
+``test_mode``. Every pin that they reach is grouped by level and kind (scan
+enables of top and tile registers, test enables of top and tile clock gates,
+reset pins), and the report gives for each group the latest arrival at the slow
+corner and the earliest at the fast corner, after the mean clock arrival at the
+top's own registers, with the least slack and its pin. Each pin is timed from
+the input delay on its own clock. The check fails when a group is missing, a
+line of the summary is not understood, a pin has no path from its own clock, a
+scan enable (``SCE``) has no timed path from ``scan_en``, or a window slack is
+negative.
 
 Parasitics are taken from the back end (``final_slow.spef``, ``final_fast.spef``
 in each level's build folder), or else from the sign-off command's extraction
 under ``build/signoff/<level>/parasitics/``.
 
-The bad input is a fast-corner summary with a hold miss of 6 ps
-(``tests/checks/flat_timing/hold_miss.txt``), which the check refuses with
-``FLAT FAIL fast hold WNS -0.006 ns``.
+The bad inputs are in ``tests/checks/flat_timing/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - refused with
+   * - a function-mode fast summary with a hold miss of 6 ps (``hold_miss.txt``)
+     - ``FLAT FAIL func fast hold WNS -0.006 ns``
+   * - a shift-mode fast summary in which ``scan_en`` misses hold by 12 ps
+       (``scan_en_hold_miss.txt``)
+     - ``FLAT FAIL shift fast scan_en hold -0.012 ns``
+   * - a shift-mode slow summary without ``test_mode`` (``window_missing.txt``)
+     - ``lacks the window of test_mode``
+   * - a shift-mode fast summary with a window line cut short
+       (``window_unparsed.txt``)
+     - ``is not understood``
+   * - a shift-mode slow summary in which 130 pins have no path from their own
+       clock (``unmatched_clock.txt``)
+     - ``130 scan_en pins without a path from their own clock``
+   * - a shift-mode fast summary in which one clock gate's test enable has no timed
+       path from ``scan_en`` (``unreached_enable.txt``)
+     - ``scan_en reaches no timed path at 1 of 18552 scan enables``
 
 Clock latency
 -------------
@@ -249,3 +286,37 @@ The bad input is a set of arrivals in which the SRAM clock pins hang on the
 registers' branch (``tests/checks/clock_latency/sram_on_register_branch.txt``).
 The check refuses it with ``CLOCK FAIL ... leads the registers by 0.004 ns at
 slow``.
+
+Tile port budgets at the top
+----------------------------
+
+The tile is signed off against its port budgets, but its own sign-off never sees
+the wires that the top built. ``scripts/tile_port_budget.tcl`` times the routed top
+at the slow corner in function mode, with sign-off's maximum-RC parasitics and
+propagated clocks, and writes the worst setup path at every pin of every
+``pca_tile`` instance. ``scripts/tile_port_budget.py`` turns these into outside
+delays, counted from the clock at the tile's registers. That reference is the
+arrival at the instance's ``clk`` pin plus the mean of the view's minimum and
+maximum clock tree path at the slew seen there (about 0.94 ns). The tile's own mean
+insertion delay is not used, because it counts from the tile's port behind the
+stand-in driver, which would add the driver a second time.
+
+For an input the outside delay is the arrival at the pin less the reference. For an
+output it is the period less the slack, less the time from the reference to the
+pin. Each group (a bus, or a single port, with the scan ports left out) is judged
+by its worst pin over the four tiles. The budgets are read from both the tile's
+sign-off configuration and its function-mode constraints, and the check fails where
+the two disagree. A pin with no timed path is listed with the timer's reason
+(``rot_cs_sin[15]`` is a constant 0), and a group with no timed path at all fails.
+The table goes to ``build/checks/tile_port_budget.rst`` and ends in ``TILE PORT
+BUDGET PASS`` or ``TILE PORT BUDGET FAIL`` with the groups that are over.
+
+The bad input is tile 3 of the release 1.0 top, timed with the back end's
+parasitics, against that release's 5.0 ns budgets
+(``tests/checks/tile_port_budget/``). The check refuses it with ``TILE PORT BUDGET
+FAIL: out_data 5.46 > 5.00 ns, rot_y 5.43 > 5.00 ns``. A second case sets the
+release 1.0 sign-off configuration against the present constraints, and the check
+refuses it because the two give different budgets. Run on the whole release 1.0
+layout with sign-off's parasitics, the check fails on four groups (run record "Tile
+port budgets that the top keeps").
+

@@ -193,3 +193,116 @@ at a port ends on a flip-flop with a reset, so that ``scan_out`` is known from r
 on in function mode. In ``shift`` mode both
 clocks run at 40 ns, ``scan_en`` and ``test_mode`` are 1, and every clock gate is
 open.
+
+Scan enable and test mode
+-------------------------
+
+Shift mode holds neither ``scan_en`` nor ``test_mode``, because both switch between
+shift and capture while the clocks run. Their paths are timed at the 40 ns shift
+period, at both levels: at the top to the top's own scan enables (``SCE`` of the
+scan flip-flops), to the test enables of the clock gates (``SCE`` of
+``sg13g2_slgcp_1``), to the reset multiplexers and through them to the reset pins,
+and to the tiles' ``scan_en`` and ``test_mode`` pins, and inside each tile from those
+pins by the tile's own sign-off. The flat timing check times both levels together.
+
+Both ports take an input delay of at most 10 ns (a quarter of the shift period) and
+at least 0 ns, counted like every port budget from the mean clock arrival at the
+registers.
+
+The minimum input delay is the one that matters here. The hold check at a scan
+enable compares the earliest change of ``scan_en`` at that pin with the clock at the
+register, plus the register's hold time and 50 ps of uncertainty. The ``-min`` delay
+says how long after the mean clock arrival the signal can change at the earliest, so
+a larger value lets the check assume a later change and gives more hold slack. The
+port budget of the scan ports and ``test_mode`` allows a ``-min`` of at most 0 ns, so
+0 ns is the most that the constraints may assume. Hold at every scan enable then
+rests on the chip's own delay from the port to the pin, which must cover the
+register's clock arrival over the mean, its hold time and the uncertainty.
+
+For the chip this means that ``scan_en`` and ``test_mode`` must not change before the
+clock edge reaches the registers, on average over the registers. Two sources meet
+it:
+
+- a register on the chip's balanced clock, whose clock to output then adds to the
+  margin,
+- a tester that changes the signal at the start of the cycle, at or after the clock
+  edge as the registers see it.
+
+A tester that moves ``scan_en`` ahead of the clock edge, to give it more setup time,
+breaks the assumption. For example, at the fast corner the earliest ``scan_en``
+reaches a register of the matrix banks (``u_matrix.u_banks.g_port[2].wdata_q[7]``)
+0.108 ns after the mean clock arrival with 0.051 ns of hold slack, so a change
+51 ps earlier than the constraints assume would already miss hold there. Setup has
+ample room, since the latest arrival lies about 20 ns into the 40 ns cycle.
+
+The window below was measured on the layout of the working tree at 20:58 UTC on
+24 December 2026. Arrivals are counted from the mean clock arrival at the top's own
+rising-edge registers at that corner (SRAMs, clock gates and the tiles' registers
+left out), which is how sign-off takes it at the top, where SRAMs and tiles are
+macros. That mean is 2.589 ns at the slow corner and 1.141 ns at the fast corner for
+``clk``, and 1.529 ns and 0.683 ns for ``ring_clk``. Each pin is timed from the input
+delay on its own clock. The latest arrival and the least setup (or recovery) slack
+are from the slow corner, the earliest arrival and the least hold (or removal) slack
+from the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - pins
+     - count
+     - latest (ns)
+     - least setup slack (ns)
+     - earliest (ns)
+     - least hold slack (ns)
+   * - ``scan_en``
+     - top registers (``SCE``)
+     - 7,205
+     - 19.370
+     - 20.127
+     - 0.108
+     - 0.051
+   * - ``scan_en``
+     - tile registers (``SCE``)
+     - 11,108
+     - 18.951
+     - 19.909
+     - 0.613
+     - 0.628
+   * - ``scan_en``
+     - top clock gates (``SCE``)
+     - 107
+     - 19.603
+     - 18.937
+     - 1.677
+     - 1.902
+   * - ``scan_en``
+     - tile clock gates (``SCE``)
+     - 132
+     - 17.950
+     - 20.338
+     - 0.697
+     - 0.910
+   * - ``test_mode``
+     - top registers (``RESET_B``)
+     - 1,280
+     - 16.382
+     - 22.660
+     - 0.984
+     - 1.004
+   * - ``test_mode``
+     - tile registers (``RESET_B``)
+     - 64
+     - 16.389
+     - 22.838
+     - 1.209
+     - 1.298
+
+``scan_en`` reaches all 18,552 scan enables of the engine. Its least hold slack is
+at a top register in the matrix banks, and that of ``test_mode`` at the ring node's
+``u_ring.live``. The top's counts include the 130 registers of the ring node, timed
+against ``ring_clk``. In the flat session the
+port budgets count from the register nearest the mean over all registers, the tiles'
+included, which lies 0.134 ns (slow) and 0.047 ns (fast) ahead of the top's mean. The
+flat session therefore lets the ports change 0.047 ns earlier at the fast corner than
+the top's own sign-off does, and its hold figures are that much more pessimistic.

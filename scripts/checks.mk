@@ -20,15 +20,16 @@ include $(TOOLS_DIR)/xprop.mk
 include $(TOOLS_DIR)/scan_shift.mk
 
 .PHONY: checks checks-selftest check-xprop check-scan check-pipeline-slack \
-  check-flat-timing check-clock-latency \
+  check-flat-timing check-clock-latency check-tile-port-budget \
   xprop-rtl-tile xprop-rtl-top xprop-synth-tile xprop-synth-top xprop-final-tile xprop-final-top \
   scan-tile scan-top selftest-xprop selftest-scan selftest-pipeline-slack \
-  selftest-flat-timing selftest-clock-latency
+  selftest-flat-timing selftest-clock-latency selftest-tile-port-budget
 
-checks: check-xprop check-scan check-pipeline-slack check-flat-timing check-clock-latency
+checks: check-xprop check-scan check-pipeline-slack check-flat-timing check-clock-latency \
+  check-tile-port-budget
 
 checks-selftest: selftest-xprop selftest-scan selftest-pipeline-slack selftest-flat-timing \
-  selftest-clock-latency
+  selftest-clock-latency selftest-tile-port-budget
 
 # A missing input fails the check that needs it
 require = @for file in $(1); do test -f $$file || \
@@ -206,30 +207,43 @@ selftest-pipeline-slack:
 	rm -rf $(PIPELINE_BAD) && mkdir -p $(CHECKS_BUILD)/selftest
 	@$(call expect_fail,$(call pipeline_slack,$(PIPELINE_BAD),tests/checks/pipeline_slack/tight_uncertainty.sdc),multiplier stage 1: -[0-9.]* ns at the tile,$(PIPELINE_BAD).log)
 
-# Flat setup and hold across both levels at the slow and fast corners
+# Flat setup and hold across both levels at the slow and fast corners, in function and
+# shift mode, and the window of scan enable and test mode in shift mode
 
 FLAT_BUILD = $(CHECKS_BUILD)/flat_timing
 FLAT_INPUTS = $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(TOP_SPEF_SLOW) $(TOP_SPEF_FAST) \
   $(TILE_SPEF_SLOW) $(TILE_SPEF_FAST)
+FLAT_CASES = tests/checks/flat_timing
+
+# $(call flat_session,MODE,CORNER,SPEF CORNER) writes FLAT_BUILD/MODE_CORNER.txt
+flat_session = $(TIMING_ENV) TILE_VIEWS=$(ROUTED_TILE_VIEWS) MODE=$(1) CORNER=$(2) TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+  TILE_NETLIST=$(TILE_FINAL_NETLIST) TOP_SPEF=$(TOP_SPEF_$(3)) TILE_SPEF=$(TILE_SPEF_$(3)) \
+  OUT=$(FLAT_BUILD)/$(1)_$(2).txt $(FLAT_SESSION) scripts/flat_timing.tcl > $(FLAT_BUILD)/$(1)_$(2).log 2>&1 || \
+  { tail -n 20 $(FLAT_BUILD)/$(1)_$(2).log; echo "FLAT FAIL the $(1) $(2) session ended with an error"; exit 1; }
 
 check-flat-timing:
 	$(call require,$(FLAT_INPUTS),the routed databases and their parasitics at both corners)
 	mkdir -p $(FLAT_BUILD)
-	$(TIMING_ENV) TILE_VIEWS=$(ROUTED_TILE_VIEWS) CORNER=slow TOP_NETLIST=$(TOP_FINAL_NETLIST) \
-	  TILE_NETLIST=$(TILE_FINAL_NETLIST) TOP_SPEF=$(TOP_SPEF_SLOW) TILE_SPEF=$(TILE_SPEF_SLOW) \
-	  OUT=$(FLAT_BUILD)/slow.txt $(FLAT_SESSION) scripts/flat_timing.tcl > $(FLAT_BUILD)/slow.log 2>&1 || \
-	  { tail -n 20 $(FLAT_BUILD)/slow.log; echo "FLAT FAIL the slow session ended with an error"; exit 1; }
-	$(TIMING_ENV) TILE_VIEWS=$(ROUTED_TILE_VIEWS) CORNER=fast TOP_NETLIST=$(TOP_FINAL_NETLIST) \
-	  TILE_NETLIST=$(TILE_FINAL_NETLIST) TOP_SPEF=$(TOP_SPEF_FAST) TILE_SPEF=$(TILE_SPEF_FAST) \
-	  OUT=$(FLAT_BUILD)/fast.txt $(FLAT_SESSION) scripts/flat_timing.tcl > $(FLAT_BUILD)/fast.log 2>&1 || \
-	  { tail -n 20 $(FLAT_BUILD)/fast.log; echo "FLAT FAIL the fast session ended with an error"; exit 1; }
-	python3 scripts/flat_timing.py slow=$(FLAT_BUILD)/slow.txt fast=$(FLAT_BUILD)/fast.txt \
+	$(call flat_session,func,slow,SLOW)
+	$(call flat_session,func,fast,FAST)
+	$(call flat_session,shift,slow,SLOW)
+	$(call flat_session,shift,fast,FAST)
+	python3 scripts/flat_timing.py func:slow=$(FLAT_BUILD)/func_slow.txt func:fast=$(FLAT_BUILD)/func_fast.txt \
+	  shift:slow=$(FLAT_BUILD)/shift_slow.txt shift:fast=$(FLAT_BUILD)/shift_fast.txt \
 	  --out $(CHECKS_BUILD)/flat_timing.rst
 
-# Bad input: a fast-corner summary with a hold miss
+# Bad inputs: a fast-corner summary with a hold miss, and shift-mode summaries with a scan
+# enable hold miss, without the window of test_mode, with a line that is not understood,
+# with ring registers that scan_en reaches from the core clock only, and with a clock
+# gate whose test enable scan_en does not reach
 selftest-flat-timing:
 	@mkdir -p $(CHECKS_BUILD)/selftest
-	@$(call expect_fail,python3 scripts/flat_timing.py fast=tests/checks/flat_timing/hold_miss.txt,FLAT FAIL fast hold WNS,$(CHECKS_BUILD)/selftest/flat_timing.log)
+	@$(call expect_fail,python3 scripts/flat_timing.py fast=$(FLAT_CASES)/hold_miss.txt,FLAT FAIL func fast hold WNS,$(CHECKS_BUILD)/selftest/flat_timing.log)
+	@$(call expect_fail,python3 scripts/flat_timing.py shift:fast=$(FLAT_CASES)/scan_en_hold_miss.txt,FLAT FAIL shift fast scan_en hold -0.012 ns,$(CHECKS_BUILD)/selftest/flat_timing_scan_en.log)
+	@$(call expect_fail,python3 scripts/flat_timing.py shift:slow=$(FLAT_CASES)/window_missing.txt,lacks the window of test_mode,$(CHECKS_BUILD)/selftest/flat_timing_window.log)
+	@$(call expect_fail,python3 scripts/flat_timing.py shift:fast=$(FLAT_CASES)/window_unparsed.txt,is not understood,$(CHECKS_BUILD)/selftest/flat_timing_unparsed.log)
+	@$(call expect_fail,python3 scripts/flat_timing.py shift:slow=$(FLAT_CASES)/unmatched_clock.txt,130 scan_en pins without a path from their own clock,$(CHECKS_BUILD)/selftest/flat_timing_unmatched.log)
+	@$(call expect_fail,python3 scripts/flat_timing.py shift:fast=$(FLAT_CASES)/unreached_enable.txt,scan_en reaches no timed path at 1 of 18552,$(CHECKS_BUILD)/selftest/flat_timing_unreached.log)
 
 # The tile's insertion delay at each corner and the lead of the SRAM clock pins over the
 # top's registers, on the routed databases
@@ -254,6 +268,36 @@ check-clock-latency:
 selftest-clock-latency:
 	@mkdir -p $(CHECKS_BUILD)/selftest
 	@$(call expect_fail,python3 scripts/clock_latency.py top:slow=tests/checks/clock_latency/sram_on_register_branch.txt,CLOCK FAIL .* leads the registers by 0.0,$(CHECKS_BUILD)/selftest/clock_latency.log)
+
+# Outside delay at every tile port of the routed top against the tile's own port budgets,
+# at the slow corner. The top's parasitics are sign-off's maximum RC, as the tile's own
+# sign-off reads them: the back end's nominal extraction reads the 5 mm spine wires up to
+# 0.46 ns faster.
+
+BUDGET_BUILD = $(CHECKS_BUILD)/tile_port_budget
+TILE_BUDGET_TOML ?= signoff/pca_tile.toml
+TILE_BUDGET_SDC ?= constraints/pca_tile_func.sdc
+BUDGET_SPEF ?= $(SIGNOFF_BUILD)/pca_top/parasitics/slow_1p08V_125C.spef
+BUDGET_INPUTS = $(TOP_BUILD)/final.def $(BUDGET_SPEF) $(ROUTED_TILE_VIEWS)/pca_tile_slow.lib
+BUDGET_VERDICT = python3 scripts/tile_port_budget.py
+
+check-tile-port-budget:
+	$(call require,$(BUDGET_INPUTS),the routed top with its parasitics and the routed tile's views)
+	mkdir -p $(BUDGET_BUILD)
+	$(call timing_session,scripts/tile_port_budget.tcl,$(BUDGET_BUILD)/session.log,LEVEL=top CORNER=slow TILE_VIEWS=$(ROUTED_TILE_VIEWS) DEF=$(TOP_BUILD)/final.def SPEF=$(BUDGET_SPEF) OUT=$(BUDGET_BUILD)/pins.txt)
+	$(BUDGET_VERDICT) $(BUDGET_BUILD)/pins.txt --liberty $(ROUTED_TILE_VIEWS)/pca_tile_slow.lib \
+	  --toml $(TILE_BUDGET_TOML) --sdc $(TILE_BUDGET_SDC) --out $(CHECKS_BUILD)/tile_port_budget.rst
+
+# Bad inputs: one tile of the release 1.0 top against the 5.0 ns budgets of that release,
+# and those budgets in the sign-off configuration against today's constraints
+BUDGET_CASES = tests/checks/tile_port_budget
+
+selftest-tile-port-budget:
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	@$(call expect_fail,$(BUDGET_VERDICT) $(BUDGET_CASES)/release_1.0_tile3.txt --liberty $(BUDGET_CASES)/pca_tile_slow_clk.lib \
+	  --toml $(BUDGET_CASES)/release_1.0_budgets.toml --sdc $(BUDGET_CASES)/release_1.0_budgets.sdc,TILE PORT BUDGET FAIL: out_data 5.46 > 5.00 ns,$(CHECKS_BUILD)/selftest/tile_port_budget.log)
+	@$(call expect_fail,$(BUDGET_VERDICT) $(BUDGET_CASES)/release_1.0_tile3.txt --liberty $(BUDGET_CASES)/pca_tile_slow_clk.lib \
+	  --toml $(BUDGET_CASES)/release_1.0_budgets.toml --sdc constraints/pca_tile_func.sdc,out_data budget 5.0 ns in .* but 6.3 ns in,$(CHECKS_BUILD)/selftest/tile_port_budget_disagree.log)
 
 # Tables of the integration notes, from the finished views, the final netlists and the
 # last whole sign-off of both levels
