@@ -15,8 +15,8 @@ READBACK_SESSION = $(STA) -no_splash -threads $(THREADS) -exit
 READBACK_TOLERANCE = 0.025
 READBACK_ENV = env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) TOLERANCE=$(READBACK_TOLERANCE)
 
-.PHONY: handoff handoff-views handoff-sdc handoff-sdc-tile handoff-sdc-top handoff-readback \
-  handoff-selftest
+.PHONY: handoff handoff-views handoff-lib handoff-lib-tile handoff-lib-top handoff-sdc \
+  handoff-sdc-tile handoff-sdc-top handoff-readback handoff-selftest
 
 # The manifest names the release run, so the hand-off does not start without one
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
@@ -27,7 +27,8 @@ endif
 
 handoff: handoff-readback
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --release-run "$(RELEASE_RUN)" \
-	  --readback $(HANDOFF_CHECK)/readback.txt --out $(HANDOFF)/MANIFEST.txt
+	  --readback $(HANDOFF_CHECK)/readback.txt --out $(HANDOFF)/MANIFEST.txt \
+	  --levels $(HANDOFF_LEVELS) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
 
 # Layout, abstract, timing models, netlist and parasitics as the back end wrote them
 handoff-views: finish-tile finish-top
@@ -43,6 +44,31 @@ handoff-views: finish-tile finish-top
 	  done; \
 	done
 	cp -pu runs/pipeline_slack.rst $(HANDOFF)/
+
+# Timing models of the modes that the finishing stage does not write, one session a
+# corner from the final database and that corner's parasitics
+handoff-lib: handoff-lib-tile handoff-lib-top
+
+HANDOFF_LIB_MODES = shift
+HANDOFF_LIB_SCRIPTS = $(FLOW_DIR)/handoff_lib.tcl $(PNR_SCRIPTS) $(BACKEND_HOOKS)
+handoff_lib_files = $(foreach mode,$(HANDOFF_LIB_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF)/pca_$(1)_$(mode)_$(corner).lib))
+
+# $(call handoff_lib,LEVEL,BUILD,LAYOUT COMMAND,SDC FILES,BLOCK VIEWS)
+handoff_lib = $(STAGE) handoff-lib-$(1) --stamp $(HANDOFF_CHECK)/lib_$(1).stamp --log $(HANDOFF_CHECK)/lib_$(1).log \
+	  --inputs $(2)/final.odb $(2)/final_*.spef $(4) $(5) $(HANDOFF_LIB_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl \
+	  --outputs $(call handoff_lib_files,$(1)) -- \
+	  sh -c 'mkdir -p $(HANDOFF) && \
+	    for mode in $(HANDOFF_LIB_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	      $(BACKEND_ENV) LEVEL=$(1) OUT=$(2) CORNER=$$corner MODE=$$mode \
+	        LIB_OUT=$(HANDOFF)/pca_$(1)_$${mode}_$$corner.lib $(3) $(FLOW_DIR)/handoff_lib.tcl || exit 1; \
+	    done; done'
+
+handoff-lib-tile: finish-tile
+	$(call handoff_lib,tile,$(TILE_BUILD),$(PNR),$(TILE_SDC))
+
+handoff-lib-top: finish-top
+	$(call handoff_lib,top,$(TOP_BUILD),$(PNR_TOP),$(TOP_SDC),$(TILE_HANDOFF)/pca_tile_*.lib)
 
 # Stand-alone constraints, one file a level, mode and corner, each timed once more on
 # the final database for the read-back to compare with
@@ -79,7 +105,7 @@ readback = $(READBACK_ENV) LEVEL=$(1) MODE=$(2) CORNER=$(3) HANDOFF=$(4) \
   FIGURES=$(HANDOFF_CHECK)/pca_$(1)_$(2)_$(3).flow ORIGINAL=$(HANDOFF_CHECK)/pca_$(1)_$(2)_$(3).level \
   OUT=$(5)/pca_$(1)_$(2)_$(3).txt $(READBACK_SESSION) $(FLOW_DIR)/readback.tcl
 
-handoff-readback: handoff-views handoff-sdc
+handoff-readback: handoff-views handoff-lib handoff-sdc
 	mkdir -p $(HANDOFF_CHECK)/readback
 	rm -f $(HANDOFF_CHECK)/readback.txt $(HANDOFF_CHECK)/readback/*.txt
 	failed=0; \
@@ -91,7 +117,8 @@ handoff-readback: handoff-views handoff-sdc
 	done; done; done; \
 	exit $$failed
 
-# Bad hand-off folders that the read-back must refuse, each made from the good one
-handoff-selftest: handoff-views handoff-sdc
+# Bad hand-off folders that the read-back or the manifest must refuse, each made from
+# the good one
+handoff-selftest: handoff-views handoff-lib handoff-sdc
 	python3 tests/handoff/run_cases.py --views $(HANDOFF) --work $(HANDOFF_CHECK)/selftest \
 	  --figures $(HANDOFF_CHECK) -- $(READBACK_ENV) $(READBACK_SESSION) $(FLOW_DIR)/readback.tcl

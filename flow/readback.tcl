@@ -18,8 +18,17 @@ proc stop_on_failures {} {
   }
 }
 
+# Timing models: a function view is named by level and corner, a view of any other
+# mode by its mode too
+proc liberty_view {level} {
+  if {$::mode eq "func"} {
+    return pca_${level}_$::corner
+  }
+  return pca_${level}_${::mode}_$::corner
+}
+
 # Views: the cells as the layout and sign-off timed them, the kit's SRAMs, and at the
-# top the tile's handed-off model of the same corner
+# top the tile's handed-off model of the same mode and corner
 set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 set libs [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib]
@@ -28,17 +37,34 @@ if {$level eq "top"} {
   foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
     lappend libs $sram_dir/${sram}_[dict get $sram_corners $corner].lib
   }
-  lappend libs $handoff/pca_tile_$corner.lib
+  lappend libs $handoff/[liberty_view tile].lib
 }
 set netlist $handoff/$design.v
 set spef $handoff/${design}_$corner.spef
 set sdc $handoff/${design}_${mode}_$corner.sdc
 set figures $::env(FIGURES)
 set original $::env(ORIGINAL)
+set model_name [liberty_view $level]
+set model $handoff/$model_name.lib
 
-foreach view [concat $libs [list $netlist $spef $sdc $figures $original]] {
+foreach view [concat $libs [list $netlist $spef $sdc $model $figures $original]] {
   if {![file isfile $view] || [file size $view] == 0} {
     fail "missing view $view"
+  }
+}
+stop_on_failures
+
+# Each handed-off timing model must be the one that its file name claims, since the
+# function, shift and corner views of a level share one cell name
+foreach view [concat [lsearch -all -inline $libs $handoff/*] [list $model]] {
+  set stream [open $view r]
+  set header [read $stream 4096]
+  close $stream
+  set stem [file rootname [file tail $view]]
+  if {![regexp -line {^\s*library\s*\(\s*"?([^\s")]+)"?\s*\)} $header -> name]} {
+    fail "$view names no library"
+  } elseif {$name ne $stem} {
+    fail "$view holds library $name, not $stem"
   }
 }
 stop_on_failures
@@ -227,12 +253,96 @@ foreach check {setup hold} {
   }
 }
 
+# The level's own model: a pin for every port, and the arcs that this mode times at
+# the ports. An input needs a setup and a hold arc from the clock pin, an output a
+# clock to output arc.
+set required_arcs {
+  {tile func} {
+    input clk {acc_* rot_* rst_n}
+    output clk {out_*}
+  }
+  {tile shift} {
+    input clk {scan_in* scan_en}
+    output clk {scan_out*}
+  }
+  {top func} {
+    input clk {pix_tvalid pix_tuser res_tready}
+    input ring_clk {ring_sdi ring_shift ring_capture ring_update}
+    output clk {pix_tready res_tdata* res_tvalid res_tlast}
+    output ring_clk {ring_sdo}
+  }
+  {top shift} {
+    input clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_en test_mode}
+    input ring_clk {scan_in[8] scan_en test_mode ring_sdi ring_shift ring_capture ring_update}
+    output clk {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+    output ring_clk {scan_out[8] ring_sdo}
+  }
+}
+if {![dict exists $required_arcs "$level $mode"]} {
+  fail "no arcs are listed for the $level view in $mode mode"
+}
+stop_on_failures
+
+if {[catch {read_liberty $model} error]} {
+  fail "read_liberty $model: $error"
+}
+stop_on_failures
+set model_cell [get_lib_cells -quiet $model_name/$design]
+if {[llength $model_cell] != 1} {
+  fail "$model has no cell $design"
+}
+stop_on_failures
+
+set model_arcs [dict create]
+foreach arc_set [$model_cell timing_arc_sets] {
+  set from [$arc_set from]
+  if {$from ne "NULL"} {
+    dict lappend model_arcs [[$arc_set to] name] "[$from name] [$arc_set role]"
+  }
+}
+set ports_without_arcs {}
+foreach port [get_ports *] {
+  set port_name [get_full_name $port]
+  if {[$model_cell find_liberty_port $port_name] eq "NULL"} {
+    fail "$model has no pin $port_name"
+  } elseif {![dict exists $model_arcs $port_name]} {
+    lappend ports_without_arcs $port_name
+  }
+}
+set checked_pins 0
+foreach {direction clock patterns} [dict get $required_arcs "$level $mode"] {
+  set wanted [expr {$direction eq "input" ? {setup hold} : {{Reg Clk to Q}}}]
+  foreach pattern $patterns {
+    set ports [get_ports -quiet $pattern]
+    if {[llength $ports] == 0} {
+      fail "no port matches $pattern"
+    }
+    foreach port $ports {
+      set port_name [get_full_name $port]
+      set arcs {}
+      if {[dict exists $model_arcs $port_name]} {
+        set arcs [dict get $model_arcs $port_name]
+      }
+      foreach role $wanted {
+        if {"$clock $role" ni $arcs} {
+          fail "$model has no $role arc from $clock at $port_name"
+        }
+      }
+      incr checked_pins
+    }
+  }
+}
+
 set result [open $::env(OUT) w]
-puts $result [format "%s %s %s setup %.4f hold %.4f flow_setup %.4f flow_hold %.4f level_setup %.4f level_hold %.4f unloaded_drivers %d" \
+puts $result [format "%s %s %s setup %.4f hold %.4f flow_setup %.4f flow_hold %.4f level_setup %.4f level_hold %.4f unloaded_drivers %d model %s pins_checked %d ports_without_arcs %d" \
   $design $mode $corner $setup $hold [dict get $flow setup] [dict get $flow hold] \
-  [dict get $level_figures setup] [dict get $level_figures hold] $unloaded]
+  [dict get $level_figures setup] [dict get $level_figures hold] $unloaded \
+  $model_name $checked_pins [llength $ports_without_arcs]]
 close $result
-report_checks -path_delay max -digits 4 > [file rootname $::env(OUT)].rpt
+set report [open [file rootname $::env(OUT)].rpt w]
+puts $report "Ports without an arc in $model_name: [join $ports_without_arcs]"
+close $report
+report_checks -path_delay max -digits 4 >> [file rootname $::env(OUT)].rpt
 report_checks -path_delay min -digits 4 >> [file rootname $::env(OUT)].rpt
 
 stop_on_failures

@@ -1,9 +1,14 @@
 #!/usr/bin/env python3
-"""Manifest of a hand-off folder: the commit, the release run, and each file's digest."""
+"""Manifest of a hand-off folder: the commit, the release run, and each file's digest.
+
+It is not written while a view of any level, mode or corner is missing, while a timing
+model holds another library than its file name gives, or while the read-back misses one.
+"""
 
 import argparse
 import hashlib
 import os
+import re
 import subprocess
 import sys
 
@@ -20,16 +25,48 @@ def sha256(path):
     return total.hexdigest()
 
 
+def expected_views(levels, modes, corners):
+    """Every file that the hand-off must hold, with the timing models by mode."""
+    names = []
+    models = []
+    for level in levels:
+        names += [f"pca_{level}.gds", f"pca_{level}.v", f"pca_{level}.lef"]
+        for corner in corners:
+            names.append(f"pca_{level}_{corner}.spef")
+            for mode in modes:
+                names.append(f"pca_{level}_{mode}_{corner}.sdc")
+                model = f"pca_{level}_{corner}.lib" if mode == "func" else f"pca_{level}_{mode}_{corner}.lib"
+                models.append((model, level, mode, corner))
+    return names + [model[0] for model in models], models
+
+
+def library_name(path):
+    with open(path, errors="replace") as stream:
+        match = re.search(r'^\s*library\s*\(\s*"?([^\s")]+)"?\s*\)', stream.read(4096), re.M)
+    return match.group(1) if match else None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--folder", required=True)
     parser.add_argument("--release-run", required=True)
     parser.add_argument("--readback", help="result lines of the read-back sessions")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--levels", nargs="+", default=["tile", "top"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
     args = parser.parse_args()
 
     if not args.release_run.strip():
         sys.exit("MANIFEST FAIL no release run given")
+    views, models = expected_views(args.levels, args.modes, args.corners)
+    missing = [name for name in views if not os.path.isfile(os.path.join(args.folder, name))]
+    if missing:
+        sys.exit(f"MANIFEST FAIL {args.folder} lacks {len(missing)} views: {' '.join(missing)}")
+    for model, *_ in models:
+        found = library_name(os.path.join(args.folder, model))
+        if found != os.path.splitext(model)[0]:
+            sys.exit(f"MANIFEST FAIL {model} holds library {found}, not {os.path.splitext(model)[0]}")
     commit = git("rev-parse", "HEAD").strip()
     changed = git("status", "--porcelain").splitlines()
     names = sorted(name for name in os.listdir(args.folder)
@@ -53,9 +90,18 @@ def main():
         path = os.path.join(args.folder, name)
         lines.append(f"{name:<32} {os.path.getsize(path):>12}  {sha256(path)}")
 
+    lines += ["", "Timing models by level, mode and corner:", "",
+              f"  {'file':<30} {'level':<6} {'mode':<6} corner"]
+    lines += [f"  {model:<30} {level:<6} {mode:<6} {corner}" for model, level, mode, corner in models]
+
     if args.readback:
         with open(args.readback) as stream:
             results = [line.strip() for line in stream if line.strip()]
+        read = {tuple(line.split()[:3]) for line in results}
+        unread = [f"pca_{level} {mode} {corner}" for _, level, mode, corner in models
+                  if (f"pca_{level}", mode, corner) not in read]
+        if unread:
+            sys.exit(f"MANIFEST FAIL no read-back of {', '.join(unread)}")
         lines += ["", "Read back in a fresh timing session (slack in ns):"]
         lines += [f"  {line}" for line in results]
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run the read-back on bad copies of the hand-off folder; each must be refused."""
+"""Run the read-back or the manifest on bad copies of the hand-off folder; each must be refused."""
 
 import argparse
 import glob
@@ -10,21 +10,25 @@ import subprocess
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+MANIFEST = os.path.join(HERE, "..", "..", "scripts", "handoff_manifest.py")
 
 
 def read_case(path):
-    case = {"actions": []}
+    case = {"actions": [], "check": "readback"}
     with open(path) as stream:
         for line in stream:
             line = line.strip()
             if not line or line.startswith("#"):
                 continue
             word, _, rest = line.partition(" ")
-            if word in ("level", "mode", "corner", "expect"):
+            if word in ("check", "level", "mode", "corner", "expect"):
                 case[word] = rest
             else:
                 case["actions"].append((word, rest))
-    for key in ("level", "mode", "corner", "expect"):
+    if case["check"] not in ("readback", "manifest"):
+        raise ValueError(f"{path} names an unknown check {case['check']}")
+    needed = ("level", "mode", "corner", "expect") if case["check"] == "readback" else ("expect",)
+    for key in needed:
         if key not in case:
             raise ValueError(f"{path} names no {key}")
     if not case["actions"]:
@@ -37,6 +41,8 @@ def materialize(folder, name):
     path = os.path.join(folder, name)
     if not os.path.lexists(path):
         raise ValueError(f"the hand-off folder has no {name}")
+    if not os.path.islink(path):
+        return path
     source = os.path.realpath(path)
     os.remove(path)
     shutil.copyfile(source, path)
@@ -50,6 +56,19 @@ def apply(folder, action, rest):
     elif action == "replace":
         os.remove(os.path.join(folder, name))
         shutil.copyfile(argument, os.path.join(folder, name))
+    elif action == "copy":
+        source = os.path.realpath(os.path.join(folder, argument))
+        os.remove(os.path.join(folder, name))
+        shutil.copyfile(source, os.path.join(folder, name))
+    elif action == "substitute":
+        old, new = argument.split()
+        path = materialize(folder, name)
+        with open(path) as stream:
+            text = stream.read()
+        if old not in text:
+            raise ValueError(f"{name} holds no {old}")
+        with open(path, "w") as stream:
+            stream.write(text.replace(old, new, 1))
     elif action == "append":
         with open(materialize(folder, name), "a") as stream:
             stream.write(argument + "\n")
@@ -103,16 +122,25 @@ def main():
         for action, rest in case["actions"]:
             apply(folder, action, rest)
 
-        stem = f"pca_{case['level']}_{case['mode']}_{case['corner']}"
-        environment = dict(os.environ, LEVEL=case["level"], MODE=case["mode"], CORNER=case["corner"],
-                           HANDOFF=folder, FIGURES=os.path.join(args.figures, stem + ".flow"),
-                           ORIGINAL=os.path.join(args.figures, stem + ".level"),
-                           OUT=os.path.join(folder, "result.txt"))
-        result = subprocess.run(args.command, env=environment, capture_output=True, text=True)
+        if case["check"] == "manifest":
+            # The good folder's own manifest is linked in, and must not be written through
+            if os.path.lexists(os.path.join(folder, "MANIFEST.txt")):
+                os.remove(os.path.join(folder, "MANIFEST.txt"))
+            command = [sys.executable, MANIFEST, "--folder", folder, "--release-run", "selftest",
+                       "--out", os.path.join(folder, "MANIFEST.txt")]
+            environment = dict(os.environ)
+        else:
+            stem = f"pca_{case['level']}_{case['mode']}_{case['corner']}"
+            command = args.command
+            environment = dict(os.environ, LEVEL=case["level"], MODE=case["mode"], CORNER=case["corner"],
+                               HANDOFF=folder, FIGURES=os.path.join(args.figures, stem + ".flow"),
+                               ORIGINAL=os.path.join(args.figures, stem + ".level"),
+                               OUT=os.path.join(folder, "result.txt"))
+        result = subprocess.run(command, env=environment, capture_output=True, text=True)
         output = result.stdout + result.stderr
         with open(os.path.join(args.work, name + ".log"), "w") as stream:
             stream.write(output)
-        verdicts = [line for line in output.splitlines() if line.startswith("READBACK")]
+        verdicts = [line for line in output.splitlines() if line.startswith(("READBACK", "MANIFEST"))]
         if result.returncode != 0 and re.search(case["expect"], output):
             refused += 1
             print(f"{name}: refused as expected ({verdicts[0] if verdicts else output.strip().splitlines()[-1]})")
