@@ -33,15 +33,16 @@ set_input_delay {*}$outside -max 5.0 $north_inputs
 set_input_delay {*}$outside -min 0.0 $north_inputs
 
 # South edge: element pairs from the crossbar, results back to the banks. Their wires
-# cross up to 5.5 mm of the top, so the top takes 6.0 ns and the tile keeps 1.5 ns.
+# cross up to 5.5 mm of the top, so the top takes 6.2 ns of the pairs and 6.3 ns of the
+# results.
 set south_inputs [get_ports {rot_x* rot_y* rot_valid rot_pair* rot_dir}]
-set_input_delay {*}$outside -max 6.0 $south_inputs
+set_input_delay {*}$outside -max 6.2 $south_inputs
 set_input_delay {*}$outside -min 0.0 $south_inputs
-set_output_delay {*}$outside -max 6.0 [get_ports out_*]
+set_output_delay {*}$outside -max 6.3 [get_ports out_*]
 set_output_delay {*}$outside -min 0.0 [get_ports out_*]
 
 # Core reset from the top's synchronizer and reset tree
-set_input_delay {*}$outside -max 3.75 [get_ports rst_n]
+set_input_delay {*}$outside -max 5.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Scan ports

@@ -245,15 +245,12 @@ was reviewed like the plan, with the routed and signed-off top as the concrete c
      - The tile's 5.0 ns outside budget assumed registers half a tile away, but
        ``rot_x`` and ``rot_y`` come from the capture register of any bank through
        an 8-way multiplexer (up to 5.5 mm), and ``out_data`` runs as far back.
-     - Budget derived from the worst routed paths: ``out_data`` takes 5.53 ns and
-       ``rot_x`` 5.30 ns outside, the inside 1.2 ns at most. The pair and result
-       ports should get 6.0 ns outside and 1.5 ns inside. Open: with that split
-       the tile missed setup by 0.5 ps at sign-off on an inner path to the
-       ``out_data`` registers, so its constraints still give 5.0 and 2.5 ns, and
-       the tile's own sign-off does not hold the real budget of these ports.
-     - the flat timing of both levels (passes); the run records "Top: SRAM
-       input hold and tile port paths" and "Tile: pair and result ports at 6.0 ns
-       outside"
+     - Budget derived from the worst routed paths, with sign-off's parasitics,
+       over three top layouts: the pairs get 6.2 ns outside and 1.3 ns inside,
+       the results 6.3 and 1.2 ns, the reset 5.0 and 2.5 ns, and the tile has an
+       ECO stage (H1 below).
+     - ``make check-tile-port-budget``; the run record "Tile port budgets that
+       the top keeps"
 
 Readings of the signed-off build
 --------------------------------
@@ -288,8 +285,8 @@ the release itself, gave three findings that changed the plan.
      - ``make handoff`` writes stand-alone constraints per level, mode and
        corner from the final databases, with every reference resolved to its
        clock arrival.
-     - the read-back in a fresh timing session (``make handoff``) and its six
-       bad inputs (``make handoff-selftest``)
+     - the read-back in a fresh timing session (``make handoff``) and its bad
+       inputs (``make handoff-selftest``)
    * - B3
      - serious
      - The first clean build and sign-off failed DRC on one marker (M1.e): the
@@ -299,3 +296,53 @@ the release itself, gave three findings that changed the plan.
      - A 0.1 um Metal1 ring round every SRAM in the top's floorplan.
      - the run record "Release sign-off: one clean build and run at both
        levels" (DRC 0 markers in the clean run and the release run)
+
+Readings of the release 1.0 hand-off
+------------------------------------
+
+A reading of the release 1.0 hand-off as the chip team would use it gave three
+findings, each a path or a view that was missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - serious
+     - The tile was signed off against 5.0 ns outside on the pair and result
+       ports and 3.75 ns on the reset, but the routed top took up to 5.92 ns
+       (``rot_y``), 5.81 ns (``out_data``) and 4.76 ns (``rst_n``) with sign-off's
+       parasitics. No check compared the two levels' budgets.
+     - Budgets derived from three top layouts and two tiles with stated margins
+       (:doc:`floorplan`), the same numbers in the tile's constraints and
+       sign-off budgets, a tile ECO stage that repairs setup to 0.2 ns on the
+       extracted wires, and a check that holds the routed top to the tile's
+       budgets at every pin.
+     - ``make check-tile-port-budget`` (fails on the release 1.0 layout with
+       four groups over) and its two bad inputs in ``make checks-selftest``
+   * - H2
+     - serious
+     - Both modes held ``scan_en`` and ``test_mode`` by case analysis, so their
+       arrival at 18,313 flip-flop scan enables, at every clock gate's test enable and at
+       the reset multiplexers was timed nowhere. A fast ``scan_en`` tree can miss
+       hold near the west edge.
+     - Shift mode leaves both free at both levels, with the crossing bounds
+       starting at the registers. The tile's views carry both modes' arcs, so
+       the top times ``scan_en`` into the tiles. The minimum input delay of 0 is
+       derived in :doc:`clocking`, and the flat check measures the window.
+     - the shift mode of both levels' sign-off; ``make check-flat-timing``
+       (shift mode at both corners, scan enable window) and its bad inputs
+   * - H3
+     - serious
+     - The hand-off Liberty held function mode only, so the chip could not time
+       its scan chains through the engine.
+     - Shift-mode Liberty of both levels at every corner, written one corner a
+       session from the shift SDC, listed in the manifest and read back.
+     - the read-back of both modes (``make handoff``) and its bad inputs in
+       ``make handoff-selftest``
+

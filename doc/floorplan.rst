@@ -433,100 +433,80 @@ Tile port budgets
 -----------------
 
 Every tile port is registered at the tile boundary, and the long spine wires lie
-outside the tile. Inside, a port path is a pin, a buffer and the boundary register
-next to the pin. Outside, the ports differ a great deal. The operands, the cosine and
-sine bus and the accumulation controls come from registers that are copied beside
-each tile (see :doc:`clocking`). The pair data ``rot_x`` and ``rot_y``, on the other
-hand, come from the capture register beside whichever of the eight banks holds the
-element, through the 8-way multiplexer in the centre column, so the wire from bank 7
-(x = 4,857 to 5,560 um) to the south pins of tile 0 (x = 50 to 1,202 um) is 3.7 to
-5.5 mm long. ``out_data`` runs back over the same distance to the write registers of
-the banks.
+outside the tile. Inside, a port path is a pin, a buffer (and on an input, often a
+hold cell) and the boundary register near the pin. Outside, the ports differ a great
+deal. The operands, the cosine and sine bus and the accumulation controls come from
+registers that are copied beside each tile (see :doc:`clocking`). The pair data
+``rot_x`` and ``rot_y``, on the other hand, come from the capture register beside
+whichever of the eight banks holds the element, through the 8-way multiplexer in the
+centre column, so the wire from bank 7 (x = 4,857 to 5,560 um) to the south pins of
+tile 0 (x = 50 to 1,202 um) is 3.7 to 5.5 mm long. ``out_data`` runs back over the
+same distance to the write registers of the banks, and the core reset comes from the
+top's synchronizer through a tree that spans the die.
 
-The budgets are derived from the worst of these paths, timed on the routed top at the
-slow corner with its parasitics. The outside delay of an input is its arrival at the
-tile pin after the clock at the tile's registers (the tile's ``clk`` pin plus its
-0.996 ns insertion delay). For an output it is the period less the slack and less
-the time from that clock to the pin. What is left of the period is the inside,
-setup and uncertainty included.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - worst path (slow corner)
-     - outside (ns)
-     - inside (ns)
-     - slack (ns)
-   * - ``rot_x``
-     - ``u_matrix.u_jacobi.x_bank_q[2]`` through the bank multiplexer to tile 0
-     - 5.30
-     - 1.14
-     - +1.065
-   * - ``rot_y``
-     - capture register of bank 1 to tile 0
-     - 4.87
-     - 1.18
-     - +1.450
-   * - ``out_data``
-     - tile 0 to the write register of bank 0 (``g_port[1].wdata_q[26]``)
-     - 5.53
-     - 0.56
-     - +1.411
-   * - ``out_valid``
-     - tile 0 to an address clock gate of the banks
-     - 4.38
-     - 1.12
-     - +2.005
-   * - ``acc_row``
-     - ``u_accum.acc_row[4]`` to tile 0
-     - 2.43
-     -
-     - +3.774
-   * - ``acc_ctrl``, ``rot_pair``, ``rot_dir``, ``rot_valid``, ``rot_cs_*``, ``acc_col``
-     - all tiles
-     - 2.13 or less
-     -
-     - +4.118 or more
-
-The present split gives the top 5.0 ns and the tile 2.5 ns of the period on the pair
-and result ports:
+Both sides are measured at the slow corner with sign-off's maximum-RC parasitics,
+the corner at which both levels are signed off. The back end's nominal extraction
+reads the 5 mm wires up to 0.46 ns faster. The outside delay of an input is its
+arrival at the tile pin after the tile's register clock, which is the clock at the
+tile's ``clk`` pin plus the mean of the view's clock tree path (0.94 ns). For an
+output it is the period less the slack and less the time from that clock to the pin.
+``make check-tile-port-budget`` measures it at every pin of every tile and fails
+where a group exceeds its budget. The inside is what the tile's own sign-off uses:
+the period less the budget and less the tile's slack on that group, setup time and
+uncertainty included.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - budget outside the tile (ns, of 7.5)
-     - left inside the tile (ns, before 0.225 uncertainty)
-   * - ``acc_*``, ``rot_cs_*``, ``rot_x``, ``rot_y``, ``rot_valid``, ``rot_pair``, ``rot_dir``
-     - 5.0
-     - 2.5
+     - outside, worst of three top layouts (ns)
+     - budget outside / inside (ns)
+     - inside used by the tile (ns)
+   * - ``acc_*``, ``rot_cs_*``
+     - 3.66
+     - 5.0 / 2.5
+     - 1.15
+   * - ``rot_x``, ``rot_y``, ``rot_valid``, ``rot_pair``, ``rot_dir``
+     - 5.92
+     - 6.2 / 1.3
+     - 1.11
    * - ``out_data``, ``out_valid``
-     - 5.0
-     - 2.5
+     - 6.01
+     - 6.3 / 1.2
+     - 0.94
    * - ``rst_n``
-     - 3.75
-     - 3.75, for the reset tree to every register
+     - 4.76
+     - 5.0 / 2.5
+     - 1.80
    * - ``scan_*``, ``test_mode``
-     - a quarter of the period
-     - three quarters
+     -
+     - a quarter of the period / three quarters
+     -
+
+The three layouts are the release 1.0 top and the first two tops laid out for this
+split (the pairs and results first at 6.0 ns, then as above). The worst path of a
+group moved between them by up to 0.6 ns as the top's placement changed, from
+``rot_y`` to ``rot_x`` and from tile 0 to tile 3. The inside was measured on two
+tiles, at 6.0 / 1.5 ns and at this split. The split leaves the outside at least
+0.24 ns over the worst seen (0.28 ns on the pairs, 0.29 ns on the results) and the
+inside at least 0.19 ns over what the tile used.
+
+The pair inputs need their 1.1 ns for a buffer on a 40 fF wire, a hold cell (the
+minimum input delay is 0), the scan flip-flop's 0.32 ns setup time and the 0.225 ns
+uncertainty, and the result outputs for the clock to output of the boundary register
+and its port buffer. The operands and the reset keep two thirds of the period
+outside. The reset tree inside the tile reaches every register, so it keeps 2.5 ns.
+
+The inside is repaired to these budgets by the tile's own flow, and the tile's ECO
+stage repairs setup on the extracted wires to 0.2 ns, which covers the 0.18 ns by
+which sign-off read inner paths slower than the finishing stage. The outside is
+repaired by no tool against a budget, since the top is timed with the tile's view,
+which passes whatever split the two levels use. The budget check therefore holds
+every build of the top to the tile's budgets, and a top that exceeds one fails
+``make checks``. The figures of the release build are in its run record.
 
 In scan shift every port has a quarter of the 40 ns period outside. The minimum
 delays are 0, which leaves hold at the ports to the tile.
-
-The worst paths do not fit that split. ``out_data`` takes 5.53 ns outside and
-``rot_x`` 5.30 ns, over the 5.0 ns budget, and the flat timing of both levels closes
-(+0.476 ns) only because the inside of these ports needs 1.2 ns at most. Derived from
-these paths, the pair and result ports (``rot_x``, ``rot_y``, ``rot_valid``,
-``rot_pair``, ``rot_dir``, ``out_*``) should get 6.0 ns outside and 1.5 ns inside,
-which leaves 0.3 to 0.5 ns on either side of the boundary. The operand ports (``acc_*``,
-``rot_cs_*``) need 2.5 ns outside at most and keep 5.0 ns. This split is not in the
-tile's constraints. Laid out with it, the tile missed setup by 0.5 ps at sign-off on
-an inner path to the ``out_data`` registers, which placement had pulled toward the
-pins (run record "Tile: pair and result ports at 6.0 ns outside"). So the tile keeps
-5.0 and 2.5 ns, and its own sign-off does not cover the real budget of ``rot_x`` and
-``out_data``. The top's sign-off and the flat check time the assembled paths. The paths are in the run record
-"Top: SRAM input hold and tile port paths".
 
 Scan chains
 -----------

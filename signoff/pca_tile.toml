@@ -28,9 +28,8 @@ sdc = ["constraints/pca_tile_shift.sdc"]
 
 # Port budgets, as derived in the floorplan document. Every tile port is registered at
 # the boundary and the spines' long wires lie outside the tile. The top takes two thirds
-# of the period on the operands, 6.0 ns on the pairs and results, which cross the die
-# from the banks, and half on the reset, whose tree inside the tile reaches every
-# register.
+# of the period on the operands and the reset, and 6.2 and 6.3 ns on the pairs and
+# results, which cross the die from the banks.
 [[timing.port]]
 name = ["acc_*", "rot_cs_*"]
 modes = ["func"]
@@ -39,17 +38,17 @@ input_ns = [0.0, 5.0]
 [[timing.port]]
 name = ["rot_x*", "rot_y*", "rot_valid", "rot_pair*", "rot_dir"]
 modes = ["func"]
-input_ns = [0.0, 6.0]
+input_ns = [0.0, 6.2]
 
 [[timing.port]]
 name = ["out_*"]
 modes = ["func"]
-output_ns = [0.0, 6.0]
+output_ns = [0.0, 6.3]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 3.75]
+input_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]

@@ -17,6 +17,9 @@ set setup_margin 0.0
 set hold_margin 0.08
 set eco_setup_margin 0.2
 set design_margin 20
+# Clock pins: 150 ps at the typical corner reads about 1.36 times slower at the slow
+# corner, which the ECO's session times, so its limit of 0.18 ns keeps about 13% in hand
+set clock_leaf_slew_limit 0.18
 
 # Routing. The stage stops at global route below -0.4 ns of setup slack, which is more
 # than extraction has given back so far.

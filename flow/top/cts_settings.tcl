@@ -22,6 +22,9 @@ set eco_setup_margin 0.0
 # input slews up to 4% above the layout tool's, and the load of a 1.4 mm scan input
 # wire 11% above (300.9 fF against 270)
 set design_margin 20
+# Clock pins: 150 ps at the typical corner reads about 1.36 times slower at the slow
+# corner, which the ECO's session times, so its limit of 0.18 ns keeps about 13% in hand
+set clock_leaf_slew_limit 0.18
 
 # Routing, with TopMetal1 above the tiles. The stage stops at global route below
 # -0.4 ns of setup slack or -0.05 ns of hold slack. Hold misses that the legalization
