@@ -10,9 +10,11 @@ RELEASE_RUN ?=
 STA ?= sta
 READBACK_SESSION = $(STA) -no_splash -threads $(THREADS) -exit
 # Both timers read the same netlist, parasitics and cell tables. Their delay calculation
-# differs by up to 19 ps on the top's reset tree, whose slews reach 1.1 ns, and by under
-# a picosecond elsewhere. A view read differently moves slack by far more than 25 ps.
-READBACK_TOLERANCE = 0.025
+# differs by up to 19 ps on the top's reset tree, whose slews reach 1.1 ns, and by 27 ps
+# on one sg13g2_a22oi_1 of the release 1.1 top, whose rising output the two timers take
+# from different conditional arcs, and by under a picosecond elsewhere. A view read
+# differently moves slack by far more than 35 ps.
+READBACK_TOLERANCE = 0.035
 READBACK_ENV = env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) TOLERANCE=$(READBACK_TOLERANCE)
 
 .PHONY: handoff handoff-views handoff-lib handoff-lib-tile handoff-lib-top handoff-sdc \
