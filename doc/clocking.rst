@@ -230,17 +230,18 @@ it:
 
 A tester that moves ``scan_en`` ahead of the clock edge, to give it more setup time,
 breaks the assumption. For example, at the fast corner the earliest ``scan_en``
-reaches a register of the matrix banks (``u_matrix.u_banks.g_port[2].wdata_q[7]``)
-0.108 ns after the mean clock arrival with 0.051 ns of hold slack, so a change
-51 ps earlier than the constraints assume would already miss hold there. Setup has
-ample room, since the latest arrival lies about 20 ns into the 40 ns cycle.
+reaches a register of the pixel buffer (``u_pixbuf.g_sram[0].capture_q[23]``)
+0.050 ns after the mean clock arrival with 0.104 ns of hold slack, so a change
+0.1 ns earlier than the constraints assume would already miss hold there. Setup has
+ample room, since the latest arrival lies about 18 ns into the 40 ns cycle.
 
-The window below was measured on the layout of the working tree at 20:58 UTC on
-24 December 2026. Arrivals are counted from the mean clock arrival at the top's own
+The window below was measured on the release 1.1 build (``make checks`` of the
+clean run recorded in the run record "Release sign-off: one clean build and run at
+both levels"). Arrivals are counted from the mean clock arrival at the top's own
 rising-edge registers at that corner (SRAMs, clock gates and the tiles' registers
 left out), which is how sign-off takes it at the top, where SRAMs and tiles are
-macros. That mean is 2.589 ns at the slow corner and 1.141 ns at the fast corner for
-``clk``, and 1.529 ns and 0.683 ns for ``ring_clk``. Each pin is timed from the input
+macros. That mean is 2.425 ns at the slow corner and 1.054 ns at the fast corner for
+``clk``, and 1.514 ns and 0.710 ns for ``ring_clk``. Each pin is timed from the input
 delay on its own clock. The latest arrival and the least setup (or recovery) slack
 are from the slow corner, the earliest arrival and the least hold (or removal) slack
 from the fast corner.
@@ -257,46 +258,46 @@ from the fast corner.
      - least hold slack (ns)
    * - ``scan_en``
      - top registers (``SCE``)
-     - 7,205
-     - 19.370
-     - 20.127
-     - 0.108
-     - 0.051
+     - 7,207
+     - 17.428
+     - 22.079
+     - 0.050
+     - 0.104
    * - ``scan_en``
      - tile registers (``SCE``)
      - 11,108
-     - 18.951
-     - 19.909
-     - 0.613
-     - 0.628
+     - 18.140
+     - 20.779
+     - 0.803
+     - 0.936
    * - ``scan_en``
      - top clock gates (``SCE``)
      - 107
-     - 19.603
-     - 18.937
-     - 1.677
-     - 1.902
+     - 17.706
+     - 20.735
+     - 1.183
+     - 1.479
    * - ``scan_en``
      - tile clock gates (``SCE``)
      - 132
-     - 17.950
-     - 20.338
-     - 0.697
-     - 0.910
+     - 17.073
+     - 21.568
+     - 0.905
+     - 1.228
    * - ``test_mode``
      - top registers (``RESET_B``)
-     - 1,280
-     - 16.382
-     - 22.660
-     - 0.984
-     - 1.004
+     - 1,285
+     - 16.014
+     - 22.903
+     - 0.792
+     - 0.796
    * - ``test_mode``
      - tile registers (``RESET_B``)
      - 64
-     - 16.389
-     - 22.838
-     - 1.209
-     - 1.298
+     - 16.527
+     - 22.552
+     - 1.656
+     - 1.784
 
 ``scan_en`` reaches all 18,552 scan enables of the engine. Its least hold slack is
 at a top register in the matrix banks, and that of ``test_mode`` at the ring node's

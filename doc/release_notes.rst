@@ -1,6 +1,68 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the engine of release 1.0 with three hand-off items closed. The
+RTL did not change. The views are built from commit 635645b and signed off by
+one clean ``make signoff`` and ``signoff run --release`` at both levels (run
+record "Release sign-off: one clean build and run at both levels", second
+section).
+
+- The tile's port budgets now follow the top's wires: 6.2 ns outside and 1.3 ns
+  inside on the pair inputs, 6.3 and 1.2 ns on the result outputs, 5.0 and
+  2.5 ns on the reset, 5.0 and 2.5 ns on the operands. ``make checks`` holds
+  the routed top to them at every tile pin (least margin 0.286 ns, ``rot_x``),
+  and the tile has an ECO stage on its routed database.
+- ``scan_en`` and ``test_mode`` are timed in scan shift at both levels, and the
+  tile's views carry both modes' arcs. :doc:`integration` gives their window.
+- The hand-off holds shift-mode Liberty of both levels at every corner
+  (``pca_top_shift_*.lib``, ``pca_tile_shift_*.lib``), read back with the
+  function views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``pca_tile``
+     - ``pca_top``
+   * - setup slack, function mode, slow
+     - +0.207 ns
+     - +0.148 ns
+   * - hold slack, function mode, fast
+     - +0.098 ns
+     - +0.067 ns
+   * - setup and hold slack, scan shift
+     - +26.626 ns, +0.098 ns
+     - +2.585 ns, +0.067 ns
+   * - both levels flat, setup at slow and hold at fast, both modes
+     - +0.191 ns and +0.085 ns
+     -
+   * - least pipeline stage, slow
+     - +0.191 ns (angle stage 16)
+     -
+   * - placed cells, standard-cell area
+     - 18,795, 330,185 um2
+     - 51,630, 881,777 um2
+   * - power on the workload, typical (estimate at the top)
+     - 17.2 mW
+     - 119.2 mW
+   * - static drop, worst rail
+     - 0.05%
+     - 0.14%
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+
+The function, coverage and mutant figures are those of release 1.0. Setup
+slack is smaller than in release 1.0 at both levels: the tile's pair inputs
+keep 1.3 ns inside instead of 2.5 ns, and the top's worst path is an angle
+stage whose placement moved with the new tile views. The known limits below
+still hold, except the tile's port budget (closed) and the function-only
+views (closed). The testbench's four runs took 44 s in the top's sign-off
+and 47 s in its release run, against the 40 s aimed at (``signoff/pending``).
+
 Release 1.0
 -----------
 

@@ -293,3 +293,51 @@ aside.
      - not read
      - 0
      - 885,055
+   * - :doc:`shift_scan_enable`, first run (release 1.0 layout)
+     - sign-off timing, top FAIL (shift)
+     - -11.84
+     - not read
+     - +0.03
+     - not read
+     - not run
+     - 885,055
+   * - :doc:`tile_port_budget_split`, tile at 6.0 / 1.5 ns
+     - sign-off timing, PASS
+     - +0.24
+     - 0
+     - +0.11
+     - not read
+     - not run
+     - 329,479
+   * - :doc:`tile_port_budget_split`, top with the first split
+     - sign-off timing, PASS; budget check FAIL
+     - +0.36
+     - 0
+     - +0.07
+     - not read
+     - not run
+     - not read
+   * - :doc:`tile_port_budget_split`, top with the second split
+     - sign-off timing, FAIL (clock slew)
+     - +0.15
+     - 0
+     - +0.07
+     - not read
+     - not run
+     - not read
+   * - :doc:`release_signoff`, tile (635645b)
+     - release, PASS
+     - +0.21
+     - 0
+     - +0.10
+     - not read
+     - 0
+     - 330,185
+   * - :doc:`release_signoff`, top (635645b)
+     - release, PASS
+     - +0.15
+     - 0
+     - +0.07
+     - not read
+     - 0
+     - 881,777

@@ -10,72 +10,79 @@ as four copies of one tile (`pca_tile`) and a top level (`pca_top`) with 16 SRAM
 
 ![Routed top level: four tiles around the centre column, pixel SRAMs north, matrix banks south](doc/images/pca_top_routed.png)
 
-**Status: Release 1.0, signed off.** One `make signoff` from a clean checkout
-of commit b392987, with an empty build folder, gave SIGNOFF PASS for the tile
+**Status: Release 1.1, signed off.** One `make signoff` from a clean checkout
+of commit 635645b, with an empty build folder, gave SIGNOFF PASS for the tile
 (28 checks) and the top (30 checks), and the project's own checks passed
 (`make checks`). `signoff run --release` then passed at both levels on the same
 build. The record is `runs/release_signoff.rst`, and every figure below comes
-from that run unless a row names another. The commits after b392987 change
-only records and documents.
+from that run unless a row names another. The commits after 635645b change
+only records and documents. Release 1.0 (commit b392987) stays buildable.
 
 ## Targets and results
 
 Timing is the sign-off command's, on extracted wires, at the slow corner
 (1.08 V, 125 C) for setup and the fast corner for hold, with 5% OCV.
 
-| target | required | measured (release run, commit b392987) |
+| target | required | measured (release 1.1 run, commit 635645b) |
 |---|---|---|
-| core clock, setup at slow corner | 7.5 ns, 225 ps uncertainty | tile +0.971 ns, top +0.300 ns slack |
-| hold, fast corner | 50 ps uncertainty | tile +0.078 ns, top +0.070 ns slack |
-| flat timing across the levels | met | setup +0.581 ns, hold +0.096 ns (`make check-flat-timing`) |
+| core clock, setup at slow corner | 7.5 ns, 225 ps uncertainty | tile +0.207 ns, top +0.148 ns slack |
+| hold, fast corner | 50 ps uncertainty | tile +0.098 ns, top +0.067 ns slack |
+| flat timing across the levels | met in both modes | function mode setup +0.191 ns, hold +0.085 ns; shift mode hold +0.085 ns (`make check-flat-timing`) |
+| tile port budgets kept by the top | every group | least margin 0.286 (`rot_x`, 5.91 against 6.2 ns) ns (`make check-tile-port-budget`) |
 | ring clock | 25 MHz, asynchronous | 40 ns, crossings by handshake (sign-off crossings: pass) |
-| modes | func and shift | both timed at all three corners (sign-off slack: pass at both levels) |
+| modes | func and shift | both timed at all three corners, `scan_en` and `test_mode` timed in shift (sign-off slack: pass at both levels) |
 | frame of 16,384 pixels | at most 720,000 cycles | 699,112 (bench workload run) |
 | accumulation | 36 cycles a pixel | 36 |
 | angle latency | at most 22 cycles | 21, on every frame |
 | rotation latency | at most 9 cycles | 7, on every frame |
-| pipeline stages, slow corner | every stage positive, every register timed | least +0.581 ns, every register timed; bit 15 of each tile's sine pins is tied by design (`runs/pipeline_slack.rst`) |
+| pipeline stages, slow corner | every stage positive, every register timed | least +0.191 ns (angle stage 16), every register timed; bit 15 of each tile's sine pins is tied by design (`runs/pipeline_slack.rst`) |
 | multipliers per tile | 2 to 4 | 4 |
-| placed cells | about 74,000 (estimate) | tile 18,718, top 52,092, 126,964 in all; 15,915 and 35,595 synthesized (the plan's estimate is corrected in `doc/specification.rst`) |
+| placed cells | about 74,000 (estimate) | tile 18,795, top 51,630, 126,810 in all; 15,891 and 35,402 synthesized (the plan's estimate is corrected in `doc/specification.rst`) |
 | outline | 4:1, fixed at RTL freeze | tile 1,152.48 x 464.94 um, top 5,609.76 x 1,402.38 um, aspect 4.0002 (locked limits, sign-off goals pass) |
-| tile utilization | 58% | 58.0% at the floorplan, 63.4% routed |
+| tile utilization | 58% | 58.0% at the floorplan, 62.7% routed |
 | channels between partitions | at most 30 um | 30 um |
 | layers | tile Metal1 to Metal5, top to TopMetal1 | as required, TopMetal2 unused |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.04%, top 0.14% fed at a 100 um TopMetal2 chip grid's crossings (estimates: SRAM and tile power from their views) |
-| power on the workload | not bounded | top 119.3 mW with tiles and SRAMs, tile 17.3 mW |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.05%, top 0.14% fed at a 100 um TopMetal2 chip grid's crossings (estimates: SRAM and tile power from their views) |
+| power on the workload | not bounded | top 119.2 mW with tiles and SRAMs, tile 17.2 mW |
 | DRC, LVS | clean | tile clean with the kit's extra rules; top clean (0 markers; extra rules left out at this size) |
-| SRAM clock lead | 0.6 ns asked of the tree (`doc/clocking.rst`) | 0.593 to 0.811 ns at the slow corner (`make check-clock-latency`) |
-| bench run time | 40 s aimed at | 48 s in the clean sign-off run, 48 and 50 s in the release runs (`signoff/pending`) |
+| SRAM clock lead | 0.6 ns asked of the tree (`doc/clocking.rst`) | 0.518 to 0.855 ns at the slow corner (`make check-clock-latency`) |
+| bench run time | 40 s aimed at | 44 s in the top's clean sign-off, 47 s in its release run (`signoff/pending`) |
 | mutants | 85% and 70% | top 28 of 30 and 18 of 20; tile 26 of 30 and 15 of 20 |
 | coverage | 90% of lines and branches | top 99.7% and 99.0%, tile 100% and 100% |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the design of commit b392987, signed off as above. `make
-handoff RELEASE_RUN=...` builds its views from a clean checkout: GDS, LEF,
-Liberty at three corners, netlists, SPEF per corner, stand-alone SDC per
-level, mode and corner, the slack table and a manifest with checksums, and
-reads them back in a fresh timing session (all twelve cases passed on the
-release build). `doc/integration.rst` is what the chip owner needs, and
-`doc/release_notes.rst` sums the release up.
+Release 1.1 is the design of commit 635645b, signed off as above. It closes
+three items of the release 1.0 hand-off (design review H1 to H3):
 
-Closed since the last sign-off: the outline joined the locked limits and the
-layout settings (the floorplans stop if it moves); four, then all, angle
-registers that held constants were removed; the hand-off constraints stand
-alone; the floorplan change was reviewed (design review F1 to F5); the
-tile's mutant count is explained (`runs/tile_mutants_margin.rst`).
+- Tile port budgets that the top keeps. The pair ports now give the top
+  6.2 ns and the tile 1.3 ns, the result ports 6.3 and 1.2 ns and the reset
+  5.0 and 2.5 ns, derived from three top layouts and two tiles with sign-off's
+  parasitics (`doc/floorplan.rst`). The tile has an ECO stage that repairs
+  setup to 0.2 ns on the extracted wires, and `make check-tile-port-budget`
+  holds the routed top to the tile's budgets at every pin; it fails on the
+  release 1.0 layout (`runs/tile_port_budget_split.rst`).
+- `scan_en` and `test_mode` are timed. Shift mode no longer holds them by case
+  analysis at either level, the tile's views carry both modes' arcs, the
+  minimum input delay of 0 is derived in `doc/clocking.rst`, and the flat check
+  measures their window (`runs/shift_scan_enable.rst`).
+- Shift-mode views. `make handoff` also writes shift-mode Liberty of both
+  levels at every corner, lists it in the manifest and reads it back with the
+  function views (all twelve level, mode and corner cases pass on the release
+  build).
+
+On the way the ECO learnt to size up clock leaf drivers whose pins see more
+than 0.18 ns at the slow corner (the new top read 154 ps at typical on eight
+clock pins, against 150).
 
 Open:
 
-- `bench_seconds` in `signoff/pending`: the four bench runs took 48 s in the
-  release run against the 40 s aimed at. A profile puts 95% of the time in
-  the design's gated clocks and logic under Verilator, not in the bench
-  (`runs/bench_speed.rst`).
-- The tile's pair and result ports take up to 5.53 ns outside the tile
-  against their 5.0 ns budget. The assembled paths pass at the top and in the
-  flat check, but the tile's own sign-off does not hold the budget that the
-  top uses. A 6.0 / 1.5 ns split left the tile 0.5 ps short
-  (`runs/tile_port_budget.rst`, design review F5).
+- `bench_seconds` in `signoff/pending`: the four bench runs took 44 s in the
+  top's sign-off of release 1.1 and 47 s in its release run, against the 40 s
+  aimed at. A profile puts 95% of the time in the design's gated clocks and logic
+  under Verilator, not in the bench (`runs/bench_speed.rst`).
+- The tile port budgets rest on three top layouts and two tiles. The budget
+  check fails any later layout that exceeds them.
 - Not run: the kit's extra DRC rules and density at the top, density at the
   tile, current density and dynamic drop. The tile's drop was judged with its
   Metal5 pins fed along their length.
@@ -87,6 +94,14 @@ Open:
   that draw change no tile output under the top's drive and cannot be caught
   (`doc/verification.rst`); eight survivors have arguments and a hand
   simulation, no kept formal check.
+
+## Release 1.0
+
+Release 1.0 is the design of commit b392987, signed off by one clean `make
+signoff` and `signoff run --release` at both levels (tile setup +0.971 ns,
+top +0.300 ns; hold +0.078 and +0.070 ns), recorded in the first section of
+`runs/release_signoff.rst`. Its tile gave the top 5.0 ns outside on every
+data port, which the top did not keep (design review F5 and H1).
 
 ## Building and testing
 
@@ -103,12 +118,12 @@ from a clean checkout to GDS at both levels:
 
     make signoff
 
-The release was made with `make signoff THREADS=4 SIGNOFF_JOBS=12
+Both releases were made with `make signoff THREADS=4 SIGNOFF_JOBS=12
 SIGNOFF_FLAGS=--record`, then `signoff run signoff/pca_tile.toml --release -j 12
 --out build/signoff-release/pca_tile` and the same for `pca_top`.
 
-`make handoff RELEASE_RUN=...` writes the views (GDS, LEF, Liberty, netlist,
-SPEF, stand-alone SDC) of both levels into `build/handoff/`, reads them back in
+`make handoff RELEASE_RUN=...` writes the views (GDS, LEF, Liberty of both
+modes, netlist, SPEF, stand-alone SDC) of both levels into `build/handoff/`, reads them back in
 a fresh timing session and writes their manifest; `make handoff-selftest`
 shows the read-back refusing bad views. `make checks` runs the project's own checks
 (`doc/checks.rst`). `build/` may be a link to a folder outside the checkout.
