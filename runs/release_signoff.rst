@@ -348,3 +348,6 @@ What was left out is as in release 1.0, less the two items that this release
 closes (the tile's port budget and the function-only views). The bench's four
 runs took 44 s in the top's sign-off and 47 s in its release run, against the 40 s aimed at (``signoff/pending``).
 
+After the release 1.1 commits, ``.ci/run`` on a fresh clone of commit efe2eac with an
+empty ``HOME`` passed in 13.3 minutes, and ``make handoff`` on the release build at
+that commit wrote a manifest of a clean tree with all twelve read-back cases passing.
