@@ -16,7 +16,8 @@ of commit 635645b, with an empty build folder, gave SIGNOFF PASS for the tile
 (`make checks`). `signoff run --release` then passed at both levels on the same
 build. The record is `runs/release_signoff.rst`, and every figure below comes
 from that run unless a row names another. The commits after 635645b change
-only records and documents. Release 1.0 (commit b392987) stays buildable.
+only records, documents and the tolerance of the hand-off's read-back (run
+record, release 1.1 section). Release 1.0 (commit b392987) stays buildable.
 
 ## Targets and results
 
