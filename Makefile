@@ -11,7 +11,7 @@ SIGNOFF_FLAGS ?=
 
 export PDK_ROOT FLOW_HOME
 
-.PHONY: all ci test model-test bench bench-tile signoff feed-points handoff clean
+.PHONY: all ci test model-test bench bench-tile bench-eco signoff feed-points handoff clean
 
 all: place-tile place-top
 
@@ -37,17 +37,23 @@ bench:
 bench-tile:
 	$(SIGNOFF) run signoff/pca_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-ci/pca_tile
 
+# Release 1.2: the patched copy of the RTL and bench
+bench-eco: eco-src
+	$(SIGNOFF) run signoff/pca_top_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-ci/pca_top_eco
+
 # What CI runs on every landing
-ci: model-test bench bench-tile ci-flow equiv-ci early check-floorplan
+ci: model-test bench bench-tile bench-eco eco-fault-selftest ci-flow equiv-ci early check-floorplan
 
 test: ci
 
-# Whole sign-off from a clean checkout, one level at a time, tile first, then the
-# project's own checks
-signoff: finish-tile finish-top feed-points
+# Whole sign-off from a clean checkout, one level at a time: the tile, the top of
+# release 1.1 and the ECO of release 1.2 on it, then the project's own checks on both tops
+signoff: finish-tile finish-top feed-points eco
 	$(SIGNOFF) run signoff/pca_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/pca_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/pca_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
+	$(MAKE) checks-eco
 
 # Supply feed points of the top's static drop, where the chip's TopMetal2 grid crosses
 # the top's TopMetal1 straps
@@ -56,4 +62,4 @@ feed-points: finish-top
 	  --out signoff/pca_top.feed.toml
 
 clean:
-	rm -rf build/flow build/signoff build/signoff-ci build/handoff build/handoff-check
+	rm -rf build/flow build/eco build/signoff build/signoff-ci build/handoff build/handoff-check build/checks build/checks-eco

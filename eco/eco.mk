@@ -11,7 +11,7 @@ ECO_SOURCES = $(ECO_BUILD)/src
 ECO_RELEASE11 = $(ECO_BUILD)/release11
 ECO_RTL = $(addprefix $(ECO_SOURCES)/,$(TOP_RTL))
 
-.PHONY: eco-src eco-synth eco-layout eco-finish eco eco-fault checks-eco
+.PHONY: eco-src eco-synth eco-layout eco-finish eco eco-fault eco-fault-selftest checks-eco
 
 # Patched copies of rtl/ and the bench
 eco-src:
@@ -89,4 +89,9 @@ checks-eco:
 	$(MAKE) checks TOP_BUILD=$(ECO_TOP_BUILD) TOP_RTL="$(ECO_RTL)" \
 	  TOP_SYNTH_NETLIST=$(ECO_BUILD)/synth/pca_top.v TOP_PLACED_NETLIST=$(ECO_TOP_BUILD)/final.v \
 	  CHECKS_BUILD=$(ECO_CHECKS_BUILD) BUDGET_SPEF=$(SIGNOFF_BUILD)/pca_top_eco/parasitics/slow_1p08V_125C.spef
-	$(MAKE) eco-fault
+	$(MAKE) eco-fault-selftest
+
+# Bad input: release 1.2's logs offered as those of release 1.1, which must be refused
+eco-fault-selftest: eco-fault
+	@$(call expect_fail,$(PYTHON) scripts/eco_fault.py --failing $(ECO_FAULT_BUILD)/src.reset_sweep.log \
+	  --passing $(ECO_FAULT_BUILD)/release11.reset_sweep.log,CHECK FAIL .*no failure of the snapshot assertion,$(ECO_FAULT_BUILD)/selftest.log)

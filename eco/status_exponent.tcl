@@ -327,6 +327,12 @@ proc stitch_group {flops clock pattern} {
   lappend ::chain_changes [list [$best getName] [lmap flop $flops {$flop getName}] [$next getName]]
 }
 
+# A register bit's instance and net names, with the brackets escaped as in the rest of
+# the database, so that the netlist and the parasitics name the bit alike
+proc bit_name {register bit {suffix ""}} {
+  return "$register\\\[$bit\\\]$suffix"
+}
+
 # A new scan flip-flop with its output net named after its register
 proc add_register {name net_name near} {
   set flop [add_cell sg13g2_sdfrbpq_1 $name $near]
@@ -405,7 +411,8 @@ for {set bit 0} {$bit < 5} {incr bit} {
   join_pin $relay A [pin_net $source Q]
   set relayed [add_net "eco_exponent_relay_${bit}_net"]
   join_pin $relay X $relayed
-  set flop [add_register "u_config.frame_exponent\[$bit\]\$_DFFE_PP0P_" "u_config.frame_exponent\[$bit\]" $exponent_place]
+  set flop [add_register [bit_name u_config.frame_exponent $bit {$_DFFE_PP0P_}] [bit_name u_config.frame_exponent $bit] \
+    $exponent_place]
   join_pin $flop RESET_B $exponent_reset
   add_load_mux "eco_exponent_mux_$bit" $flop $relayed $frame_end $frame_end_complemented
   lappend exponent_flops $flop
@@ -417,7 +424,8 @@ set snapshot_load [tap $push_start 5 eco_push_start $snapshot_place]
 set snapshot_flops {}
 for {set bit 0} {$bit < 5} {incr bit} {
   set index [expr {41 + $bit}]
-  set flop [add_register "u_config.snapshot\[$index\]\$_DFFE_PP_" "u_config.snapshot\[$index\]" $snapshot_place]
+  set flop [add_register [bit_name u_config.snapshot $index {$_DFFE_PP_}] [bit_name u_config.snapshot $index] \
+    $snapshot_place]
   join_pin $flop RESET_B $core_high
   add_load_mux "eco_snapshot_mux_$bit" $flop [pin_net [lindex $exponent_flops $bit] Q] $snapshot_load \
     $push_complemented
@@ -435,7 +443,8 @@ join_pin $ring_tie L_HI $ring_high
 set hold_flops {}
 for {set bit 0} {$bit < 5} {incr bit} {
   set index [expr {41 + $bit}]
-  set flop [add_register "u_ring.status_hold\[$index\]\$_DFFE_PP_" "u_ring.status_hold\[$index\]" $hold_place]
+  set flop [add_register [bit_name u_ring.status_hold $index {$_DFFE_PP_}] [bit_name u_ring.status_hold $index] \
+    $hold_place]
   join_pin $flop RESET_B $ring_high
   add_load_mux "eco_hold_mux_$bit" $flop [pin_net [lindex $snapshot_flops $bit] Q] $status_load \
     $status_load_complemented
