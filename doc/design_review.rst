@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who were given only the requirements and the plan. Each finding below
 comes with the case that fails, and the plan was changed before the RTL was
 written. A second reading of the plan against the requirements gave the cases
-S1 to S5, and the review of the grown outline gave F1 to F5 (see below). The last
+S1 to S5, and the review of the grown outline gave F1 to F5 (see below). The
+release 1.2 change gave E1 to E5 (see "Release 1.2 change"). The last
 column names the test or run that covers each finding.
 Bench runs are those of :doc:`verification`.
 
@@ -346,3 +347,80 @@ findings, each a path or a view that was missing.
      - the read-back of both modes (``make handoff``) and its bad inputs in
        ``make handoff-selftest``
 
+
+Release 1.2 change
+------------------
+
+The release 1.2 change (the frame exponent in the status, and a whole snapshot
+across a core reset, made as an ECO on the routed top of release 1.1) was
+reviewed by reading the plan's release 1.2 section against the requirements,
+the interface and the status RTL, before the patch was written. It gave five
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - Release 1.1 fault. While ``rst_n`` is low the push start is 1, so the
+       reset-free snapshot loads the reset status at the first ``clk`` edge of
+       the reset, while the ring may still load its holding register from the
+       old request. A core reset 9 ns before that ``ring_clk`` edge gives a
+       word of mixed old and reset bits, and every capture returns it until the
+       next push lands. Zero-delay reset sweeps cannot show it.
+     - The push start is qualified by a register reset to 0 that rises in the
+       first cycle after the reset, so the snapshot holds during a core reset.
+       An assertion in the patched RTL says that the snapshot never changes
+       during a core reset or an open push.
+     - ``make eco-fault``: the assertion fails on the release 1.1 RTL in the
+       reset runs (first at 11.25 ns, 180 failures in ``test=reset_sweep``) and
+       holds on release 1.2; the bench's core reset in an open push (workload
+       run), which fails on the release 1.1 push start
+   * - E2
+     - serious
+     - Putting the exponent into the status comparison changes the next state
+       of every snapshot bit and of the push logic, so the ECO would copy their
+       cones and remove about 100 start cells, and a repair of the whole top
+       would add hold cells and resize clock leaves of the start.
+     - The exponent is the status structure's most significant member and
+       stays out of the comparison. The ECO adds cells only, and repairs only
+       its own cells and nets.
+     - sign-off of the ECO: [frozen] placement and clock tree, goals
+       ``cells_moved`` 0, ``cells_removed`` 0, ``cells_added`` at most 150
+       (52 added), equivalence with the patched synthesis and the patched RTL
+   * - E3
+     - minor
+     - Synthesis keeps every register, so bit 5 of the exponent, always 0,
+       would stay a register in all three places, and an ECO that leaves it out
+       would not equal the patched netlist.
+     - The registers carry bits 52:48 and status bit 53 is tied to 0, so the
+       change has 16 flip-flops.
+     - equivalence of the ECO with the patched synthesis (16 new registers, the
+       same names)
+   * - E4
+     - minor
+     - One new leaf buffer cannot take 15 flip-flops at the kit's fanout limit
+       of 8, and "the nearest leaf" allows a gated leaf (the normalizer's
+       exponent gate, right beside the data) or the SRAM early branch.
+     - New flip-flops hang only on ungated register leaves of their own clock
+       with a sink to spare, or on new leaf buffers under a parent with a load
+       to spare. Each is listed under the [frozen] exceptions.
+     - the ECO script's clock step (one flip-flop of each clock on a register
+       leaf with a sink to spare, the other ten on two new ``clk`` leaf buffers
+       and four on one new ``ring_clk`` leaf buffer); sign-off of the ECO:
+       clocks, slack and [frozen] clock tree
+   * - E5
+     - minor
+     - "Unchanged by a ring reset alone" contradicts the bench case that resets
+       the ring just after a frame's last beat while the push is open, where
+       the status rightly moves to the finished word.
+     - A read after a ring reset alone returns the value before it, or the one
+       that an open push brings.
+     - the patched bench's frames run (ring reset after a frame's last beat,
+       exponent 21) and workload run (ring reset alone, held word)

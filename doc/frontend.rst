@@ -160,9 +160,9 @@ Status push, step by step:
    * - 1
      - ``clk``
      - With no push open on its side (request low, release done,
-       synchronized acknowledge low) and a push wanted, the core loads its
-       live status into the snapshot register and raises ``push_req`` at the
-       same edge.
+       synchronized acknowledge low), the core out of reset for at least one
+       cycle and a push wanted, the core loads its live status into the
+       snapshot register and raises ``push_req`` at the same edge.
    * - 2
      - ``ring_clk``
      - Two edges later the ring sees the request.
@@ -179,11 +179,20 @@ Status push, step by step:
        the core sees it two edges later. Only then may the snapshot change.
 
 A push is wanted once after every core reset and whenever the live status
-differs from the snapshot. That covers every frame end, every change of
-``busy`` and of a sticky error, and also a fetched size or enable that
-changes the configuration in force. A change during an open push is pushed
-after it, as one push of the latest state. A capture at the edge of step 3
-reads the holding register as it was before that edge.
+differs from the snapshot in any field but the exponent. That covers every
+frame end, every change of ``busy`` and of a sticky error, and also a fetched
+size or enable that changes the configuration in force. The exponent changes
+only at a frame end, where ``frames`` changes too, or at a core reset, after
+which a push always follows, so it needs no comparison of its own. A change
+during an open push is pushed after it, as one push of the latest state. A
+capture at the edge of step 3 reads the holding register as it was before
+that edge.
+
+In release 1.1 the push start was 1 throughout a core reset, so the snapshot
+took the reset status at the first ``clk`` edge of the reset while the ring
+could still be loading it. From release 1.2 the register ``out_of_reset``,
+reset to 0, qualifies the push start, so the snapshot holds during a core
+reset and the first push after it starts one cycle after the release.
 
 Core configuration
 ------------------
@@ -210,6 +219,12 @@ Core configuration
    * - ``frame_angle_latency``, ``frame_rotate_latency``
      - 0
      - the matrix unit's largest latencies, taken at each frame end
+   * - ``frame_exponent`` (from release 1.2)
+     - 0
+     - bits 4:0 of the normalizer's frame exponent, taken at each frame end
+   * - ``out_of_reset`` (from release 1.2)
+     - 0
+     - 1 from the first cycle after the core reset, qualifies the push start
    * - ``fetched``
      - none
      - the holding register's value at step 4 of a fetch
@@ -219,7 +234,9 @@ Core configuration
 
 The matrix unit's latency figures grow while a frame decomposes, so the core
 takes them at the frame end, and the status shows the values of the last
-completed frame. The snapshot has no reset because the ring may be loading it
+completed frame. Ingest stays closed from the frame end until a fresh fetch
+completes, so the normalizer still holds the frame's exponent when the core
+takes it. The snapshot has no reset because the ring may be loading it
 while a core reset is asserted. The configuration holding register takes its
 defaults after a ring reset, as described above, so the host writes the
 configuration after power-up and after every ring reset.
@@ -494,8 +511,9 @@ Resets
        dropped; the configuration holding register loads its defaults once no
        fetch is open; the status holding register keeps its value
    * - ``pca_config``
-     - size 14, enable 0, errors, frame count and latencies clear, both
-       requests drop; ``fetched`` and ``snapshot`` keep their values
+     - size 14, enable 0, errors, frame count, latencies and exponent clear,
+       both requests drop; ``fetched`` and ``snapshot`` keep their values, and
+       from release 1.2 no push starts until a cycle after the release
      - nothing; an open fetch or push waits for the ring
    * - ``pca_frame``
      - closed
@@ -543,7 +561,7 @@ states otherwise:
 - Capture, shift and update are exclusive in one edge, by the priority above.
 - A push also follows a change of the configuration in force and of the frame
   count, because it follows any difference between the live status and the
-  snapshot.
+  snapshot, the exponent aside.
 - The latencies in the status are taken at the frame end.
 - A ring reset drops an update that was waiting for a fetch to close.
 - The frame end is one cycle after the edge that accepted the ``res_tlast``

@@ -6,7 +6,8 @@ covariance of its 32 bands about the previous frame's band means, diagonalizes
 it, and sends the eigenvalues, the frame exponent and the eigenvectors on the
 result stream. A serial configuration ring sets the frame size and the enable
 and reads the status. This chapter gives everything that is visible at the
-ports and in the ring registers.
+ports and in the ring registers. It describes release 1.2, and the two points
+where release 1.1 behaves differently are marked where they occur.
 
 Ports
 -----
@@ -259,9 +260,29 @@ Status fields (loaded by ``ring_capture``):
    * - 47:40
      - ``rotate_latency``
      - largest rotation latency of the last completed frame, in cycles
-   * - 63:48
+   * - 53:48
+     - ``exponent``
+     - frame exponent ``x`` of the last completed frame, equal to bits 5:0 of
+       its result beat 16 (from release 1.2, zero in release 1.1)
+   * - 63:54
      -
      - zero
+
+A frame is completed when its last result beat is accepted. In the same
+cycle ``frames`` counts it and the two latencies and ``exponent`` take its
+values, so a read never shows the new count with the old exponent. Bit 53 is always 0,
+because ``x`` is at most 30. A core reset clears ``exponent`` to 0, and it
+stays 0 until the first frame after that reset completes, so a frame cut short
+by the reset leaves it 0. A change of ``exponent`` never starts a status push
+of its own. It changes only at a frame end, where ``frames`` changes too, or
+at a core reset, which always pushes.
+
+For example, when the first frame after a core reset completes with ``x`` =
+21, the status shows ``frames`` 1 and ``exponent`` 21, and during the next
+frame it shows the same with ``busy`` set. A core reset in the middle of that
+frame leaves this word in the holding register until the push after the reset
+lands. From then on the status shows ``frames`` 0 and ``exponent`` 0 until a
+frame completes.
 
 After a core reset the core uses ``size`` 14 and ``enable`` 0 until its first
 fetch completes. A ring reset returns the configuration holding register to
@@ -285,13 +306,25 @@ fetched size outside 10 to 14 is ignored (the core keeps its size) and sets
 ``bad_size``. ``ring_update`` during an open fetch takes effect when the fetch
 closes, so the fetch returns either all old or all new fields.
 
-Status push. The core keeps a status snapshot register that has no reset and
-changes only while no push is open on either side. It pushes after a core
-reset, after every frame end, and whenever ``busy`` or a sticky error changes.
-When a change comes while a push is open, the latest state is pushed once that
-push has closed. The ring loads its status holding register from the snapshot
-when it sees the request, and ``ring_capture`` reads that holding register, so
-a capture always returns one whole snapshot.
+Status push. The core keeps a status snapshot register that has no reset. A
+push loads the snapshot from the live status and raises the request in the
+same ``clk`` cycle, and a push starts only while no push is open on either
+side. The core pushes after a core reset, after every frame end, and whenever
+``busy`` or a sticky error changes. When a change comes while a push is open,
+the latest state is pushed once that push has closed. The ring loads its
+status holding register from the snapshot when it sees the request, and
+``ring_capture`` reads that holding register, so a capture always returns one
+whole snapshot.
+
+This holds across a core reset as well. No push starts while the core reset is
+asserted, nor in the first ``clk`` cycle after the core leaves reset, so the
+snapshot keeps its value while the ring may still be loading it. Until the
+first push after the reset lands, a capture returns the word from before the
+reset, or the one that a push open at the reset was bringing. After that it
+returns the status that follows the reset. After power-up the holding register
+is undefined until the first push lands. In release 1.1 the snapshot loads the
+live status at every ``clk`` edge of a core reset, and a capture after a core
+reset can then return a mixed word (:doc:`integration`, section Release 1.2).
 
 A capture and a push in the same ``ring_clk`` cycle: the capture reads the
 holding register as it was before that edge.
@@ -307,9 +340,10 @@ Resets
      - effect
    * - ``rst_n``
      - Clears the core domain: the frame in progress is lost, ``pix_tready`` and
-       ``res_tvalid`` go low, the means, sticky errors and frame count clear, and
-       the tiles' accumulators and tables clear. The ring node keeps its
-       registers, and an open handshake completes on the ring side. After
+       ``res_tvalid`` go low, the means, sticky errors, frame count and
+       ``exponent`` clear, and the tiles' accumulators and tables clear. The
+       status snapshot keeps its value (see Status push). The ring node keeps
+       its registers, and an open handshake completes on the ring side. After
        release the core pushes a status snapshot and fetches the configuration
        before it opens ingest.
    * - ``ring_rst_n``
@@ -320,17 +354,22 @@ Resets
        so a fetch never samples a changing word. A fetch whose request is still
        in the ring side's synchronizer when the defaults load brings the
        defaults, whole. The status holding register keeps its value. The core
-       is not disturbed: an open fetch or push waits and completes after the
-       release, and the next fetch brings the defaults.
+       is not disturbed. An open fetch or push waits and completes after the
+       release, so a read after the release returns the status from before the
+       reset, or the one that the open push brings, and the next fetch brings
+       the defaults.
 
 Each reset must be held low for at least 160 ns, which is four ``ring_clk``
 periods and 22 ``clk`` periods. That covers the two-stage reset synchronizer of
 either domain and lets the other domain's synchronizers see a dropped request
-or acknowledge. Both clocks must run during the reset. The first ring access
-may come on the first ``ring_clk`` edge after the ``ring_rst_n`` release plus two
-edges of synchronizer, and the first accepted pixel beat can only follow a
-completed fetch, so no port accepts a transfer while the logic behind it is
-in reset.
+or acknowledge. The ring closes its side of an open handshake within three
+``ring_clk`` cycles of the first edge after the core's request drops, which is
+inside the 160 ns, so a core reset of that length ends with both handshakes
+closed, and the first push after it starts afresh. Both clocks must run during
+the reset. The first ring access may come on the first ``ring_clk`` edge after
+the ``ring_rst_n`` release plus two edges of synchronizer, and the first
+accepted pixel beat can only follow a completed fetch, so no port accepts a
+transfer while the logic behind it is in reset.
 
 Requests that meet
 ------------------
@@ -353,6 +392,9 @@ Requests that meet
      - the update waits until the fetch closes
    * - ``ring_capture`` and a status push
      - the capture returns the snapshot before the push
+   * - core reset and an open status push
+     - the snapshot holds, and a capture returns a whole word (see Status
+       push)
    * - beats while the engine decomposes or outputs
      - not accepted (``pix_tready`` = 0)
    * - ``pix_tuser`` early, repeated, late or missing

@@ -73,8 +73,10 @@ Configuration ring) describes. It changes the ring inputs and samples
 ``ring_sdo`` on the falling edge of ``ring_clk``, half a period away from the
 edge that the ring node acts on. Where a read is followed by a write, the host
 captures the status and shifts the new configuration in during the same 64
-shifts. A read after a core reset may stop after bit 31, because the latencies
-are free until a frame completes and bits 63:48 are always zero.
+shifts. In release 1.1 a read after a core reset may stop after bit 31,
+because the latencies are free until a frame completes and bits 63:48 are
+always zero. The bench of release 1.2 reads all 64 bits there and masks only
+the latencies, so the exponent and the zero bits 63:54 are checked too.
 
 Both resets are held for their minimum length, 22 ``clk`` periods or 160 ns,
 whichever is longer (165 ns at 7.5 ns). While ``rst_n`` is low, ``pix_tready``
