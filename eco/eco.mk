@@ -11,7 +11,8 @@ ECO_SOURCES = $(ECO_BUILD)/src
 ECO_RELEASE11 = $(ECO_BUILD)/release11
 ECO_RTL = $(addprefix $(ECO_SOURCES)/,$(TOP_RTL))
 
-.PHONY: eco-src eco-synth eco-layout eco-finish eco eco-fault eco-fault-selftest checks-eco
+.PHONY: eco-src eco-synth eco-layout eco-finish eco eco-fault eco-fault-selftest checks-eco \
+  integration-tables-eco
 
 # Patched copies of rtl/ and the bench
 eco-src:
@@ -33,7 +34,9 @@ eco-synth: eco-src finish-tile
 	  $(SYNTH) top pca_top out $(ECO_BUILD)/synth rtl "$(ECO_RTL)" sdc constraints/pca_top_func.sdc \
 	    libs "$(TOP_SYNTH_LIBS)" lefs "$(TOP_SYNTH_LEFS)" blackbox pca_tile
 
-# The ECO on the routed top of release 1.1, and its final views
+# The ECO on the routed top of release 1.1, and its final views. The picture of the new
+# cells needs the drawing program's window, offscreen, for its highlights.
+PICTURE_GUI = env QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit
 ECO_SCRIPTS = $(call BACKEND_SCRIPTS,top) eco/status_exponent.tcl
 
 eco-layout: finish-top
@@ -47,18 +50,22 @@ eco-finish: eco-layout
 	$(STAGE) $@ --stamp $(ECO_TOP_BUILD)/finish.stamp --log $(ECO_TOP_BUILD)/finish.log \
 	  --inputs $(ECO_TOP_BUILD)/functional.odb $(TOP_SDC) $(call BACKEND_SCRIPTS,top) $(FLOW_DIR)/finish.tcl \
 	    $(FLOW_DIR)/gds_merge.py $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/png_note.py $(TILE_BUILD)/final.gds \
+	    eco/picture.tcl \
 	    $(TILE_HANDOFF)/pca_tile_slow.lib $(TILE_HANDOFF)/pca_tile_typ.lib $(TILE_HANDOFF)/pca_tile_fast.lib \
 	  --outputs $(ECO_TOP_BUILD)/final.odb $(ECO_TOP_BUILD)/final.def $(ECO_TOP_BUILD)/final.v \
 	    $(ECO_TOP_BUILD)/final.gds $(ECO_TOP_BUILD)/final/pca_top.lef $(ECO_TOP_BUILD)/final/pca_top_slow.lib \
 	    $(ECO_TOP_BUILD)/final/pca_top_typ.lib $(ECO_TOP_BUILD)/final/pca_top_fast.lib \
-	    $(IMAGES)/pca_top_eco_routed.png -- \
+	    $(IMAGES)/pca_top_eco_routed.png $(IMAGES)/pca_top_eco_cells.png -- \
 	  sh -c 'for corner in slow typ fast; do \
 	    $(BACKEND_ENV) LEVEL=top OUT=$(ECO_TOP_BUILD) ROUTED=functional CORNER=$$corner $(PNR_TOP) $(FLOW_DIR)/finish.tcl || exit 1; done && \
 	    $(GDS_MERGE) --def $(ECO_TOP_BUILD)/final.def --lef $(TOP_LEFS) --gds $(TOP_GDS) \
 	      --out $(ECO_TOP_BUILD)/final.gds && \
 	    $(PNR_ENV) LEVEL=top DEF=$(ECO_TOP_BUILD)/final.def WIDTH=1200 \
 	      IMAGE=$(ECO_TOP_BUILD)/routed.png $(PICTURE) $(FLOW_DIR)/picture.tcl && mkdir -p $(IMAGES) && \
-	    python3 $(FLOW_DIR)/png_note.py $(ECO_TOP_BUILD)/routed.png $(IMAGES)/pca_top_eco_routed.png "make eco"'
+	    python3 $(FLOW_DIR)/png_note.py $(ECO_TOP_BUILD)/routed.png $(IMAGES)/pca_top_eco_routed.png "make eco" && \
+	    $(PNR_ENV) LEVEL=top DEF=$(ECO_TOP_BUILD)/final.def WIDTH=900 IMAGE=$(ECO_TOP_BUILD)/cells.png \
+	      $(PICTURE_GUI) eco/picture.tcl && \
+	    python3 $(FLOW_DIR)/png_note.py $(ECO_TOP_BUILD)/cells.png $(IMAGES)/pca_top_eco_cells.png "make eco"'
 
 eco: eco-synth eco-finish
 
@@ -81,17 +88,22 @@ eco-fault: eco-src
 
 # The project's own checks on the ECO's layout: scan shift through the final netlist's
 # chains, four-state simulation of the patched RTL and netlists, pipeline slack, flat
-# timing in both modes, clock latency and slew, and the tile port budgets on the ECO's
-# sign-off parasitics; then the snapshot assertion on both releases
+# timing in both modes, clock latency and slew, and the tile port budgets, on the ECO's
+# sign-off report and parasitics; then the snapshot assertion on both releases
 ECO_CHECKS_BUILD ?= build/checks-eco
 
 checks-eco:
 	$(MAKE) checks TOP_BUILD=$(ECO_TOP_BUILD) TOP_RTL="$(ECO_RTL)" \
 	  TOP_SYNTH_NETLIST=$(ECO_BUILD)/synth/pca_top.v TOP_PLACED_NETLIST=$(ECO_TOP_BUILD)/final.v \
-	  CHECKS_BUILD=$(ECO_CHECKS_BUILD) BUDGET_SPEF=$(SIGNOFF_BUILD)/pca_top_eco/parasitics/slow_1p08V_125C.spef
+	  CHECKS_BUILD=$(ECO_CHECKS_BUILD) TOP_SIGNOFF_NAME=pca_top_eco
 	$(MAKE) eco-fault-selftest
 
 # Bad input: release 1.2's logs offered as those of release 1.1, which must be refused
 eco-fault-selftest: eco-fault
 	@$(call expect_fail,$(PYTHON) scripts/eco_fault.py --failing $(ECO_FAULT_BUILD)/src.reset_sweep.log \
 	  --passing $(ECO_FAULT_BUILD)/release11.reset_sweep.log,CHECK FAIL .*no failure of the snapshot assertion,$(ECO_FAULT_BUILD)/selftest.log)
+
+# Tables of the integration notes from the ECO's views and sign-off, as handed off
+integration-tables-eco:
+	$(MAKE) integration-tables TOP_BUILD=$(ECO_TOP_BUILD) CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
+	  TOP_SIGNOFF_NAME=pca_top_eco

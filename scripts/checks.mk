@@ -159,6 +159,8 @@ STA ?= sta
 FLAT_SESSION ?= $(STA) -exit
 TIMING_ENV = env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS)
 SIGNOFF_BUILD ?= build/signoff
+# Sign-off configuration of the top whose layout the checks read
+TOP_SIGNOFF_NAME ?= pca_top
 
 # Parasitics of a level at a corner: the back end's, else those that sign-off extracted
 # $(call parasitics,BUILD,NAME,CORNER)
@@ -262,7 +264,7 @@ check-clock-latency:
 	python3 scripts/clock_latency.py tile:slow=$(CLOCK_BUILD)/tile_slow.txt tile:fast=$(CLOCK_BUILD)/tile_fast.txt \
 	  top:slow=$(CLOCK_BUILD)/top_slow.txt top:fast=$(CLOCK_BUILD)/top_fast.txt \
 	  --signoff-report pca_tile=$(SIGNOFF_BUILD)/pca_tile/report.json \
-	  --signoff-report pca_top=$(SIGNOFF_BUILD)/pca_top/report.json --out $(CHECKS_BUILD)/clock_latency.rst
+	  --signoff-report pca_top=$(SIGNOFF_BUILD)/$(TOP_SIGNOFF_NAME)/report.json --out $(CHECKS_BUILD)/clock_latency.rst
 
 # Bad input: arrivals of a top whose SRAM clock pins hang on the registers' branch
 selftest-clock-latency:
@@ -277,7 +279,7 @@ selftest-clock-latency:
 BUDGET_BUILD = $(CHECKS_BUILD)/tile_port_budget
 TILE_BUDGET_TOML ?= signoff/pca_tile.toml
 TILE_BUDGET_SDC ?= constraints/pca_tile_func.sdc
-BUDGET_SPEF ?= $(SIGNOFF_BUILD)/pca_top/parasitics/slow_1p08V_125C.spef
+BUDGET_SPEF ?= $(SIGNOFF_BUILD)/$(TOP_SIGNOFF_NAME)/parasitics/slow_1p08V_125C.spef
 BUDGET_INPUTS = $(TOP_BUILD)/final.def $(BUDGET_SPEF) $(ROUTED_TILE_VIEWS)/pca_tile_slow.lib
 BUDGET_VERDICT = python3 scripts/tile_port_budget.py
 
@@ -304,7 +306,7 @@ selftest-tile-port-budget:
 
 INTEGRATION_BUILD = $(CHECKS_BUILD)/integration
 INTEGRATION_INPUTS = $(TOP_BUILD)/final/pca_top.lef $(TOP_BUILD)/final.def $(TOP_FINAL_NETLIST) \
-  $(TILE_FINAL_NETLIST) $(ROUTED_TILE_VIEWS)/pca_tile.lef $(SIGNOFF_BUILD)/pca_top/report.json \
+  $(TILE_FINAL_NETLIST) $(ROUTED_TILE_VIEWS)/pca_tile.lef $(SIGNOFF_BUILD)/$(TOP_SIGNOFF_NAME)/report.json \
   $(SIGNOFF_BUILD)/pca_tile/report.json $(foreach corner,slow typ fast, \
   $(TOP_BUILD)/final/pca_top_$(corner).lib $(ROUTED_TILE_VIEWS)/pca_tile_$(corner).lib)
 
@@ -317,5 +319,5 @@ integration-tables:
 	  $(addprefix --lef ,$(CELL_LEFS)) --json $(INTEGRATION_BUILD)/chains.json
 	python3 scripts/integration_tables.py --top-views $(TOP_BUILD)/final --tile-views $(ROUTED_TILE_VIEWS) \
 	  --top-def $(TOP_BUILD)/final.def --chains $(INTEGRATION_BUILD)/chains.json \
-	  --top-report $(SIGNOFF_BUILD)/pca_top/report.json --tile-report $(SIGNOFF_BUILD)/pca_tile/report.json \
+	  --top-report $(SIGNOFF_BUILD)/$(TOP_SIGNOFF_NAME)/report.json --tile-report $(SIGNOFF_BUILD)/pca_tile/report.json \
 	  --out doc/generated

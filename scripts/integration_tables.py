@@ -697,13 +697,16 @@ def main():
 
         periods = {clock["name"][0]: clock["period_ns"] for clock in limits["top"]["timing"]["clock"]
                    if "func" in clock["modes"]}
+        # A report is keyed by its level's macro, since the configuration of an ECO has a
+        # name of its own
+        level_names = {"top": top_lef["name"], "tile": tile_lef["name"]}
         arrivals = {}
         for key in ("top", "tile"):
             level = reports[key]
             for name, value in level["figures"].items():
                 match = re.fullmatch(r"clock_arrival_(\w+?)_func_(slow|typ|fast)_\w+_ns", name)
                 if match:
-                    arrivals.setdefault(level["name"], {}).setdefault(match.group(1), {})[match.group(2)] = value
+                    arrivals.setdefault(level_names[key], {}).setdefault(match.group(1), {})[match.group(2)] = value
         for clock in periods:
             if clock not in arrivals.get(top_lef["name"], {}):
                 raise InputError(f"the top's report has no mean arrival of {clock}")
@@ -714,7 +717,7 @@ def main():
         pins, spans = pin_tables(top_lef)
         inputs, outputs, quiet = timing_tables(top_views, limits["top"], periods,
                                                asynchronous_ports(args.top_sdc))
-        skews = {reports[key]["name"]: port_skews(reports[key]) for key in ("top", "tile")}
+        skews = {level_names[key]: port_skews(reports[key]) for key in ("top", "tile")}
         clocks = clock_table(top_views, tile_views, top_lef["name"], tile_lef["name"], arrivals, skews)
         chain_clocks = {}
         for chain in chains["chains"]:
