@@ -1,6 +1,6 @@
 # Views of both levels for chip integration, their read-back in a fresh timing session,
 # and the manifest. Included by the Makefile after flow/backend.mk, whose stages and
-# variables it uses.
+# variables it uses, and before eco/eco.mk, whose ECO_TOP_BUILD and eco-finish it uses.
 HANDOFF ?= build/handoff
 HANDOFF_CHECK ?= build/handoff-check
 HANDOFF_LEVELS = tile top
@@ -11,11 +11,32 @@ STA ?= sta
 READBACK_SESSION = $(STA) -no_splash -threads $(THREADS) -exit
 # Both timers read the same netlist, parasitics and cell tables. Their delay calculation
 # differs by up to 19 ps on the top's reset tree, whose slews reach 1.1 ns, and by 27 ps
-# on one sg13g2_a22oi_1 of the release 1.1 top, whose rising output the two timers take
-# from different conditional arcs, and by under a picosecond elsewhere. A view read
-# differently moves slack by far more than 35 ps.
+# on one sg13g2_a22oi_1 of the top (release 1.1 and the ECO alike), whose rising output
+# the two timers take from different conditional arcs, and by a few picoseconds elsewhere.
+# A view read differently moves slack by far more than 35 ps.
 READBACK_TOLERANCE = 0.035
 READBACK_ENV = env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) TOLERANCE=$(READBACK_TOLERANCE)
+
+# Source of each level's views. The tile is that of release 1.1 in both releases. The top
+# is release 1.2 from the ECO's database unless HANDOFF_TOP=release11 asks for the frozen
+# flow's top. The manifest names each source and checks the copied views against it.
+HANDOFF_TOP ?= release12
+HANDOFF_TILE_BUILD = $(TILE_BUILD)
+HANDOFF_TILE_STAGE = finish-tile
+HANDOFF_TILE_SOURCE = release 1.1 tile
+ifeq ($(HANDOFF_TOP),release12)
+HANDOFF_TOP_BUILD = $(ECO_TOP_BUILD)
+HANDOFF_TOP_STAGE = eco-finish
+HANDOFF_TOP_SOURCE = release 1.2, the functional ECO on the routed top of release 1.1
+else ifeq ($(HANDOFF_TOP),release11)
+HANDOFF_TOP_BUILD = $(TOP_BUILD)
+HANDOFF_TOP_STAGE = finish-top
+HANDOFF_TOP_SOURCE = release 1.1 top
+else
+$(error HANDOFF_TOP is release12 or release11, not $(HANDOFF_TOP))
+endif
+HANDOFF_SOURCES = --source tile $(HANDOFF_TILE_BUILD) "$(HANDOFF_TILE_SOURCE)" \
+  --source top $(HANDOFF_TOP_BUILD) "$(HANDOFF_TOP_SOURCE)"
 
 .PHONY: handoff handoff-views handoff-lib handoff-lib-tile handoff-lib-top handoff-sdc \
   handoff-sdc-tile handoff-sdc-top handoff-readback handoff-selftest
@@ -30,22 +51,24 @@ endif
 handoff: handoff-readback
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --release-run "$(RELEASE_RUN)" \
 	  --readback $(HANDOFF_CHECK)/readback.txt --out $(HANDOFF)/MANIFEST.txt \
-	  --levels $(HANDOFF_LEVELS) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
+	  --levels $(HANDOFF_LEVELS) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) $(HANDOFF_SOURCES)
 
-# Layout, abstract, timing models, netlist and parasitics as the back end wrote them
-handoff-views: finish-tile finish-top
-	mkdir -p $(HANDOFF)
-	for level in $(HANDOFF_LEVELS); do \
-	  name=pca_$$level; build=$(FLOW_BUILD)/$$level; \
-	  cp -pu $$build/final.gds $(HANDOFF)/$$name.gds && \
-	  cp -pu $$build/final.v $(HANDOFF)/$$name.v && \
-	  cp -pu $$build/final/$$name.lef $(HANDOFF)/ || exit 1; \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    cp -pu $$build/final/$${name}_$$corner.lib $(HANDOFF)/ && \
-	    cp -pu $$build/final_$$corner.spef $(HANDOFF)/$${name}_$$corner.spef || exit 1; \
-	  done; \
+# Layout, abstract, timing models, netlist and parasitics as the back end wrote them.
+# A view is copied whenever its content differs, not by date, because the ECO's top is
+# newer than release 1.1's and would otherwise stay after a switch back to release 1.1.
+# $(call handoff_views,LEVEL,BUILD)
+handoff_views = for pair in final.gds:pca_$(1).gds final.v:pca_$(1).v final/pca_$(1).lef:pca_$(1).lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),final/pca_$(1)_$(corner).lib:pca_$(1)_$(corner).lib \
+	    final_$(corner).spef:pca_$(1)_$(corner).spef); do \
+	  source=$(2)/$${pair%%:*}; target=$(HANDOFF)/$${pair\#\#*:}; \
+	  cmp -s $$source $$target || cp -p $$source $$target || exit 1; \
 	done
-	cp -pu runs/pipeline_slack.rst $(HANDOFF)/
+
+handoff-views: $(HANDOFF_TILE_STAGE) $(HANDOFF_TOP_STAGE)
+	mkdir -p $(HANDOFF)
+	$(call handoff_views,tile,$(HANDOFF_TILE_BUILD))
+	$(call handoff_views,top,$(HANDOFF_TOP_BUILD))
+	cmp -s runs/pipeline_slack.rst $(HANDOFF)/pipeline_slack.rst || cp -p runs/pipeline_slack.rst $(HANDOFF)/
 
 # Timing models of the modes that the finishing stage does not write, one session a
 # corner from the final database and that corner's parasitics
@@ -66,11 +89,11 @@ handoff_lib = $(STAGE) handoff-lib-$(1) --stamp $(HANDOFF_CHECK)/lib_$(1).stamp 
 	        LIB_OUT=$(HANDOFF)/pca_$(1)_$${mode}_$$corner.lib $(3) $(FLOW_DIR)/handoff_lib.tcl || exit 1; \
 	    done; done'
 
-handoff-lib-tile: finish-tile
-	$(call handoff_lib,tile,$(TILE_BUILD),$(PNR),$(TILE_SDC))
+handoff-lib-tile: $(HANDOFF_TILE_STAGE)
+	$(call handoff_lib,tile,$(HANDOFF_TILE_BUILD),$(PNR),$(TILE_SDC))
 
-handoff-lib-top: finish-top
-	$(call handoff_lib,top,$(TOP_BUILD),$(PNR_TOP),$(TOP_SDC),$(TILE_HANDOFF)/pca_tile_*.lib)
+handoff-lib-top: $(HANDOFF_TOP_STAGE)
+	$(call handoff_lib,top,$(HANDOFF_TOP_BUILD),$(PNR_TOP),$(TOP_SDC),$(TILE_HANDOFF)/pca_tile_*.lib)
 
 # Stand-alone constraints, one file a level, mode and corner, each timed once more on
 # the final database for the read-back to compare with
@@ -95,11 +118,11 @@ handoff_sdc = $(STAGE) handoff-sdc-$(1) --stamp $(HANDOFF_CHECK)/sdc_$(1).stamp 
 	        FIGURES_OUT=$(HANDOFF_CHECK)/$$name.flow $(3) $(FLOW_DIR)/handoff_figures.tcl || exit 1; \
 	    done; done'
 
-handoff-sdc-tile: finish-tile
-	$(call handoff_sdc,tile,$(TILE_BUILD),$(PNR),$(TILE_SDC))
+handoff-sdc-tile: $(HANDOFF_TILE_STAGE)
+	$(call handoff_sdc,tile,$(HANDOFF_TILE_BUILD),$(PNR),$(TILE_SDC))
 
-handoff-sdc-top: finish-top
-	$(call handoff_sdc,top,$(TOP_BUILD),$(PNR_TOP),$(TOP_SDC))
+handoff-sdc-top: $(HANDOFF_TOP_STAGE)
+	$(call handoff_sdc,top,$(HANDOFF_TOP_BUILD),$(PNR_TOP),$(TOP_SDC))
 
 # Read-back: each level, mode and corner in a fresh session of the open timer
 # $(call readback,LEVEL,MODE,CORNER,VIEWS FOLDER,CHECK FOLDER)
@@ -123,4 +146,4 @@ handoff-readback: handoff-views handoff-lib handoff-sdc
 # the good one
 handoff-selftest: handoff-views handoff-lib handoff-sdc
 	python3 tests/handoff/run_cases.py --views $(HANDOFF) --work $(HANDOFF_CHECK)/selftest \
-	  --figures $(HANDOFF_CHECK) -- $(READBACK_ENV) $(READBACK_SESSION) $(FLOW_DIR)/readback.tcl
+	  --figures $(HANDOFF_CHECK) $(HANDOFF_SOURCES) -- $(READBACK_ENV) $(READBACK_SESSION) $(FLOW_DIR)/readback.tcl

@@ -33,6 +33,8 @@ def read_case(path):
             raise ValueError(f"{path} names no {key}")
     if not case["actions"]:
         raise ValueError(f"{path} changes nothing")
+    if case["check"] != "manifest" and any(action == "drop_source" for action, _ in case["actions"]):
+        raise ValueError(f"{path} drops a source, which only the manifest reads")
     return case
 
 
@@ -106,6 +108,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--figures", required=True, help="folder of the flow's figures")
     parser.add_argument("--cases", nargs="*", default=sorted(glob.glob(os.path.join(HERE, "*.case"))))
+    parser.add_argument("--source", nargs=3, action="append", default=[],
+                        metavar=("LEVEL", "BUILD", "DESCRIPTION"), help="as the hand-off gives it to the manifest")
     parser.add_argument("command", nargs="+", help="the read-back command, after --")
     args = parser.parse_args()
 
@@ -119,8 +123,14 @@ def main():
         os.makedirs(folder)
         for view in os.listdir(args.views):
             os.symlink(os.path.abspath(os.path.join(args.views, view)), os.path.join(folder, view))
+        sources = {level: (build, description) for level, build, description in args.source}
         for action, rest in case["actions"]:
-            apply(folder, action, rest)
+            if action == "drop_source":
+                if rest not in sources:
+                    raise ValueError(f"{case_path}: no source of {rest} to drop")
+                del sources[rest]
+            else:
+                apply(folder, action, rest)
 
         if case["check"] == "manifest":
             # The good folder's own manifest is linked in, and must not be written through
@@ -128,6 +138,8 @@ def main():
                 os.remove(os.path.join(folder, "MANIFEST.txt"))
             command = [sys.executable, MANIFEST, "--folder", folder, "--release-run", "selftest",
                        "--out", os.path.join(folder, "MANIFEST.txt")]
+            for level, (build, description) in sources.items():
+                command += ["--source", level, build, description]
             environment = dict(os.environ)
         else:
             stem = f"pca_{case['level']}_{case['mode']}_{case['corner']}"

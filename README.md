@@ -125,9 +125,15 @@ SIGNOFF_FLAGS=--record`, then `signoff run signoff/pca_tile.toml --release -j 12
 
 `make handoff RELEASE_RUN=...` writes the views (GDS, LEF, Liberty of both
 modes, netlist, SPEF, stand-alone SDC) of both levels into `build/handoff/`, reads them back in
-a fresh timing session and writes their manifest; `make handoff-selftest`
-shows the read-back refusing bad views. `make checks` runs the project's own checks
-(`doc/checks.rst`). `build/` may be a link to a folder outside the checkout.
+a fresh timing session and writes their manifest. The top's views are those of
+release 1.2, taken from the ECO's finished database (`build/flow/top_eco`), and
+the tile's are those of release 1.1 (`build/flow/tile`), which the ECO leaves
+unchanged. `make handoff HANDOFF_TOP=release11 RELEASE_RUN=...` hands off the
+release 1.1 top from `build/flow/top` instead. The manifest names the database
+of each level and refuses a view that differs from that database's file.
+`make handoff-selftest` shows the read-back and the manifest refusing bad views.
+`make checks` runs the project's own checks (`doc/checks.rst`). `build/` may be
+a link to a folder outside the checkout.
 
 Required tools: the sign-off command `signoff`, which is the project's sign-off,
 and the synthesis, layout, simulation and equivalence tools listed with their
