@@ -12,7 +12,7 @@ ECO_RELEASE11 = $(ECO_BUILD)/release11
 ECO_RTL = $(addprefix $(ECO_SOURCES)/,$(TOP_RTL))
 
 .PHONY: eco-src eco-synth eco-layout eco-finish eco eco-fault eco-fault-selftest checks-eco \
-  integration-tables-eco
+  integration-tables-eco eco-paths
 
 # Patched copies of rtl/ and the bench
 eco-src:
@@ -107,3 +107,11 @@ eco-fault-selftest: eco-fault
 integration-tables-eco:
 	$(MAKE) integration-tables TOP_BUILD=$(ECO_TOP_BUILD) CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
 	  TOP_SIGNOFF_NAME=pca_top_eco
+
+# Worst paths into the endpoints that the ECO made or changed, at the slow and fast corners
+eco-paths: eco-finish
+	for corner in slow fast; do \
+	  $(BACKEND_ENV) LEVEL=top OUT=$(ECO_TOP_BUILD) CORNER=$$corner $(PNR_TOP) eco/paths.tcl \
+	    > $(ECO_TOP_BUILD)/paths_$$corner.log 2>&1 || { tail -5 $(ECO_TOP_BUILD)/paths_$$corner.log; exit 1; }; \
+	  grep -E "GROUP|slack" $(ECO_TOP_BUILD)/paths_$$corner.log > $(ECO_TOP_BUILD)/paths_$$corner.txt; \
+	done
