@@ -33,3 +33,21 @@ pca_top,setup_slack_ns,0.148147
 pca_top,synth_cells,35402
 pca_top,timed_endpoints,43108
 pca_top,wire_length_um,7.93531e+06
+pca_top_eco,bench_angle_latency,21
+pca_top_eco,bench_frame_cycles,699112
+pca_top_eco,bench_pixel_cycles,36
+pca_top_eco,bench_rotate_latency,7
+pca_top_eco,cell_area_um2,883317
+pca_top_eco,core_area_um2,7.76888e+06
+pca_top_eco,die_area_um2,7.86702e+06
+pca_top_eco,die_aspect,4.00017
+pca_top_eco,excepted_endpoints,11475
+pca_top_eco,exceptions,14
+pca_top_eco,hold_slack_ns,0.066849
+pca_top_eco,max_delays_ns,17.5
+pca_top_eco,period_ns,7.5
+pca_top_eco,power_mw,119.197
+pca_top_eco,setup_slack_ns,0.147457
+pca_top_eco,synth_cells,35366
+pca_top_eco,timed_endpoints,43198
+pca_top_eco,wire_length_um,7.94581e+06
