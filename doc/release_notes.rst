@@ -1,6 +1,70 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 puts the frame exponent into the status word and keeps a status
+read whole across a core reset, which release 1.1 does not (see Known fault
+under Release 1.1). It is a functional ECO on the routed top of release 1.1.
+The RTL and every script of release 1.1 stay as they are, so that ``make``
+still rebuilds release 1.1. The change to the RTL and the testbench is kept as
+patches in ``eco/``, which ``make`` applies to a copy. That copy goes through
+the same synthesis script, and the ECO script edits the routed top database of
+release 1.1 with new cells only, so that it proves equal to the new netlist. The tiles and their views
+are those of release 1.1.
+
+- The status word gains ``exponent`` in bits 53:48, the frame exponent ``x``
+  of the last completed frame, equal to bits 5:0 of that frame's result
+  beat 16. Bits 63:54 stay zero. No port, no other field and no cycle count
+  changes.
+- No status push starts while the core reset is asserted, nor in the first
+  ``clk`` cycle after it, so the status snapshot holds during a core reset and
+  every capture returns one whole word. :doc:`interface` gives both rules.
+- The ECO adds 52 cells at the top, 16 of them flip-flops, and moves, resizes
+  or removes none. Scan chain 2 grows from 2,272 to 2,283 flip-flops and
+  chain 8 from 130 to 135.
+- The top's hand-off views are written from the ECO's database. The pins,
+  the outline and the timing budgets are unchanged.
+- The testbench checks ``exponent`` after every frame against the model and
+  after every core reset, and its workload run adds a ring reset with a
+  frame's status held and a core reset in an open push.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - required
+     - ``pca_top``
+   * - cells added
+     - at most 150
+     - 52
+   * - start cells moved, resized or removed
+     - none
+     - none
+   * - setup slack, function mode, slow
+     - at least 0
+     - +0.147 ns (release 1.1: +0.148 ns)
+   * - hold slack, function mode, fast
+     - at least 0
+     - +0.067 ns, as in release 1.1
+   * - setup and hold slack, scan shift
+     - at least 0
+     - +2.585 ns, +0.067 ns
+   * - worst setup and hold into the ECO's own endpoints
+     - at least 0
+     - +2.58 ns at slow, +0.129 ns at fast (``make eco-paths``)
+   * - sign-off of the ECO and ``make checks-eco``
+     - pass
+     - SIGNOFF PASS (31 checks) in one clean ``make signoff`` of commit
+       07da7de, then ``signoff run --release``; ``make checks-eco`` passes
+   * - snapshot assertion in the bench's reset runs (``make eco-fault``)
+     - fails on release 1.1, holds on release 1.2
+     - 180 failures in ``test=reset_sweep`` on release 1.1, none on release
+       1.2
+
+The known limits of release 1.1 still hold.
+
 Release 1.1
 -----------
 
@@ -62,6 +126,22 @@ stage whose placement moved with the new tile views. The known limits below
 still hold, except the tile's port budget (closed) and the function-only
 views (closed). The testbench's four runs took 44 s in the top's sign-off
 and 47 s in its release run, against the 40 s aimed at (``signoff/pending``).
+
+Known fault
+~~~~~~~~~~~
+
+Release 1.1 can return a corrupt status word after a core reset. The fault
+was found after the release and is fixed in release 1.2. When ``rst_n`` falls
+while a status push is open and before the ring has loaded its holding
+register from it, the core's push start stays 1 throughout the reset. The
+snapshot, which has no reset, then loads the reset status at the first
+``clk`` edge of the reset while the ring may be loading from it, so the
+holding register can take a word whose bits are partly old and partly the
+reset values, and a bit can go metastable. Every capture returns that word
+until the first push after the reset lands. The testbench did not show it,
+because its simulation has no delays. :doc:`integration` (section Release
+1.2) gives the conditions under which a chip sees it and how a system on
+release 1.1 can avoid it.
 
 Release 1.0
 -----------

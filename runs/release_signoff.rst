@@ -351,3 +351,128 @@ runs took 44 s in the top's sign-off and 47 s in its release run, against the 40
 After the release 1.1 commits, ``.ci/run`` on a fresh clone of commit efe2eac with an
 empty ``HOME`` passed in 13.3 minutes, and ``make handoff`` on the release build at
 that commit wrote a manifest of a clean tree with all twelve read-back cases passing.
+
+Release 1.2
+-----------
+
+Release 1.2 is signed off on commit 07da7de: a new checkout with ``build/`` linked to
+an empty folder, then::
+
+   make signoff THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record
+
+which now builds release 1.1 and the ECO of release 1.2 on its routed top (run
+record "Release 1.2: the status exponent as a functional ECO"), signs off the tile,
+the release 1.1 top and the ECO, and runs ``make checks`` and ``make checks-eco``.
+``signoff run --release`` followed on ``pca_top_eco`` of that build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - verdict
+   * - synthesis and layout of both levels, feed points, the ECO
+     - 8.4 min
+     - all stages built, no stage error
+   * - sign-off of ``pca_tile``
+     - 15.1 min
+     - SIGNOFF PASS, 28 passed
+   * - sign-off of ``pca_top`` (release 1.1)
+     - 26.9 min
+     - SIGNOFF PASS, 30 passed
+   * - sign-off of ``pca_top_eco`` (release 1.2)
+     - 26.4 min
+     - SIGNOFF PASS, 31 passed
+   * - ``make checks`` and ``make checks-eco``
+     - 29.2 min
+     - every check PASS on both tops, snapshot assertion as expected
+   * - whole ``make signoff``
+     - 105.9 min
+     - exit 0
+   * - ``signoff run --release``, ``pca_top_eco``
+     - 28.5 min
+     - SIGNOFF PASS, 32 passed
+
+The verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS pca_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS pca_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS pca_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   SCAN PASS 9 chains of pca_top, 18315 flip-flops of 18315
+   SCAN PASS 9 chains of pca_top, 18331 flip-flops of 18331
+   PIPELINE PASS every stage of both paths has positive setup slack (both tops)
+   FLAT PASS setup and hold met at every mode and corner (both tops)
+   CLOCK PASS every SRAM clock pin leads by 0.5 to 0.9 ns (both tops)
+   TILE PORT BUDGET PASS (both tops)
+   CHECK PASS snapshot assertion: fails on release 1.1, holds on release 1.2
+   SIGNOFF PASS pca_top_eco: 32 passed; not applicable: rebuilt, faults
+
+The release 1.1 figures of the tile and the top came out as recorded before, so
+``--record`` added only the rows of ``pca_top_eco`` to ``runs/signoff.csv``, and the
+two layouts are byte for byte those of the first clean run (their DEFs have the
+same digest). Against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top, 1.1
+     - top, 1.2
+   * - setup slack, slow, function and shift (ns)
+     - +0.148, +2.585
+     - +0.147, +2.585
+   * - hold slack, fast, function and shift (ns)
+     - +0.067, +0.067
+     - +0.067, +0.067
+   * - placed cells
+     - 51,630
+     - 51,682
+   * - cells added, moved, removed, resized
+     -
+     - 52, 0, 0, 0 (118 nets rerouted)
+   * - flat timing: function setup, function hold, shift hold (ns)
+     - +0.191, +0.085, +0.085
+     - +0.190, +0.085, +0.083
+   * - tile port budget, least margin (ns)
+     - 0.286 (``rot_x``)
+     - 0.281 (``rot_x``)
+   * - SRAM clock lead at slow (ns)
+     - 0.518 to 0.855
+     - 0.519 to 0.856
+   * - scan chains 2 and 8
+     - 2,272 and 130
+     - 2,283 and 135
+   * - power (mW)
+     - 119.2
+     - 119.2
+   * - static drop (top)
+     - 0.14%
+     - 0.14%
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+   * - coverage, mutants
+     - 99.7% and 99.0%, 28 of 30 and 18 of 20
+     - 99.7% and 99.0%, 28 of 30 and 18 of 20 (the patched RTL)
+
+First clean run
+~~~~~~~~~~~~~~~
+
+The first clean ``make signoff``, on commit ead2f1d, gave SIGNOFF PASS for all three
+configurations and passed ``make checks``, then stopped in ``make checks-eco``::
+
+   CHECK FAIL build/flow/top_eco/place.def does not exist yet (make place-top)
+
+The pipeline check asked for the top's placed DEF even where it reads the routed
+one, and the ECO's build has no placement stage. It now asks for the routed DEF
+where there is one (commit 07da7de). The rest of ``make checks-eco`` passed on the
+same layouts with that change before the second clean run began, and
+``signoff run --release`` on the first run's ECO gave SIGNOFF PASS with 32 checks.
+
+CI (``.ci/run`` with an empty ``HOME``) passed on a fresh clone of 07da7de in 19.3
+minutes, run beside the release run and ``make checks-eco``.
+
+What was left out is as in release 1.1. The bench's four runs on release 1.2 took
+51 s in the ECO's sign-off and 41 s in its release run (release 1.1's 40 s in the top's sign-off of the same run), against the 40 s aimed at (``signoff/pending``).

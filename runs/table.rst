@@ -341,3 +341,27 @@ aside.
      - not read
      - 0
      - 881,777
+   * - :doc:`status_exponent_eco`, trial sign-off of the ECO (8f54bb6)
+     - ECO routed, sign-off timing, equivalence and [frozen] PASS
+     - +0.15
+     - 0
+     - +0.07
+     - not read
+     - not run
+     - 883,317
+   * - :doc:`release_signoff`, ECO, first clean run (ead2f1d)
+     - SIGNOFF PASS, ``make checks-eco`` FAIL
+     - +0.15
+     - 0
+     - +0.07
+     - not read
+     - 0
+     - 883,317
+   * - :doc:`release_signoff`, ECO (07da7de)
+     - release, PASS
+     - +0.15
+     - 0
+     - +0.07
+     - not read
+     - 0
+     - 883,317
