@@ -476,3 +476,10 @@ minutes, run beside the release run and ``make checks-eco``.
 
 What was left out is as in release 1.1. The bench's four runs on release 1.2 took
 51 s in the ECO's sign-off and 41 s in its release run (release 1.1's 40 s in the top's sign-off of the same run), against the 40 s aimed at (``signoff/pending``).
+
+``make handoff`` on the release build at commit 284c16b (the records of this release
+on top of 07da7de) took 5.7 minutes and wrote a manifest of a clean tree. Its
+sources are the release 1.1 tile (``build/flow/tile``) and the ECO's top
+(``build/flow/top_eco``), and all twelve read-back cases passed (top function mode
++0.1904 ns setup at slow and +0.0965 ns hold at fast, shift mode +3.3791 ns setup at
+slow). ``make handoff-selftest`` refused all 13 bad inputs.

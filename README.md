@@ -20,7 +20,10 @@ the project's own checks passed on both tops (`make checks`, `make checks-eco`).
 `signoff run --release` then passed on the ECO (32 checks). The records are
 `runs/status_exponent_eco.rst` and the third section of
 `runs/release_signoff.rst`, and every figure below comes from that run unless a
-row names another. Release 1.1 (commit 635645b) and release 1.0 (commit
+row names another. The commits after 07da7de change only records and
+documents; `make handoff` at 284c16b read all twelve level, mode and corner
+cases back and wrote a manifest of a clean tree that names the ECO's database
+as the top's source. Release 1.1 (commit 635645b) and release 1.0 (commit
 b392987) stay buildable.
 
 ## Targets and results
