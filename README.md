@@ -165,7 +165,8 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the model's checks, the testbench and the design checks of the sign-off
-command on both levels, the tile's flow through placement (which fails on an
+command on both levels and on the ECO's patched copy (`pca_top_eco`), the
+snapshot assertion on both releases with its bad input (`make eco-fault-selftest`), the tile's flow through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence proof of the placed tile against the RTL, the
 early sign-off of both levels and the floorplan check. The whole build and sign-off,
