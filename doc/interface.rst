@@ -159,6 +159,18 @@ the sum of that band's samples over the frame, shifted right by that frame's
 own ``size``, and a core reset clears every mean to zero. Means change only
 between frames.
 
+From release 1.3, a frame taken while ``hold_means`` = 1 is in force leaves
+every mean as it was, so it is centred on the same means as the frame before
+it, and so is the next. Like ``size``, the field is the one in force when the
+frame's ``pix_tuser`` beat is accepted. A fetch that completes later in the
+frame changes the field in force (and the status) but not the frame. For
+example, the host sets ``hold_means`` after frame N has started: frame N ends
+with its own means loaded, frame N+1 is centred on them and leaves them, and so
+does every frame after it until the host clears the field. The frame that
+starts after the clear is still centred on frame N's means, and its own means
+are loaded at its end. A core reset clears the means and ``hold_means`` in
+force, so the first frame after it is centred on zero means.
+
 Result stream
 -------------
 
@@ -193,15 +205,15 @@ with priority in this order:
 1. ``ring_capture`` = 1 loads the status holding register into the ring register.
 2. ``ring_shift`` = 1 shifts right: bit 63 takes ``ring_sdi`` and bit 0 leaves on
    ``ring_sdo`` (``ring_sdo`` is bit 0 of the ring register).
-3. ``ring_update`` = 1 copies bits 5:0 of the ring register into the
-   configuration holding register. If a configuration fetch is open, the copy
-   waits until it closes.
+3. ``ring_update`` = 1 copies bits 6:0 of the ring register into the
+   configuration holding register (bits 5:0 in releases 1.1 and 1.2). If a
+   configuration fetch is open, the copy waits until it closes.
 
 A host reads the status by one capture and 64 shifts (bit 0 comes out first)
 and writes the configuration by 64 shifts and one update. The first bit shifted
 in ends in bit 0, so the configuration goes in bit 0 first.
 
-Configuration fields (ring register bits 5:0 at ``ring_update``):
+Configuration fields (ring register bits 6:0 at ``ring_update``):
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +230,10 @@ Configuration fields (ring register bits 5:0 at ``ring_update``):
    * - 5
      - ``clear``
      - 1 clears the sticky errors at every fetch that returns it
+   * - 6
+     - ``hold_means``
+     - 1 keeps every band mean through the frames that start with it (from
+       release 1.3, see Pixel stream)
 
 Status fields (loaded by ``ring_capture``):
 
@@ -236,7 +252,10 @@ Status fields (loaded by ``ring_capture``):
    * - 5
      - ``busy``
      - a frame is in progress (from its first beat to its last result beat)
-   * - 7:6
+   * - 6
+     - ``hold_means``
+     - ``hold_means`` in force in the core (from release 1.3, zero before)
+   * - 7
      -
      - zero
    * - 23:8
@@ -284,10 +303,10 @@ frame leaves this word in the holding register until the push after the reset
 lands. From then on the status shows ``frames`` 0 and ``exponent`` 0 until a
 frame completes.
 
-After a core reset the core uses ``size`` 14 and ``enable`` 0 until its first
-fetch completes. A ring reset returns the configuration holding register to
-``size`` 14, ``enable`` 0, ``clear`` 0, so the host writes the configuration
-after power-up and after every ring reset.
+After a core reset the core uses ``size`` 14, ``enable`` 0 and ``hold_means`` 0
+until its first fetch completes. A ring reset returns the configuration holding register to
+``size`` 14, ``enable`` 0, ``clear`` 0 and ``hold_means`` 0, so the host writes
+the configuration after power-up and after every ring reset.
 
 Transfers between the clocks
 ----------------------------
@@ -310,8 +329,10 @@ Status push. The core keeps a status snapshot register that has no reset. A
 push loads the snapshot from the live status and raises the request in the
 same ``clk`` cycle, and a push starts only while no push is open on either
 side. The core pushes after a core reset, after every frame end, and whenever
-``busy`` or a sticky error changes. When a change comes while a push is open,
-the latest state is pushed once that push has closed. The ring loads its
+``busy``, a sticky error or a field of the configuration in force changes
+(``size``, ``enable``, and from release 1.3 ``hold_means``). When a change
+comes while a push is open, the latest state is pushed once that push has
+closed. The ring loads its
 status holding register from the snapshot when it sees the request, and
 ``ring_capture`` reads that holding register, so a capture always returns one
 whole snapshot.
@@ -340,17 +361,19 @@ Resets
      - effect
    * - ``rst_n``
      - Clears the core domain: the frame in progress is lost, ``pix_tready`` and
-       ``res_tvalid`` go low, the means, sticky errors, frame count and
-       ``exponent`` clear, and the tiles' accumulators and tables clear. The
-       status snapshot keeps its value (see Status push). The ring node keeps
+       ``res_tvalid`` go low, the means, sticky errors, frame count,
+       ``exponent`` and ``hold_means`` in force clear, and the tiles'
+       accumulators and tables clear. The status snapshot keeps its value (see
+       Status push). The ring node keeps
        its registers, and an open handshake completes on the ring side. After
        release the core pushes a status snapshot and fetches the configuration
        before it opens ingest.
    * - ``ring_rst_n``
      - Clears the ring register, ``ring_sdo``, a pending update and the ring
        side of both handshakes, and returns the configuration holding register
-       to its defaults (``size`` 14, ``enable`` 0). The holding register is
-       loaded with the defaults only while the ring side sees no fetch request,
+       to its defaults (``size`` 14, ``enable`` 0, ``hold_means`` 0). The
+       holding register is loaded with the defaults only while the ring side
+       sees no fetch request,
        so a fetch never samples a changing word. A fetch whose request is still
        in the ring side's synchronizer when the defaults load brings the
        defaults, whole. The status holding register keeps its value. The core

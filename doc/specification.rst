@@ -65,6 +65,18 @@ own shift gives a mean of 8,000, so the second frame sees deviations of 0.
 Shifting by the new size instead would give 128,000, which does not even fit
 the 14-bit mean register.
 
+Held means (release 1.3). When the configuration field ``hold_means`` in force
+at a frame's ``pix_tuser`` beat is 1, the frame's mean load leaves every mean
+register as it was: the load still steps through all eight stages, but each
+stage takes its own mean back in place of its shifted sum. The frame is centred
+on the means in force, and so is the next one. The value used is the one taken
+at the ``pix_tuser`` beat, never one that a fetch brings later in the frame. As
+an example, with the band held at 8,000 as above, a host that sets
+``hold_means`` after the 2^14 frame and then sends frames of a band held at
+9,000 sees deviations of 1,000 in each of them, until it clears the field. The
+frame that starts after the clear still sees 1,000, and loads a mean of 9,000
+at its end. With ``hold_means`` 0 every result equals that of release 1.2.
+
 Accumulation
 ------------
 
