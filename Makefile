@@ -20,6 +20,7 @@ include flow/flow.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include eco/release13.mk
 
 # Reference model
 model-test:
