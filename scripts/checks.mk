@@ -159,8 +159,9 @@ STA ?= sta
 FLAT_SESSION ?= $(STA) -exit
 TIMING_ENV = env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS)
 SIGNOFF_BUILD ?= build/signoff
-# Sign-off configuration of the top whose layout the checks read
+# Sign-off configurations of the top and the tile whose layouts the checks read
 TOP_SIGNOFF_NAME ?= pca_top
+TILE_SIGNOFF_NAME ?= pca_tile
 
 # Parasitics of a level at a corner: the back end's, else those that sign-off extracted
 # $(call parasitics,BUILD,NAME,CORNER)
@@ -263,7 +264,7 @@ check-clock-latency:
 	$(call timing_session,scripts/clock_latency.tcl,$(CLOCK_BUILD)/top_fast.log,LEVEL=top CORNER=fast TILE_VIEWS=$(ROUTED_TILE_VIEWS) DEF=$(TOP_BUILD)/final.def SPEF=$(TOP_SPEF_FAST) OUT=$(CLOCK_BUILD)/top_fast.txt)
 	python3 scripts/clock_latency.py tile:slow=$(CLOCK_BUILD)/tile_slow.txt tile:fast=$(CLOCK_BUILD)/tile_fast.txt \
 	  top:slow=$(CLOCK_BUILD)/top_slow.txt top:fast=$(CLOCK_BUILD)/top_fast.txt \
-	  --signoff-report pca_tile=$(SIGNOFF_BUILD)/pca_tile/report.json \
+	  --signoff-report pca_tile=$(SIGNOFF_BUILD)/$(TILE_SIGNOFF_NAME)/report.json \
 	  --signoff-report pca_top=$(SIGNOFF_BUILD)/$(TOP_SIGNOFF_NAME)/report.json --out $(CHECKS_BUILD)/clock_latency.rst
 
 # Bad input: arrivals of a top whose SRAM clock pins hang on the registers' branch
@@ -307,7 +308,7 @@ selftest-tile-port-budget:
 INTEGRATION_BUILD = $(CHECKS_BUILD)/integration
 INTEGRATION_INPUTS = $(TOP_BUILD)/final/pca_top.lef $(TOP_BUILD)/final.def $(TOP_FINAL_NETLIST) \
   $(TILE_FINAL_NETLIST) $(ROUTED_TILE_VIEWS)/pca_tile.lef $(SIGNOFF_BUILD)/$(TOP_SIGNOFF_NAME)/report.json \
-  $(SIGNOFF_BUILD)/pca_tile/report.json $(foreach corner,slow typ fast, \
+  $(SIGNOFF_BUILD)/$(TILE_SIGNOFF_NAME)/report.json $(foreach corner,slow typ fast, \
   $(TOP_BUILD)/final/pca_top_$(corner).lib $(ROUTED_TILE_VIEWS)/pca_tile_$(corner).lib)
 
 .PHONY: integration-tables
@@ -319,5 +320,5 @@ integration-tables:
 	  $(addprefix --lef ,$(CELL_LEFS)) --json $(INTEGRATION_BUILD)/chains.json
 	python3 scripts/integration_tables.py --top-views $(TOP_BUILD)/final --tile-views $(ROUTED_TILE_VIEWS) \
 	  --top-def $(TOP_BUILD)/final.def --chains $(INTEGRATION_BUILD)/chains.json \
-	  --top-report $(SIGNOFF_BUILD)/$(TOP_SIGNOFF_NAME)/report.json --tile-report $(SIGNOFF_BUILD)/pca_tile/report.json \
+	  --top-report $(SIGNOFF_BUILD)/$(TOP_SIGNOFF_NAME)/report.json --tile-report $(SIGNOFF_BUILD)/$(TILE_SIGNOFF_NAME)/report.json \
 	  --out doc/generated
