@@ -170,3 +170,18 @@ spare-inventory:
 	python3 scripts/spare_inventory.py --tile $(SPARE_TILE_BUILD)/spare_inventory.tsv \
 	  --top $(SPARE_TOP_BUILD)/spare_inventory.tsv --metal $(METAL_TOP_BUILD)/metal_eco.rpt \
 	  --out doc/generated/spare_inventory.rst
+
+# The kit's extra rules, which sign-off leaves out at the top's size, once on the
+# release 1.3 top's GDS in a run of their own, on one core as the deck runs them; the
+# table and pin checks of the main deck come with it, without front- and back-end rules
+KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DRC_EXTRA_BUILD = $(METAL_TOP_BUILD)/drc_extra
+
+.PHONY: drc-extra
+
+drc-extra:
+	rm -rf $(DRC_EXTRA_BUILD) && mkdir -p $(DRC_EXTRA_BUILD)
+	cd $(DRC_EXTRA_BUILD) && /usr/bin/time -f "wall %e s" python3 $(KIT_DRC) --path=$(abspath $(METAL_TOP_BUILD))/final.gds \
+	  --topcell=pca_top --run_dir=. --mp=1 --no_feol --no_beol --no_density > run.log 2>&1; \
+	  status=$$?; tail -3 run.log; exit $$status
+	python3 scripts/drc_markers.py $(DRC_EXTRA_BUILD)/*.lyrdb > $(DRC_EXTRA_BUILD)/markers.txt && cat $(DRC_EXTRA_BUILD)/markers.txt

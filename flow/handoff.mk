@@ -1,6 +1,7 @@
 # Views of both levels for chip integration, their read-back in a fresh timing session,
 # and the manifest. Included by the Makefile after flow/backend.mk, whose stages and
-# variables it uses, and before eco/eco.mk, whose ECO_TOP_BUILD and eco-finish it uses.
+# variables it uses, and before eco/eco.mk and eco/release13.mk, whose builds and
+# finishing stages it uses.
 HANDOFF ?= build/handoff
 HANDOFF_CHECK ?= build/handoff-check
 HANDOFF_LEVELS = tile top
@@ -17,13 +18,24 @@ READBACK_SESSION = $(STA) -no_splash -threads $(THREADS) -exit
 READBACK_TOLERANCE = 0.035
 READBACK_ENV = env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) TOLERANCE=$(READBACK_TOLERANCE)
 
-# Source of each level's views. The tile is that of release 1.1 in both releases. The top
-# is release 1.2 from the ECO's database unless HANDOFF_TOP=release11 asks for the frozen
-# flow's top. The manifest names each source and checks the copied views against it.
-HANDOFF_TOP ?= release12
+# Source of each level's views. Release 1.3 (the default) takes the top from the
+# metal-only ECO's database and the tile from the spare tile's. HANDOFF_TOP=release12
+# takes the top from the release 1.2 ECO's database and HANDOFF_TOP=release11 the frozen
+# flow's top, both with the tile of release 1.1. The manifest names each source and
+# checks the copied views against it.
+HANDOFF_TOP ?= release13
+ifeq ($(HANDOFF_TOP),release13)
+HANDOFF_TILE_BUILD = $(SPARE_TILE_BUILD)
+HANDOFF_TILE_STAGE = spare-tile-finish
+HANDOFF_TILE_SOURCE = release 1.3 tile, the spare base on the routed tile of release 1.1
+HANDOFF_TOP_BUILD = $(METAL_TOP_BUILD)
+HANDOFF_TOP_STAGE = metal-finish
+HANDOFF_TOP_SOURCE = release 1.3, the metal-only ECO on the spare base of the release 1.2 top
+else
 HANDOFF_TILE_BUILD = $(TILE_BUILD)
 HANDOFF_TILE_STAGE = finish-tile
 HANDOFF_TILE_SOURCE = release 1.1 tile
+endif
 ifeq ($(HANDOFF_TOP),release12)
 HANDOFF_TOP_BUILD = $(ECO_TOP_BUILD)
 HANDOFF_TOP_STAGE = eco-finish
@@ -32,9 +44,12 @@ else ifeq ($(HANDOFF_TOP),release11)
 HANDOFF_TOP_BUILD = $(TOP_BUILD)
 HANDOFF_TOP_STAGE = finish-top
 HANDOFF_TOP_SOURCE = release 1.1 top
-else
-$(error HANDOFF_TOP is release12 or release11, not $(HANDOFF_TOP))
+else ifneq ($(HANDOFF_TOP),release13)
+$(error HANDOFF_TOP is release13, release12 or release11, not $(HANDOFF_TOP))
 endif
+# The top's sessions read the views of the tile that is handed off with it
+HANDOFF_TILE_VIEWS = $(HANDOFF_TILE_BUILD)/final
+HANDOFF_ENV = $(BACKEND_ENV) TILE_VIEWS=$(HANDOFF_TILE_VIEWS)
 HANDOFF_SOURCES = --source tile $(HANDOFF_TILE_BUILD) "$(HANDOFF_TILE_SOURCE)" \
   --source top $(HANDOFF_TOP_BUILD) "$(HANDOFF_TOP_SOURCE)"
 
@@ -85,7 +100,7 @@ handoff_lib = $(STAGE) handoff-lib-$(1) --stamp $(HANDOFF_CHECK)/lib_$(1).stamp 
 	  --outputs $(call handoff_lib_files,$(1)) -- \
 	  sh -c 'mkdir -p $(HANDOFF) && \
 	    for mode in $(HANDOFF_LIB_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	      $(BACKEND_ENV) LEVEL=$(1) OUT=$(2) CORNER=$$corner MODE=$$mode \
+	      $(HANDOFF_ENV) LEVEL=$(1) OUT=$(2) CORNER=$$corner MODE=$$mode \
 	        LIB_OUT=$(HANDOFF)/pca_$(1)_$${mode}_$$corner.lib $(3) $(FLOW_DIR)/handoff_lib.tcl || exit 1; \
 	    done; done'
 
@@ -93,7 +108,7 @@ handoff-lib-tile: $(HANDOFF_TILE_STAGE)
 	$(call handoff_lib,tile,$(HANDOFF_TILE_BUILD),$(PNR),$(TILE_SDC))
 
 handoff-lib-top: $(HANDOFF_TOP_STAGE)
-	$(call handoff_lib,top,$(HANDOFF_TOP_BUILD),$(PNR_TOP),$(TOP_SDC),$(TILE_HANDOFF)/pca_tile_*.lib)
+	$(call handoff_lib,top,$(HANDOFF_TOP_BUILD),$(PNR_TOP),$(TOP_SDC),$(HANDOFF_TILE_VIEWS)/pca_tile_*.lib)
 
 # Stand-alone constraints, one file a level, mode and corner, each timed once more on
 # the final database for the read-back to compare with
@@ -112,9 +127,9 @@ handoff_sdc = $(STAGE) handoff-sdc-$(1) --stamp $(HANDOFF_CHECK)/sdc_$(1).stamp 
 	  sh -c 'mkdir -p $(HANDOFF) $(HANDOFF_CHECK) && \
 	    for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	      name=pca_$(1)_$${mode}_$$corner; \
-	      $(BACKEND_ENV) LEVEL=$(1) OUT=$(2) CORNER=$$corner MODE=$$mode SDC_OUT=$(HANDOFF)/$$name.sdc \
+	      $(HANDOFF_ENV) LEVEL=$(1) OUT=$(2) CORNER=$$corner MODE=$$mode SDC_OUT=$(HANDOFF)/$$name.sdc \
 	        FIGURES_OUT=$(HANDOFF_CHECK)/$$name.level $(3) $(FLOW_DIR)/handoff_sdc.tcl || exit 1; \
-	      $(BACKEND_ENV) LEVEL=$(1) OUT=$(2) CORNER=$$corner SDC=$(HANDOFF)/$$name.sdc \
+	      $(HANDOFF_ENV) LEVEL=$(1) OUT=$(2) CORNER=$$corner SDC=$(HANDOFF)/$$name.sdc \
 	        FIGURES_OUT=$(HANDOFF_CHECK)/$$name.flow $(3) $(FLOW_DIR)/handoff_figures.tcl || exit 1; \
 	    done; done'
 

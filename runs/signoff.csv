@@ -15,6 +15,22 @@ pca_tile,setup_slack_ns,0.207133
 pca_tile,synth_cells,15891
 pca_tile,timed_endpoints,14118
 pca_tile,wire_length_um,1.00778e+06
+pca_tile_spare,bench_angle_latency,21
+pca_tile_spare,bench_frame_cycles,699112
+pca_tile_spare,bench_pixel_cycles,36
+pca_tile_spare,bench_rotate_latency,7
+pca_tile_spare,cell_area_um2,334009
+pca_tile_spare,core_area_um2,526243
+pca_tile_spare,die_area_um2,535834
+pca_tile_spare,excepted_endpoints,0
+pca_tile_spare,exceptions,2
+pca_tile_spare,hold_slack_ns,0.086028
+pca_tile_spare,period_ns,7.5
+pca_tile_spare,power_mw,17.525
+pca_tile_spare,setup_slack_ns,0.21005
+pca_tile_spare,synth_cells,15891
+pca_tile_spare,timed_endpoints,14118
+pca_tile_spare,wire_length_um,1.01318e+06
 pca_top,bench_angle_latency,21
 pca_top,bench_frame_cycles,699112
 pca_top,bench_pixel_cycles,36
