@@ -185,3 +185,10 @@ drc-extra:
 	  --topcell=pca_top --run_dir=. --mp=1 --no_feol --no_beol --no_density > run.log 2>&1; \
 	  status=$$?; tail -3 run.log; exit $$status
 	python3 scripts/drc_markers.py $(DRC_EXTRA_BUILD)/*.lyrdb > $(DRC_EXTRA_BUILD)/markers.txt && cat $(DRC_EXTRA_BUILD)/markers.txt
+
+# Tables of the integration notes from the release 1.3 views and sign-off, as handed off
+.PHONY: integration-tables-metal
+
+integration-tables-metal:
+	$(MAKE) integration-tables $(SPARE_TILE_CHECKS) TOP_BUILD=$(METAL_TOP_BUILD) \
+	  CHECKS_BUILD=$(METAL_CHECKS_BUILD) TOP_SIGNOFF_NAME=pca_top_metal

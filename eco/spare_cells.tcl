@@ -267,6 +267,7 @@ global_route -start_incremental
 
 # Each cluster's leaf hangs from the parent of the nearest register leaf of its clock
 # whose parent has a load to spare
+set long_leaf [expr {400 * $dbu}]
 set leaves [dict create clk [register_leaves clk]]
 if {$ring_clusters > 0} {
   dict set leaves ring_clk [register_leaves ring_clk]
@@ -290,10 +291,17 @@ foreach {cluster clock place} $sites {
     error "spare: no register leaf of $clock has a parent with a load to spare"
   }
   # The leaf buffer stands beside its sibling, so that the parent's wire and the
-  # latency of the sibling leaves barely change
+  # latency of the sibling leaves barely change. It is the sibling's cell, but at
+  # least a buf_8 where the leaf's own wire is long: a buf_4 over 840 um gave the
+  # top's clock pins 213 ps of slew at the typical corner, against 150.
   set sibling [[driver $best] getInst]
   set parent [pin_net $sibling A]
-  set leaf_buffer [add_cell [[$sibling getMaster] getName] ${prefix}_clk [location $sibling]]
+  set leaf_master [[$sibling getMaster] getName]
+  regexp {_(\d+)$} $leaf_master -> drive
+  if {$best_far > $long_leaf && $drive < 8} {
+    set leaf_master sg13g2_buf_8
+  }
+  set leaf_buffer [add_cell $leaf_master ${prefix}_clk [location $sibling]]
   join_pin $leaf_buffer A $parent
   set leaf [add_net ${prefix}_leaf]
   join_pin $leaf_buffer X $leaf
