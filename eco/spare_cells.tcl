@@ -290,21 +290,31 @@ foreach {cluster clock place} $sites {
   if {$best eq ""} {
     error "spare: no register leaf of $clock has a parent with a load to spare"
   }
-  # The leaf buffer stands beside its sibling, so that the parent's wire and the
-  # latency of the sibling leaves barely change. It is the sibling's cell, but at
-  # least a buf_8 where the leaf's own wire is long: a buf_4 over 840 um gave the
-  # top's clock pins 213 ps of slew at the typical corner, against 150.
+  # The leaf buffer stands beside its sibling and is the sibling's cell, so that the
+  # parent's wire and the latency of the sibling leaves barely change. Where the
+  # cluster lies more than 400 um away, a buf_8 relay half way drives the leaf: a
+  # buf_4 and a buf_8 over 837 um gave the top's clock pins 213 and 166 ps of slew at
+  # the typical corner, against 150, and a leaf buffer half way lengthened its
+  # parent's wire and took 0.07 ns of hold from the sibling leaves.
   set sibling [[driver $best] getInst]
   set parent [pin_net $sibling A]
-  set leaf_master [[$sibling getMaster] getName]
-  regexp {_(\d+)$} $leaf_master -> drive
-  if {$best_far > $long_leaf && $drive < 8} {
-    set leaf_master sg13g2_buf_8
-  }
-  set leaf_buffer [add_cell $leaf_master ${prefix}_clk [location $sibling]]
+  set leaf_buffer [add_cell [[$sibling getMaster] getName] ${prefix}_clk [location $sibling]]
   join_pin $leaf_buffer A $parent
   set leaf [add_net ${prefix}_leaf]
-  join_pin $leaf_buffer X $leaf
+  set clock_cells [list $leaf_buffer]
+  if {$best_far > $long_leaf} {
+    lassign [location $sibling] sibling_x sibling_y
+    lassign $place site_x site_y
+    set relay [add_cell sg13g2_buf_8 ${prefix}_clk_relay \
+      [list [expr {($sibling_x + $site_x) / 2}] [expr {($sibling_y + $site_y) / 2}]]]
+    set trunk [add_net ${prefix}_trunk]
+    join_pin $leaf_buffer X $trunk
+    join_pin $relay A $trunk
+    join_pin $relay X $leaf
+    lappend clock_cells $relay
+  } else {
+    join_pin $leaf_buffer X $leaf
+  }
 
   # Cells, every input tied: resets inactive, the rest low
   set low_pins {}
@@ -339,7 +349,7 @@ foreach {cluster clock place} $sites {
       }
     }
   }
-  lappend inventory [list $cluster $clock $place [$best getName] [$parent getName] $leaf_buffer $cells]
+  lappend inventory [list $cluster $clock $place [$best getName] [$parent getName] $clock_cells $cells]
 }
 global_connect
 
@@ -384,10 +394,10 @@ write_def $out/spare.def
 set report [open $out/spare_inventory.tsv w]
 puts $report "# cluster\tclock\tx_um\ty_um\tsibling_leaf\tparent\tcells"
 foreach entry $inventory {
-  lassign $entry cluster clock place sibling parent leaf_buffer cells
+  lassign $entry cluster clock place sibling parent clock_cells cells
   lassign $place x y
-  puts $report "cluster\t$cluster\t$clock\t[expr {$x / double($dbu)}]\t[expr {$y / double($dbu)}]\t$sibling\t$parent\t[expr {[llength $cells] + 1}]"
-  foreach cell [concat [list $leaf_buffer] $cells] {
+  puts $report "cluster\t$cluster\t$clock\t[expr {$x / double($dbu)}]\t[expr {$y / double($dbu)}]\t$sibling\t$parent\t[expr {[llength $cells] + [llength $clock_cells]}]"
+  foreach cell [concat $clock_cells $cells] {
     lassign [location $cell] cell_x cell_y
     puts $report "cell\t[$cell getName]\t[[$cell getMaster] getName]\t[expr {$cell_x / double($dbu)}]\t[expr {$cell_y / double($dbu)}]"
   }

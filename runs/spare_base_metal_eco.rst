@@ -1,0 +1,255 @@
+Release 1.3: spare base and the hold_means field as a metal-only ECO
+====================================================================
+
+Release 1.3 puts spare cells into the base layers of the tile and the top, each as a
+cell-add stage on its released database, and then makes the ``hold_means`` change
+on the spare top with metal and via changes only. The starts are the routed tile of
+release 1.1 (``build/flow/tile/final.odb``) and the routed top of the release 1.2 ECO
+(``build/flow/top_eco/final.odb``). ``make spare`` runs ``eco/spare_cells.tcl`` on
+both and writes their views again, and ``make metal-finish`` runs
+``eco/hold_means.tcl`` on the spare top. All figures here come from the build of
+commits 90728c6 to 70a9817 (one build folder, the layouts at 4 threads), unless a
+line names another run.
+
+Spare stage
+-----------
+
+The stage reads the free space from the fill cells in 40 um bins, leaving out the
+placement regions in front of the SRAMs. Rows stop 10 um short of every macro, so
+the keep-outs hold no fill, and the channels between tiles hold no rows at all.
+At the top the regions are cut by the tiles' band: the centre column, the south
+and north spines, and the strips beyond the outer tiles. Each region with logic
+takes one cluster first and the rest by its share of the logic cells, and inside
+a region the clusters split its logic into equal shares along its long side. The
+three ``ring_clk`` clusters take the free bins nearest the ring node's logic.
+
+.. list-table:: Clusters
+   :header-rows: 1
+
+   * - level
+     - region
+     - logic cells
+     - clusters
+   * - tile
+     - core
+     - 18,265
+     - 11
+   * - top
+     - centre column
+     - 9,904
+     - 7
+   * - top
+     - south spine
+     - 22,242
+     - 14
+   * - top
+     - north spine
+     - 14,970
+     - 9
+   * - top
+     - west and east strips
+     - 42 and 37
+     - 1 and 1
+   * - top
+     - beside the ring node (``ring_clk``)
+     -
+     - 3
+
+A cluster's cells are created at its site, and with every start cell locked the
+detailed placer puts them into the nearest free sites. The stage stops if a start
+cell moved, if a spare stands more than 90 um from its site or within a macro's
+keep-out. The cells are set untouchable for later repairs. Each cluster's leaf
+buffer is the same cell as the nearest ungated register leaf of its clock whose
+parent has a load to spare, and stands beside that leaf under the same parent.
+Only the new nets and the parents' nets are routed, and the fill is put back.
+
+These changed on the way:
+
+- The tile has 29 ungated register leaves under five parents, with 4, 2, 2, 2 and 1
+  loads to spare. The first run asked for 12 clusters and stopped at the twelfth
+  ("no register leaf of clk has a parent with a load to spare"), so the tile takes 11.
+  Hanging a cluster from a gated leaf's parent or from a higher level of the tree is
+  what the plan rules out.
+- With each leaf buffer placed among its flip-flops, the parents' wires grew by up
+  to 400 um. The tile's worst hold at the slow corner fell from +0.30 to +0.14 ns
+  and at the fast corner from +0.09 to +0.05 ns in the layout tool's summary. With
+  the leaf buffer beside its sibling, only the leaf's own wire is long, and the
+  figures were +0.25 and +0.08 ns.
+- A leaf net named like its buffer (``spare_core0_clk``) stopped the netlist reader
+  of sign-off, since Verilog cannot hold a wire and a cell of one name. The leaf
+  nets are ``spare_<cluster>_leaf``.
+- The first whole sign-off of the spare top failed clocks on the two flip-flops of
+  cluster ``south11``: 212.8 ps of slew at the typical corner, against 150. Its
+  leaf buffer, a ``buf_4`` like its sibling, drove 837 um of wire. A ``buf_8`` in
+  its place still gave 165.8 ps (``--only clocks``). A leaf buffer half way to the
+  cluster lengthened the parents' wires, and the layout tool's worst hold fell from
+  +0.10 to +0.03 ns at the top and from +0.08 to +0.07 ns in the tile, at the fast
+  corner. Where a cluster lies more than 400 um from its sibling, the leaf buffer
+  now stays beside the sibling and a ``buf_8`` relay half way drives the leaf
+  (``spare_<cluster>_clk_relay``): six clusters at the top and three in the tile,
+  whose spare flip-flops see one buffer more of clock latency.
+- The first top run gave the strips no cluster (their share of 79 cells rounds to
+  zero), and the second put their clusters in bins whose centres lay outside the
+  strips. A bin's centre must now lie inside its region.
+
+.. list-table:: Spare stage, layout tool's summary on the extracted wires
+   :header-rows: 1
+
+   * - level
+     - cells added
+     - nets rerouted
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - tile, release 1.1
+     -
+     -
+     - +0.21
+     - +0.30
+     - +0.64
+     - +0.09
+   * - tile, spare
+     - 267
+     - 85
+     - +0.18
+     - +0.26
+     - +0.64
+     - +0.08
+   * - top, release 1.2
+     -
+     -
+     - +0.16
+     - +0.21
+     - +2.79
+     - +0.09
+   * - top, spare
+     - 846
+     - 283
+     - +0.17
+     - +0.21
+     - +2.65
+     - +0.10
+
+Trials
+------
+
+Before the whole runs, a copy of each level with three clusters (the top's with one
+on ``ring_clk``) went through the logic, timing, gate-level simulation, power and LVS
+checks of sign-off (``--only logic,timing,gatesim,power,lvs,constrained,clocks``):
+
+- Tile, three clusters: every check passed with no entry. Structure takes the tied,
+  open spares without an [[allow]], equivalence and the RTL match take the spare
+  flip-flops, whose outputs reach nothing, as no register of the design, crossings
+  sees nothing new, constrained and clocks take the clocked spare flip-flops, and
+  gate-level simulation, power and LVS pass. [frozen] needs ``spare_*`` under except
+  in its clock tree (9 changes for three clusters: three leaf buffers as new sinks of
+  their parents and six flip-flops).
+- Top, three clusters: structure, crossings, equiv, rtl, frozen, slack, corners,
+  electrical, constrained, clocks, exceptions, sdc and gatesim passed with no entry.
+  Power and LVS stopped because the spare tile's run (``[[macro]] report``) was not
+  written yet; both passed in the whole run.
+- Metal-only ECO: the first run of the whole ECO on the spare top went through the
+  logic group. Crossings took both new crossings (``snapshot[46]`` to
+  ``status_hold[46]``, ``config_hold[6]`` to ``fetched[6]``) under the entry
+  ``qualified/u_ring.config_hold``, by the output nets that the ECO named after the
+  registers, while the instances keep their ``spare_*`` names. Equivalence with the
+  patched synthesis and the RTL match passed on the same names, and [frozen] kept
+  ports, pins, pin order, outline, base layers and clock tree. One figure was wrong:
+  ``cells_removed`` read 2. The ECO had taken every load off two tie cells of
+  cluster ``north2`` and removed their nets, and a cell with no connection drops out
+  of the netlist. Those ties now keep a net of their own with no load, which the
+  router leaves alone, and ``cells_removed`` reads 0.
+
+Metal-only ECO
+--------------
+
+The patched RTL adds seven registers. For each new register and gate the script takes
+the nearest free spare of the kind, a flip-flop only from a cluster on its own clock,
+cuts the spare's ties and connects it. Signals come by query from the registers that
+each new one is built like:
+
+- ``pending_config[6]`` and ``status_hold[46]`` load like bit 5 and bit 40, through
+  the spare's multiplexer on the enable found behind the ``a22oi`` of those bits.
+- ``config_hold[6]`` has three sources. Bit 5's next state is
+  ``H & Q | U & ring_q | P & pending``, built from a ``nand2`` of a ``nand2`` and an
+  ``a22oi``, and the script takes ``H``, ``U`` and ``P`` from there. Bit 6 is an
+  ``and2``, an ``a21oi`` and two ``nand2``.
+- ``fetched[6]`` loads like bit 5, ``hold_means`` at every apply like ``enable``,
+  ``snapshot[46]`` on ``u_config.push_start`` and ``frame_hold_means`` at the frame
+  start like ``frame_size[0]``. The last two of these reset with the core.
+- Ring register bit 6 captured 0 before, so an ``a21oi`` and an inverter add
+  ``ring_capture & status_hold[46]`` to its old next state.
+- The push start becomes ``push_start | (hold_means ^ snapshot[46]) & out_of_reset &
+  !push_req & !push_release & !push_ack_sync``: an ``xor2``, two ``nor2``, two
+  inverters, an ``and2`` and an ``a21oi``. The old start moves to a net of its own
+  and the new one keeps the name ``u_config.push_start`` and every load.
+- The mean select. ``mean_loading`` and its complement reach the means' inputs
+  through 13 gate pins whose cones end only there, and also the rotation's clock
+  gate, the load's step count and the scan path. Those 13 pins (2 true, 11
+  complemented) take ``mean_loading & !frame_hold_means`` and its complement from an
+  inverter, a ``nand2`` and an inverter, the 11 through two spare ``buf_4``.
+- A full net is met in its buffer tree, at the nearest net of the same sense with a
+  load to spare (reset trees have inverter pairs).
+- Each used flip-flop follows, in the chain of its clock, the nearest flip-flop whose
+  output feeds the next one's scan input.
+
+.. list-table:: Spares used
+   :header-rows: 1
+
+   * - cell
+     - used
+     - for
+   * - ``sdfrbpq_1``
+     - 7
+     - three ``ring_clk`` registers from clusters ``ring0`` to ``ring2``, four ``clk``
+       registers from ``north1``, ``north2`` and ``centre0``
+   * - ``mux2_1``
+     - 6
+     - the load multiplexers but ``config_hold[6]``'s
+   * - ``inv_1``
+     - 5
+     - capture, push, mean select
+   * - ``a21oi_1``
+     - 3
+     - ``config_hold[6]``, capture, push
+   * - ``nand2_1``
+     - 3
+     - ``config_hold[6]``, mean select
+   * - ``and2_1``, ``nor2_1``, ``buf_4``, ``xor2_1``
+     - 2, 2, 2, 1
+     - ``config_hold[6]`` and push, push, mean select, push
+
+31 spares are used, 95 nets rerouted, and two tie nets keep no load. No cell is
+added, moved, resized or removed, and no fill is touched, so the masks that change
+are the routing layers and their vias, Metal1 to TopMetal1 with Via1 to TopVia1;
+Activ, GatPoly, the implants and Cont are unchanged ([frozen] base_layers). The
+script and the finishing stage take about 25 s and a minute at 4 threads. Scan
+chains 1 and 2 grow by one flip-flop, chain 3 by two and chain 8 by three.
+
+Worst paths into the ECO's endpoints (``make metal-paths``, layout tool with its own
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - setup, slow (ns)
+     - hold, fast (ns)
+   * - the seven new registers
+     - +6.31
+     - +0.30
+   * - ring register bit 6 and its neighbours
+     - +17.59
+     - +0.27
+   * - the means' inputs (56)
+     - +1.34
+     - +0.29
+   * - push logic and snapshot (48)
+     - +2.10
+     - +0.25
+   * - scan inputs of the used flip-flops and their successors
+     - +5.96
+     - +0.20
+
+.. image:: ../doc/images/pca_top_metal_spares.png
