@@ -19,15 +19,15 @@ pca_tile_spare,bench_angle_latency,21
 pca_tile_spare,bench_frame_cycles,699112
 pca_tile_spare,bench_pixel_cycles,36
 pca_tile_spare,bench_rotate_latency,7
-pca_tile_spare,cell_area_um2,334009
+pca_tile_spare,cell_area_um2,334080
 pca_tile_spare,core_area_um2,526243
 pca_tile_spare,die_area_um2,535834
 pca_tile_spare,excepted_endpoints,0
 pca_tile_spare,exceptions,2
-pca_tile_spare,hold_slack_ns,0.086028
+pca_tile_spare,hold_slack_ns,0.08611
 pca_tile_spare,period_ns,7.5
-pca_tile_spare,power_mw,17.525
-pca_tile_spare,setup_slack_ns,0.21005
+pca_tile_spare,power_mw,17.5572
+pca_tile_spare,setup_slack_ns,0.20987
 pca_tile_spare,synth_cells,15891
 pca_tile_spare,timed_endpoints,14118
 pca_tile_spare,wire_length_um,1.01318e+06
@@ -67,3 +67,21 @@ pca_top_eco,setup_slack_ns,0.147457
 pca_top_eco,synth_cells,35366
 pca_top_eco,timed_endpoints,43198
 pca_top_eco,wire_length_um,7.94581e+06
+pca_top_spare,bench_angle_latency,21
+pca_top_spare,bench_frame_cycles,699112
+pca_top_spare,bench_pixel_cycles,36
+pca_top_spare,bench_rotate_latency,7
+pca_top_spare,cell_area_um2,895566
+pca_top_spare,core_area_um2,7.76888e+06
+pca_top_spare,die_area_um2,7.86702e+06
+pca_top_spare,die_aspect,4.00017
+pca_top_spare,excepted_endpoints,11475
+pca_top_spare,exceptions,14
+pca_top_spare,hold_slack_ns,0.066583
+pca_top_spare,max_delays_ns,17.5
+pca_top_spare,period_ns,7.5
+pca_top_spare,power_mw,121.539
+pca_top_spare,setup_slack_ns,0.160519
+pca_top_spare,synth_cells,35366
+pca_top_spare,timed_endpoints,43198
+pca_top_spare,wire_length_um,7.96026e+06
