@@ -91,10 +91,11 @@ proc gate {master name near inputs {output_name ""}} {
 }
 
 # A net that carries the signal of net and can take count more loads: net itself, or
-# the nearest net of the same sense with room in the buffer tree that net belongs to, or a spare buffer on
+# the nearest net of the same sense with room in the buffer tree that net belongs to,
+# never a port's own net, which takes no logic without a buffer, or a spare buffer on
 # a net of that tree with one load to spare
 proc room {net count near} {
-  if {[load_count $net] + $count <= $::max_fanout} {
+  if {[load_count $net] + $count <= $::max_fanout && [llength [$net getBTerms]] == 0} {
     return $net
   }
   set root $net
@@ -124,7 +125,7 @@ proc room {net count near} {
   foreach need [list $count 1] {
     set best ""
     foreach candidate $tree {
-      if {[load_count $candidate] + $need > $::max_fanout} {
+      if {[load_count $candidate] + $need > $::max_fanout || [llength [$candidate getBTerms]] > 0} {
         continue
       }
       set source [driver $candidate]

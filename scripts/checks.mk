@@ -194,7 +194,7 @@ pipeline_slack = mkdir -p $(1) && \
   python3 scripts/pipeline_slack.py --top $(1)/top.txt --tile $(1)/tile.txt --out $(1)/pipeline_slack.rst
 
 check-pipeline-slack:
-	$(call require,$(TILE_BUILD)/place.def $(or $(TOP_ROUTED),$(TOP_BUILD)/place.def),make place-top)
+	$(call require,$(or $(TILE_ROUTED),$(TILE_BUILD)/place.def) $(or $(TOP_ROUTED),$(TOP_BUILD)/place.def),make place-top)
 	$(if $(TOP_ROUTED),,$(call require,$(TILE_VIEWS)/pca_tile_slow.lib,make views-tile))
 	$(if $(TILE_ROUTED),$(call require,$(TILE_SPEF_SLOW),the routed tile has no parasitics yet))
 	$(if $(TOP_ROUTED),$(call require,$(TOP_SPEF_SLOW) $(ROUTED_TILE_VIEWS)/pca_tile_slow.lib,the routed top has no parasitics or tile views yet))
