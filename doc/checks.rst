@@ -235,7 +235,10 @@ top's own registers, with the least slack and its pin. Each pin is timed from
 the input delay on its own clock. The check fails when a group is missing, a
 line of the summary is not understood, a pin has no path from its own clock, a
 scan enable (``SCE``) has no timed path from ``scan_en``, or a window slack is
-negative.
+negative. From release 1.3 the spare flip-flops that no change has used are off
+the chains with their scan enable on a ``tielo``. Such an enable, on an instance
+named ``spare_*``, is counted apart and named in the report's header instead of
+failing the check.
 
 Parasitics are taken from the back end (``final_slow.spef``, ``final_fast.spef``
 in each level's build folder), or else from the sign-off command's extraction

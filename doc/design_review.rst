@@ -6,8 +6,9 @@ and who were given only the requirements and the plan. Each finding below
 comes with the case that fails, and the plan was changed before the RTL was
 written. A second reading of the plan against the requirements gave the cases
 S1 to S5, and the review of the grown outline gave F1 to F5 (see below). The
-release 1.2 change gave E1 to E5 (see "Release 1.2 change"). The last
-column names the test or run that covers each finding.
+release 1.2 change gave E1 to E5 (see "Release 1.2 change") and the release
+1.3 change M1 to M7 (see "Release 1.3 change"). The last column names the test
+or run that covers each finding.
 Bench runs are those of :doc:`verification`.
 
 .. list-table::
@@ -424,3 +425,86 @@ findings.
        that an open push brings.
      - the patched bench's frames run (ring reset after a frame's last beat,
        exponent 21) and workload run (ring reset alone, held word)
+
+Release 1.3 change
+------------------
+
+The release 1.3 change (spare cells in the base layers of both levels, and the
+``hold_means`` field as a metal-only ECO on that base) was reviewed by reading
+the plan's release 1.3 section against the requirements, the configuration,
+ring, ingest and frame RTL, the interface, clocking and floorplan documents,
+and the release 1.2 ECO. It gave seven findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - serious
+     - A fetch that began while the core was waiting is not stopped by the frame
+       start, so it can complete and apply a new ``hold_means`` 15 to 20 cycles
+       after the ``pix_tuser`` beat. Using the value in force at the mean load,
+       the frame keeps or loads its means depending on the clocks' phase.
+     - Ingest takes ``hold_means`` at ``frame_start`` into a register beside
+       ``frame_size``, and the mean load uses that copy.
+     - the patched bench's ``hold_means`` run (frames 2 and 3: a fetch brings
+       1, then 0, about 10 cycles after the frame's beat, and the status shows
+       it before the frame ends); the planted fault ``frame_copy_bypassed``
+       fails that run (529 of 529 beats of frame 3 differ)
+   * - M2
+     - serious
+     - Spare flip-flops with tied clock pins are unclocked registers, which the
+       constrained check refuses, and clocking them later adds sinks that a kept
+       clock tree refuses.
+     - Spare flip-flops are clocked in the base, each cluster by its own leaf
+       buffer under the parent of the nearest ungated register leaf with a load
+       to spare, on its region's clock. The spares are under except in the
+       [frozen] clock tree of both spare configurations.
+     - sign-off of ``pca_tile_spare`` and ``pca_top_spare`` (constrained,
+       clocks, [frozen] clock tree with ``spare_*`` under except); the metal
+       ECO's [frozen] clock tree kept with no exception
+   * - M3
+     - serious
+     - The channels between tiles have no rows and a hard blockage, so clusters
+       planned there cannot be placed.
+     - No cluster in the channels, and none within the 10 um macro keep-out.
+     - the spare stage, which places clusters only where the fill shows free
+       sites and stops on a spare cell within a keep-out; sign-off placement of
+       both spare levels
+   * - M4
+     - serious
+     - CI already takes 19.3 of its 20 minutes, and another patched bench with
+       coverage and mutants pushes it past.
+     - CI runs lock, design, bench, coverage and mutants once, on the release
+       1.3 copy. The benches of releases 1.1 and 1.2 run in ``make signoff``.
+     - ``make ci`` (``bench-release13``); ``make bench-earlier`` in ``make
+       signoff``
+   * - M5
+     - minor
+     - 15 logic cells tie 36 inputs, and the flip-flops 8 more, so a cluster
+       needs six tie cells at eight loads each.
+     - A cluster is 24 cells: 18 spares and 6 ties (5 low, 1 high).
+     - the spare stage's inventory (``doc/generated/spare_inventory.rst``)
+   * - M6
+     - minor
+     - Spread in proportion to logic, the ring's region gets too few
+       ``ring_clk`` flip-flops for the three ring registers of the change, and
+       ``ring_clk`` reaches only the ring node.
+     - At least three clusters beside the ring node, clocked on ``ring_clk``.
+     - the spare stage (clusters ``ring0`` to ``ring2``); the metal ECO, which
+       takes its three ``ring_clk`` registers from them
+   * - M7
+     - minor
+     - A used spare keeps its ``spare_*`` name, while the crossing entries name
+       ``u_ring.config_hold`` and ``u_config.snapshot``.
+     - The ECO names each used flip-flop's output net after the synthesized
+       register. A trial showed that crossings, equivalence and the RTL match
+       all take the register by that net.
+     - the metal ECO's logic trial and sign-off (crossings reads the two new
+       crossings as ``qualified/u_ring.config_hold``; equiv and rtl pass)
+

@@ -1,6 +1,38 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 puts spare cells into the base layers of the tile and the top and
+then adds the configuration field ``hold_means`` with metal and via changes
+only, using those spares. The base (the spare tile and the spare top) is signed
+off on its own, as the database that would go to mask first. The RTL and every
+script of releases 1.1 and 1.2 stay as they are, so ``make`` still rebuilds
+both. The RTL, model and testbench changes are patches in ``eco/`` on top of
+those of release 1.2, applied to a copy.
+
+- Configuration bit 6 is ``hold_means``. A frame that starts with it at 1
+  leaves every band mean as it was, so frames stay centred on the same means
+  until the host clears it. A frame uses the value in force at its
+  ``pix_tuser`` beat. Status bit 6 shows it, and a change of it starts a status
+  push. With bit 6 at 0 the engine behaves as release 1.2. No port, no other
+  field and no cycle count changes.
+- Spare cells: 11 clusters in the tile (264 cells) and 35 at the top (840
+  cells), 24 cells each, with clocked spare flip-flops off the scan chains
+  (:doc:`integration`, section Release 1.3). No start cell was moved, resized
+  or removed.
+- The change uses 31 spares of the top and changes only routing layers and
+  vias: no cell is added, moved, resized or removed, and 95 nets are rerouted.
+  Seven used spare flip-flops join the scan chains.
+- The tile's views are written again from the spare tile, since its clock tree
+  has new leaves, and the top's from the metal-only ECO.
+- The testbench's new run checks frames under ``hold_means`` against the model,
+  a fetch that changes the field just after a frame's beat in both directions,
+  both resets and the status push. CI runs the bench, coverage and mutants on
+  the release 1.3 copy, and ``make signoff`` runs the benches of releases 1.1
+  and 1.2.
+
 Release 1.2
 -----------
 

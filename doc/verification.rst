@@ -170,6 +170,16 @@ each check that needs a result rides on one of the frames of ``frames``.
        reset. The bad size then stays in the ring until a clear.
      - whole snapshots around a change (R14), ``bad_size`` read before any
        frame has run, with the old size kept (S4, R5)
+   * - ``hold_means``
+     - Release 1.3 only. Size-10 frames without gaps: the field set and cleared
+       alone, a core reset in a held frame and one in the middle of the mean
+       load, two frames whose fetch brings a new field about 10 cycles after
+       the ``pix_tuser`` beat (1, then 0), a frame held between frames, and a
+       ring reset after the field was written. Band 5 is held at 8,000, then
+       9,000, so the held means are not zero.
+     - each frame centred on the means that the model gives, the field taken
+       at the frame's beat (M1), its push and status bit 6, both resets
+       clearing it, an update during an open fetch; 484,078 cycles
 
 Steps of ``frames``:
 

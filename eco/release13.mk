@@ -139,18 +139,20 @@ metal-finish: metal
 # tile. The tile's chains are those of release 1.1, since its spares join none.
 SPARE_CHECKS_BUILD ?= build/checks-spare
 METAL_CHECKS_BUILD ?= build/checks-metal
+# CHECKS_GOALS names some of the checks, to run them again alone
+CHECKS_GOALS ?= checks
 SPARE_TILE_CHECKS = TILE_BUILD=$(SPARE_TILE_BUILD) TILE_SYNTH_NETLIST=$(TILE_BUILD)/synth/pca_tile.v \
   TILE_PLACED_NETLIST=$(TILE_BUILD)/place.v TILE_SIGNOFF_NAME=pca_tile_spare
 
 .PHONY: checks-spare checks-metal metal-paths
 
 checks-spare:
-	$(MAKE) checks $(SPARE_TILE_CHECKS) TOP_BUILD=$(SPARE_TOP_BUILD) TOP_RTL="$(ECO_RTL)" \
+	$(MAKE) $(CHECKS_GOALS) $(SPARE_TILE_CHECKS) TOP_BUILD=$(SPARE_TOP_BUILD) TOP_RTL="$(ECO_RTL)" \
 	  TOP_SYNTH_NETLIST=$(ECO_BUILD)/synth/pca_top.v TOP_PLACED_NETLIST=$(SPARE_TOP_BUILD)/final.v \
 	  CHECKS_BUILD=$(SPARE_CHECKS_BUILD) TOP_SIGNOFF_NAME=pca_top_spare
 
 checks-metal: metal-paths
-	$(MAKE) checks $(SPARE_TILE_CHECKS) TOP_BUILD=$(METAL_TOP_BUILD) TOP_RTL="$(ECO13_RTL)" \
+	$(MAKE) $(CHECKS_GOALS) $(SPARE_TILE_CHECKS) TOP_BUILD=$(METAL_TOP_BUILD) TOP_RTL="$(ECO13_RTL)" \
 	  TOP_SYNTH_NETLIST=$(ECO13_BUILD)/synth/pca_top.v TOP_PLACED_NETLIST=$(METAL_TOP_BUILD)/final.v \
 	  CHECKS_BUILD=$(METAL_CHECKS_BUILD) TOP_SIGNOFF_NAME=pca_top_metal
 

@@ -67,6 +67,24 @@ pca_top_eco,setup_slack_ns,0.147457
 pca_top_eco,synth_cells,35366
 pca_top_eco,timed_endpoints,43198
 pca_top_eco,wire_length_um,7.94581e+06
+pca_top_metal,bench_angle_latency,21
+pca_top_metal,bench_frame_cycles,699112
+pca_top_metal,bench_pixel_cycles,36
+pca_top_metal,bench_rotate_latency,7
+pca_top_metal,cell_area_um2,895566
+pca_top_metal,core_area_um2,7.76888e+06
+pca_top_metal,die_area_um2,7.86702e+06
+pca_top_metal,die_aspect,4.00017
+pca_top_metal,excepted_endpoints,11496
+pca_top_metal,exceptions,14
+pca_top_metal,hold_slack_ns,0.066648
+pca_top_metal,max_delays_ns,17.5
+pca_top_metal,period_ns,7.5
+pca_top_metal,power_mw,121.542
+pca_top_metal,setup_slack_ns,0.160519
+pca_top_metal,synth_cells,35345
+pca_top_metal,timed_endpoints,43237
+pca_top_metal,wire_length_um,7.96599e+06
 pca_top_spare,bench_angle_latency,21
 pca_top_spare,bench_frame_cycles,699112
 pca_top_spare,bench_pixel_cycles,36

@@ -16,6 +16,7 @@ WINDOW = re.compile(rf"^window (scan_en|test_mode) (top|tile)_(register|gate)_(\
                     rf"{NUMBER} {NUMBER} (\S+)$")
 UNMATCHED = re.compile(r"^unmatched (scan_en|test_mode) (\d+) of (\d+)$")
 UNREACHED = re.compile(r"^unreached scan_en (\d+) of (\d+)(?: (\S+))?$")
+TIED = re.compile(r"^tied scan_en (\d+) spare$")
 
 # Endpoint groups that every shift-mode session must report, with their table labels
 GROUPS = {("scan_en", "top_register_SCE"): "top registers (SCE)",
@@ -36,6 +37,7 @@ def read_summary(path, mode, corner):
     windows = {}
     unmatched = {}
     unreached = None
+    tied = 0
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.strip()
@@ -76,6 +78,10 @@ def read_summary(path, mode, corner):
             if match:
                 unreached = match.groups()
                 continue
+            match = TIED.match(line) if mode == "shift" else None
+            if match:
+                tied = int(match.group(1))
+                continue
             raise ValueError(f"{path} line {number} is not understood: {line}")
 
     missing = [name for name in NAMES.values() if name not in figures]
@@ -96,6 +102,8 @@ def read_summary(path, mode, corner):
     if unreached and int(unreached[0]):
         raise ValueError(f"{path}: scan_en reaches no timed path at {unreached[0]} of {unreached[1]} "
                          f"scan enables, such as {unreached[2]}")
+    if tied:
+        header += f"; {tied} spare flip-flops off the chains, scan enable tied low, not timed"
     return header, figures, means, windows
 
 

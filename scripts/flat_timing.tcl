@@ -140,14 +140,26 @@ foreach signal {scan_en test_mode} {
   }
   puts $summary [format "unmatched %s %d of %d" $signal \
     [expr {[dict size $reached] - [array size matched]}] [dict size $reached]]
+  # Spare flip-flops are off the chains with their scan enable tied low, so they are
+  # counted apart; any other enable that scan_en misses is a fault
   if {$signal eq "scan_en"} {
     set enables [get_pins -hierarchical */SCE]
     set missed {}
+    set tied 0
     foreach pin $enables {
-      if {![dict exists $reached [get_full_name $pin]]} {
+      if {[dict exists $reached [get_full_name $pin]]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[string match spare_* [get_property $cell name]] && [llength $driver] == 1
+          && [string match sg13g2_tielo [get_property [get_cells -of_objects $driver] ref_name]]} {
+        incr tied
+      } else {
         lappend missed [get_full_name $pin]
       }
     }
+    puts $summary [format "tied scan_en %d spare" $tied]
     puts $summary [format "unreached scan_en %d of %d %s" [llength $missed] [llength $enables] [lindex $missed 0]]
   }
 }
