@@ -253,3 +253,119 @@ parasitics):
      - +0.20
 
 .. image:: ../doc/images/pca_top_metal_spares.png
+
+Sign-off and checks
+-------------------
+
+Each level was signed off once its layout was final, in one build folder, with
+``signoff run signoff/NAME.toml -j 8`` (tile) or ``-j 12`` (tops) and ``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - commit of the scripts
+     - verdict
+     - setup (ns)
+     - hold (ns)
+     - power (mW)
+   * - ``pca_tile_spare``
+     - e68fdd8
+     - SIGNOFF PASS, 29 checks
+     - +0.210
+     - +0.086
+     - 17.56
+   * - ``pca_top_spare``
+     - e68fdd8
+     - SIGNOFF PASS, 31 checks
+     - +0.161
+     - +0.067
+     - 121.5
+   * - ``pca_top_metal``
+     - 50d9e85
+     - SIGNOFF PASS, 32 checks
+     - +0.161
+     - +0.067
+     - 121.5
+
+Two whole runs failed on the way, and both are above: the spare top's clocks (the
+leaf slew of ``south11``) and the ECO's electrical check::
+
+    FAIL  electrical   18 of 19 items passed, 196 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+
+One used flip-flop's scan enable had been joined to the ``scan_en`` port's own net,
+which had a load to spare. The ECO now never gives a load to a net that holds a
+port, and takes the nearest net of the buffer tree behind it instead.
+
+The ECO's sign-off counts 90 nets rerouted (the script's list has 84 and the two
+emptied tie nets); its [frozen] table keeps the base layers and the clock tree with
+no exception, and its three planted faults each fail the bench's ``hold_means`` run
+(frame 3's and frame 4's results, and the status after the field was set alone).
+
+``make checks-spare`` first failed its flat check in shift mode::
+
+    FLAT FAIL shift slow: build/checks-spare/flat_timing/shift_slow.txt: scan_en reaches
+    no timed path at 158 of 18728 scan enables, such as spare_centre0_ff0/SCE
+
+The 158 are the spare flip-flops of the four tiles (88) and the top (70), whose
+scan enables are tied low by design. The check now counts an enable on a
+``spare_*`` instance driven by a ``tielo`` apart and names the count in its report.
+Then both passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - spare top
+     - metal-only ECO
+   * - scan shift, top
+     - 9 chains, 18,331 flip-flops
+     - 9 chains, 18,338 flip-flops
+   * - four-state simulation
+     - 13 control outputs and ``out_valid`` known, at both levels
+     - the same
+   * - flat timing, func setup and hold, shift hold
+     - +0.203, +0.084, +0.084 ns
+     - +0.203, +0.085, +0.085 ns
+   * - tile port budgets, least margin
+     - 0.379 ns (``rot_x``)
+     - 0.379 ns (``rot_x``)
+   * - pipeline stages, least
+     - +0.203 ns (angle stage 16)
+     - +0.203 ns (angle stage 16)
+   * - SRAM clock lead, slow corner
+     - 0.520 to 0.858 ns
+     - 0.520 to 0.857 ns
+
+Hand-off
+--------
+
+``make handoff`` took the top's views from ``build/flow/top_metal`` and the tile's
+from ``build/flow/tile_spare``. All twelve level, mode and corner cases read back
+(for example ``READBACK PASS pca_top func fast: setup 2.6382 ns, hold 0.0965 ns``),
+and ``make handoff-selftest`` refused all 13 bad hand-offs. The manifest names no
+release run, since release 1.3 has none yet.
+
+Not run
+-------
+
+- One ``make signoff`` of release 1.3 from a clean checkout, and ``signoff run
+  --release`` on ``pca_tile_spare`` and ``pca_top_metal``. The build above holds
+  release 1.1 and 1.2 stages from the clean run of 07da7de and release 1.3 stages
+  run from the committed scripts.
+- The benches of releases 1.1 and 1.2 in ``make bench-earlier``; each ran in the
+  sign-off of ``pca_tile_spare`` (release 1.1's bench) and ``pca_top_spare``
+  (release 1.2's), and passed.
+
+The kit's extra rules
+---------------------
+
+``make drc-extra`` runs the kit's DRC script on the ECO's GDS with the front- and
+back-end tables off, so that it runs the main deck's remaining tables (pins,
+forbidden layers, off-grid and angle checks) and then the extra rule deck
+(``sg13g2_maximal``), each on one core. The main deck took 41 min (10:17 to 10:58)
+and gave 1,024 markers, all ``metal1_pin_Offgrid`` on the Metal1 pin shapes of the
+kit's pixel SRAM cell ``RM_IHPSG13_1P_256x64_c2_bm_bist``, none in a cell of the
+design. They are listed here and not fixed, since the cell is the kit's and its GDS
+is taken as it ships.

@@ -365,3 +365,43 @@ aside.
      - not read
      - 0
      - 883,317
+   * - :doc:`spare_base_metal_eco`, spare top, first sign-off (layout of 70a9817)
+     - sign-off clocks FAIL (slew 212.8 ps at a spare leaf)
+     - +0.16
+     - 0
+     - +0.07
+     - not read
+     - not run
+     - 895,570
+   * - :doc:`spare_base_metal_eco`, spare tile (e68fdd8)
+     - SIGNOFF PASS
+     - +0.21
+     - 0
+     - +0.09
+     - not read
+     - 0
+     - 334,080
+   * - :doc:`spare_base_metal_eco`, spare top (e68fdd8)
+     - SIGNOFF PASS, ``make checks-spare`` PASS
+     - +0.16
+     - 0
+     - +0.07
+     - not read
+     - 0
+     - 895,570
+   * - :doc:`spare_base_metal_eco`, metal-only ECO, first sign-off (e68fdd8)
+     - sign-off electrical FAIL (``scan_en`` port net without a buffer)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 895,570
+   * - :doc:`spare_base_metal_eco`, metal-only ECO (50d9e85)
+     - SIGNOFF PASS, ``make checks-metal`` PASS
+     - +0.16
+     - 0
+     - +0.07
+     - not read
+     - 0
+     - 895,570

@@ -10,55 +10,153 @@ as four copies of one tile (`pca_tile`) and a top level (`pca_top`) with 16 SRAM
 
 ![Routed top level of release 1.2: four tiles around the centre column, pixel SRAMs north, matrix banks south](doc/images/pca_top_eco_routed.png)
 
-**Status: Release 1.2, signed off.** Release 1.2 is release 1.1 with one change
-to the top, made as a functional ECO on its routed database: the status word
-gains the last frame's exponent, and a status read stays whole across a core
-reset. One `make signoff` from a clean checkout of commit 07da7de, with an empty
-build folder, gave SIGNOFF PASS for the tile (28 checks), the release 1.1 top
-(30 checks, its figures unchanged) and the ECO (`pca_top_eco`, 31 checks), and
-the project's own checks passed on both tops (`make checks`, `make checks-eco`).
-`signoff run --release` then passed on the ECO (32 checks). The records are
-`runs/status_exponent_eco.rst` and the third section of
-`runs/release_signoff.rst`, and every figure below comes from that run unless a
-row names another. The commits after 07da7de change only records and
-documents; `make handoff` at 284c16b read all twelve level, mode and corner
-cases back and wrote a manifest of a clean tree that names the ECO's database
-as the top's source. Release 1.1 (commit 635645b) and release 1.0 (commit
-b392987) stay buildable.
+**Status: Release 1.3, each level signed off in one build; no clean run yet.**
+Release 1.3 puts spare cells into the base layers of the tile and the top and
+adds the configuration field `hold_means` to the top with metal and via
+changes only. In one build folder, at the commits of this release's records,
+`signoff run --record` gave SIGNOFF PASS for the spare tile (`pca_tile_spare`,
+29 checks), the spare top (`pca_top_spare`, 31 checks) and the metal-only ECO
+(`pca_top_metal`, 32 checks), and the project's own checks passed on
+both spare tops (`make checks-spare`, `make checks-metal`). One `make signoff`
+from a clean checkout with an empty build folder, and `signoff run --release`
+on the spare tile and the ECO, have not been run for release 1.3: they are the
+open items of this release, so release 1.3 is not yet signed off by the
+project's own rule. Release 1.2 (commit 07da7de) is signed off as its section
+says, and its figures stand in the table below where a row names it. Release
+1.2 stays buildable with `make signoff SIGNOFF_RELEASE=1.2`, release 1.1
+(commit 635645b) and release 1.0 (commit b392987) from their commits.
 
 ## Targets and results
 
 Timing is the sign-off command's, on extracted wires, at the slow corner
 (1.08 V, 125 C) for setup and the fast corner for hold, with 5% OCV.
 
-| target | required | measured (release 1.2 run, commit 07da7de) |
+| target | required | measured (release 1.3: `pca_tile_spare` and `pca_top_metal` in the build of commit c29fdf7; release 1.2: clean run of 07da7de) |
 |---|---|---|
-| core clock, setup at slow corner | 7.5 ns, 225 ps uncertainty | tile +0.207 ns, top +0.148 ns slack |
-| hold, fast corner | 50 ps uncertainty | tile +0.098 ns, top +0.067 ns slack |
-| flat timing across the levels | met in both modes | function mode setup +0.190 ns, hold +0.085 ns; shift mode hold +0.083 ns (`make checks-eco`; release 1.1 +0.191, +0.085, +0.085 ns) |
-| tile port budgets kept by the top | every group | least margin 0.281 ns on the release 1.2 top, at `rot_x` (5.92 ns against its 6.2 ns budget); 0.286 ns on the release 1.1 top (`make check-tile-port-budget`) |
+| core clock, setup at slow corner | 7.5 ns, 225 ps uncertainty | tile +0.210 ns, top +0.161 ns slack (release 1.2: +0.207, +0.148) |
+| hold, fast corner | 50 ps uncertainty | tile +0.086 ns, top +0.067 ns slack (release 1.2: +0.098, +0.067) |
+| flat timing across the levels | met in both modes | function mode setup +0.203 ns, hold +0.085 ns; shift mode hold +0.085 ns (`make checks-metal`; release 1.2 +0.190, +0.085, +0.083 ns) |
+| tile port budgets kept by the top | every group | least margin 0.379 ns, at `rot_x` (5.82 ns against its 6.2 ns budget), on the spare and the ECO top alike (release 1.2: 0.281 ns) |
 | ring clock | 25 MHz, asynchronous | 40 ns, crossings by handshake (sign-off crossings: pass) |
 | modes | func and shift | both timed at all three corners, `scan_en` and `test_mode` timed in shift (sign-off slack: pass at both levels) |
 | frame of 16,384 pixels | at most 720,000 cycles | 699,112 (bench workload run) |
 | accumulation | 36 cycles a pixel | 36 |
 | angle latency | at most 22 cycles | 21, on every frame |
 | rotation latency | at most 9 cycles | 7, on every frame |
-| pipeline stages, slow corner | every stage positive, every register timed | least +0.190 ns (angle stage 16; +0.191 ns on release 1.1), every register timed; bit 15 of each tile's sine pins is tied by design (`runs/pipeline_slack.rst`) |
+| pipeline stages, slow corner | every stage positive, every register timed | least +0.203 ns (angle stage 16; release 1.2 +0.190 ns), every register timed; bit 15 of each tile's sine pins is tied by design (`make checks-metal`; `runs/pipeline_slack.rst` is release 1.2's) |
 | multipliers per tile | 2 to 4 | 4 |
-| placed cells | about 74,000 (estimate) | tile 18,795, top 51,682 (51,630 in release 1.1), 126,862 in all; 15,891 and 35,402 synthesized (the plan's estimate is corrected in `doc/specification.rst`) |
+| placed cells | about 74,000 (estimate) | tile 19,062 (267 spares), top 52,528 (846 spares), 128,776 in all; 15,891 and 35,345 synthesized (the plan's estimate is corrected in `doc/specification.rst`) |
 | outline | 4:1, fixed at RTL freeze | tile 1,152.48 x 464.94 um, top 5,609.76 x 1,402.38 um, aspect 4.0002 (locked limits, sign-off goals pass) |
-| tile utilization | 58% | 58.0% at the floorplan, 62.7% routed |
+| tile utilization | 58% | 58.0% at the floorplan, 63.5% with the spares (62.7% before) |
 | channels between partitions | at most 30 um | 30 um |
 | layers | tile Metal1 to Metal5, top to TopMetal1 | as required, TopMetal2 unused |
 | static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.05%, top 0.14% fed at a 100 um TopMetal2 chip grid's crossings (estimates: SRAM and tile power from their views) |
-| power on the workload | not bounded | top 119.2 mW with tiles and SRAMs, tile 17.2 mW |
-| DRC, LVS | clean | tile clean with the kit's extra rules; top clean (0 markers; extra rules left out at this size) |
-| SRAM clock lead | 0.6 ns asked of the tree (`doc/clocking.rst`) | 0.519 to 0.856 ns at the slow corner (`make check-clock-latency`) |
-| bench run time | 40 s aimed at | 51 s on release 1.2 in its clean sign-off, 41 s in its release run; 40 s on release 1.1 in the same run (`signoff/pending`) |
-| mutants | 85% and 70% | top 28 of 30 and 18 of 20 on both releases; tile 26 of 30 and 15 of 20 |
-| coverage | 90% of lines and branches | top 99.7% and 99.0% on both releases, tile 100% and 100% |
-| ECO: start cells moved, removed, resized | 0 | 0, 0, 0 (sign-off [frozen] against the release 1.1 top) |
-| ECO: cells added | at most 150 | 52, all at the top (16 flip-flops), 118 nets rerouted |
+| power on the workload | not bounded | top 121.5 mW with tiles and SRAMs, tile 17.56 mW (release 1.2: 119.2, 17.2) |
+| DRC, LVS | clean | tile clean with the kit's extra rules; top clean (0 markers; extra rules in a run of their own, see Release 1.3) |
+| SRAM clock lead | 0.6 ns asked of the tree (`doc/clocking.rst`) | 0.520 to 0.857 ns at the slow corner (`make checks-metal`) |
+| bench run time | 40 s aimed at | 61 s on release 1.3 in the ECO's sign-off, 51 s in CI; release 1.2's 51 s in its clean sign-off (`signoff/pending`) |
+| mutants | 85% and 70% | top 28 of 30 and 18 of 20 on releases 1.2 and 1.3; tile 26 of 30 and 15 of 20 |
+| coverage | 90% of lines and branches | top 99.7% and 99.0% on releases 1.2 and 1.3, tile 100% and 100% |
+| spare base: start cells moved, removed, resized | 0 | 0, 0, 0 at both levels (sign-off [frozen] against the release 1.1 tile and the release 1.2 top); 267 and 846 cells added |
+| metal-only ECO: cells added, removed, moved, resized | 0 | 0, 0, 0, 0 (sign-off [frozen] base layers against the spare top); 90 nets rerouted |
+| release 1.2 ECO: cells added | at most 150 | 52, all at the top (16 flip-flops), 118 nets rerouted, none moved, removed or resized |
+
+## Release 1.3
+
+Release 1.3 puts spare cells into the base layers of both levels and then adds
+the configuration field `hold_means` with metal and via changes only, using
+those spares (`runs/spare_base_metal_eco.rst`). The RTL and every script of
+releases 1.1 and 1.2 stay as they are; the RTL, model and bench changes are
+patches in `eco/` on top of release 1.2's, applied to a copy under
+`build/eco13/` (`make eco13-src`), which the unchanged synthesis script turns
+into the netlist that the ECO must equal (`make eco13-synth`).
+
+![The top's 35 spare clusters (highlighted) over the spines, the centre column and both strips](doc/images/pca_top_spare.png)
+
+- Spare base. `eco/spare_cells.tcl` adds clusters of 24 cells (two clocked
+  scan flip-flops with their multiplexers, two `buf_4`, two inverters, two
+  `nand2`, two `nor2`, `and2`, `or2`, `xor2`, `a21oi`, `o21ai` and the ties)
+  into free sites of the released databases, with every start cell locked:
+  11 clusters in the tile (267 cells with 3 clock relays) and 35 at the top
+  (846 cells with 6 relays), three of them on `ring_clk` beside the ring node
+  (`make spare`). Each cluster's leaf buffer hangs beside the nearest ungated
+  register leaf under its parent; the spare flip-flops are off the scan chains.
+  The inventory is in `doc/integration.rst` (section Release 1.3).
+- The change. Configuration bit 6 `hold_means` keeps every band mean through
+  the frames that start with it (`doc/interface.rst`). `eco/hold_means.tcl`
+  builds its seven registers and 24 gates and buffers from 31 spares of the spare top,
+  names each register's output net after the synthesized register, splits the
+  13 uses of `mean_loading` that reach only the means, and stitches the used
+  flip-flops into the chains of their clock (`make metal-finish`). No cell is
+  added, moved, resized or removed and no fill changes; the routing layers
+  Metal1 to TopMetal1 and their vias change.
+- Sign-off. `signoff/pca_tile_spare.toml` and `signoff/pca_top_spare.toml`
+  hold each level's locked limits, a [frozen] table against the released
+  database (ports, pins, pin order, outline, placement and clock tree kept,
+  `spare_*` under except) and goals of none moved, removed or resized.
+  `signoff/pca_top_metal.toml` holds the top's, reads the patched RTL and its
+  synthesis and the spare tile's views, keeps ports, pins, pin order, outline,
+  base layers and clock tree against the spare top with no exception, and has
+  goals of no cell added, removed, moved or resized, and three planted faults of
+  the new logic that its bench must catch.
+
+| figure (release 1.3 build) | `pca_tile_spare` | `pca_top_spare` | `pca_top_metal` |
+|---|---|---|---|
+| sign-off | PASS, 29 checks | PASS, 31 checks | PASS, 32 checks |
+| setup, slow corner | +0.210 ns (release 1.1: +0.207) | +0.161 ns (release 1.2: +0.147) | +0.161 ns |
+| hold, fast corner | +0.086 ns (+0.098) | +0.067 ns (+0.067) | +0.067 ns |
+| cells added, moved, removed, resized | 267, 0, 0, 0 | 846, 0, 0, 0 | 0, 0, 0, 0 |
+| nets rerouted | | | 90 |
+| power on the workload | 17.56 mW (17.21) | 121.5 mW (119.2) | 121.5 mW |
+
+The spare tile's views, written again from its database, time the spare top
+and the ECO. Into the ECO's own endpoints the worst paths are +1.34 ns of setup
+(the means' inputs) and +0.197 ns of hold (a used flip-flop's scan path), from
+`make metal-paths`. The kit's extra DRC rules run once on the ECO's GDS in a run of their
+own (`make drc-extra`, `runs/spare_base_metal_eco.rst`). Its first part, the main
+deck's tables without the front- and back-end rules (pins, off-grid, angles),
+took 41 min and gave 1,024 markers, all `metal1_pin_Offgrid` inside the kit's pixel
+SRAM cell and none in the design's own cells; they are listed, not fixed, since
+the cell is the kit's.
+
+CI now runs lock, design, bench, coverage and mutants once, on the release 1.3
+copy, which holds release 1.2 and, with `hold_means` 0, the function of release
+1.1 (`make bench-release13`); `make signoff` runs the benches of releases 1.1
+and 1.2 (`make bench-earlier`). On this build CI passed in 20.6 min while a
+sign-off ran beside it. The bench's five runs took 51 s there and 61 s in the
+ECO's sign-off. Coverage of the patched RTL is 99.7% of lines and 99.0% of
+branches, mutants 28 of 30 and 18 of 20 (the survivors of release 1.2), and the
+three planted faults (frame copy bypassed, hold ignored, push compare without the
+field) each fail the bench's `hold_means` run in the ECO's sign-off.
+
+Open:
+
+- Release 1.3 has not had its clean `make signoff` nor `signoff run --release`
+  on `pca_tile_spare` and `pca_top_metal`. The per-level runs above are of one
+  build folder, whose release 1.1 and 1.2 stages came from the clean run of
+  07da7de and whose release 1.3 stages ran from the committed scripts; a clean
+  run takes about three hours.
+- The hand-off of release 1.3 (`make handoff`, top from the ECO, tile from the
+  spare tile) read all twelve level, mode and corner cases back, and its
+  manifest names no release run, since there is none yet.
+- `bench_seconds`: the five runs took 51 s (CI) and 61 s (the ECO's sign-off)
+  against the 40 s aimed at (`signoff/pending`); the `hold_means` run alone
+  takes about 9.5 s for its 484,078 cycles.
+- The tile has 11 clusters, not about 12: its ungated register leaves' parents
+  had 11 loads to spare, and hanging a cluster elsewhere would put spare
+  flip-flops behind a clock gate or higher in the tree.
+- Nine clusters (six at the top, three in the tile) lie more than 400 um from
+  the nearest register leaf with room and are clocked through a relay, so their
+  flip-flops have one buffer more of clock latency than the registers near them.
+- The bench's `hold_means` run cannot see ingest's own copy cleared by a core
+  reset (every frame start reloads it), has no fetch that mixes bit 6 with a
+  change of bits 5:0, and its fetch timing rests on this RTL's cycle counts
+  (margins of 5 to 16 cycles). The default mutant draw put no mutant in the new
+  logic. The planted faults show that the run catches the three faults named.
+- The flat timing check now counts the spare flip-flops' tied scan enables
+  apart (158 of 18,728 at the spare top); its bad input covers an enable that
+  scan_en misses, not the way a tied spare is told apart.
+
 
 ## Release 1.2
 
@@ -87,8 +185,9 @@ patches in `eco/`, and its top is the routed top of release 1.1 edited by
 - The hand-off takes the top's views from the ECO's database and the tile's
   from release 1.1, and its manifest names each.
 
-CI runs the ECO configuration's lock, design and bench checks on the patched
-copy and `make eco-fault` with its bad input. Only `make signoff` builds the ECO's
+In release 1.2, CI ran the ECO configuration's lock, design and bench checks on
+the patched copy and `make eco-fault` with its bad input (since release 1.3 these
+run in `make signoff`). Only `make signoff` builds the ECO's
 layout and runs its whole sign-off (equivalence with the patched synthesis and
 RTL, [frozen], timing, DRC, LVS, coverage and mutants) and `make checks-eco`.
 
@@ -164,9 +263,9 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model's checks, the testbench and the design checks of the sign-off
-command on both levels and on the ECO's patched copy (`pca_top_eco`), the
-snapshot assertion on both releases with its bad input (`make eco-fault-selftest`), the tile's flow through placement (which fails on an
+It runs the model's checks, the lock, design, bench, coverage and mutant checks
+of the sign-off command on the release 1.3 copy (`pca_top_metal`) and the bench of
+the tile where it stands, the tile's flow through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence proof of the placed tile against the RTL, the
 early sign-off of both levels and the floorplan check. The whole build and sign-off,
@@ -174,22 +273,31 @@ from a clean checkout to GDS at both levels:
 
     make signoff
 
-Every release was made with `make signoff THREADS=4 SIGNOFF_JOBS=12
-SIGNOFF_FLAGS=--record`, then `signoff run signoff/NAME.toml --release -j 12
---out build/signoff-release/NAME`: for releases 1.0 and 1.1 on `pca_tile` and
-`pca_top`, for release 1.2 on `pca_top_eco`. `make signoff` builds release 1.1
-and, with `make eco`, the ECO of release 1.2 on it (patched copy under
-`build/eco/`, ECO layout in `build/flow/top_eco/`), signs off all three
-configurations and runs `make checks` and `make checks-eco`.
+It builds release 1.1 and, with `make eco`, the ECO of release 1.2 on it (patched
+copy under `build/eco/`, layout in `build/flow/top_eco/`), then release 1.3: the
+patched copy and its synthesis under `build/eco13/` (`make eco13-synth`), the spare
+tile and the spare top (`make spare`, in `build/flow/tile_spare/` and
+`build/flow/top_spare/`) and the metal-only ECO (`make metal-finish`, in
+`build/flow/top_metal/`). It signs off `pca_tile_spare`, `pca_top_spare` and
+`pca_top_metal`, runs `make checks-spare` and `make checks-metal`, and the benches
+of releases 1.1 and 1.2 with the snapshot assertion on both (`make bench-earlier`).
+`make signoff SIGNOFF_RELEASE=1.2` signs off `pca_tile`, `pca_top` and
+`pca_top_eco` instead, as release 1.2 did. Releases 1.0 to 1.2 were made with
+`make signoff THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`, then `signoff run
+signoff/NAME.toml --release -j 12 --out build/signoff-release/NAME`: for releases
+1.0 and 1.1 on `pca_tile` and `pca_top`, for release 1.2 on `pca_top_eco`. The kit's
+extra DRC rules on the release 1.3 top run alone with `make drc-extra` (one core,
+several hours).
 
 `make handoff RELEASE_RUN=...` writes the views (GDS, LEF, Liberty of both
-modes, netlist, SPEF, stand-alone SDC) of both levels into `build/handoff/`, reads them back in
-a fresh timing session and writes their manifest. The top's views are those of
-release 1.2, taken from the ECO's finished database (`build/flow/top_eco`), and
-the tile's are those of release 1.1 (`build/flow/tile`), which the ECO leaves
-unchanged. `make handoff HANDOFF_TOP=release11 RELEASE_RUN=...` hands off the
-release 1.1 top from `build/flow/top` instead. The manifest names the database
-of each level and refuses a view that differs from that database's file.
+modes, netlist, SPEF, stand-alone SDC) of both levels into `build/handoff/`, reads
+them back in a fresh timing session and writes their manifest. The top's views are
+those of release 1.3, taken from the metal-only ECO's database
+(`build/flow/top_metal`), and the tile's are those of the spare tile
+(`build/flow/tile_spare`). `make handoff HANDOFF_TOP=release12 RELEASE_RUN=...`
+hands off release 1.2 (the ECO's top, `build/flow/top_eco`, with the tile of release
+1.1) and `HANDOFF_TOP=release11` release 1.1. The manifest names the database of
+each level and refuses a view that differs from that database's file.
 `make handoff-selftest` shows the read-back and the manifest refusing bad views.
 `make checks` runs the project's own checks (`doc/checks.rst`). `build/` may be
 a link to a folder outside the checkout.
