@@ -136,9 +136,10 @@ Open:
   build folder, whose release 1.1 and 1.2 stages came from the clean run of
   07da7de and whose release 1.3 stages ran from the committed scripts; a clean
   run takes about three hours.
-- The hand-off of release 1.3 (`make handoff`, top from the ECO, tile from the
-  spare tile) read all twelve level, mode and corner cases back, and its
-  manifest names no release run, since there is none yet.
+- The hand-off of release 1.3 (`make handoff` at 22f636a, top from the ECO, tile
+  from the spare tile) read all twelve level, mode and corner cases back and
+  wrote a manifest of a clean tree, which names no release run, since there is
+  none yet. `make handoff-selftest` refused all 13 bad hand-offs.
 - `bench_seconds`: the five runs took 51 s (CI) and 61 s (the ECO's sign-off)
   against the 40 s aimed at (`signoff/pending`); the `hold_means` run alone
   takes about 9.5 s for its 484,078 cycles.
