@@ -369,3 +369,24 @@ and gave 1,024 markers, all ``metal1_pin_Offgrid`` on the Metal1 pin shapes of t
 kit's pixel SRAM cell ``RM_IHPSG13_1P_256x64_c2_bm_bist``, none in a cell of the
 design. They are listed here and not fixed, since the cell is the kit's and its GDS
 is taken as it ships.
+
+Nets rerouted
+-------------
+
+The ECO's script lists 84 nets whose pins changed: 22 new nets between the used
+spares (``eco_hold_*``), 20 spare tie nets that lost loads, and these 42, the
+new registers' output nets named after them and the nets of the base that gained
+or lost a pin (sign-off counts 90 nets whose wires changed):
+
+``u_ring.pending_config[6]``, ``u_ring.ring_q[6]``, ``u_ring._062_``,
+``u_ring.config_hold[6]``, ``u_ring._014_``, ``u_ring._015_``, ``u_ring._016_``,
+``u_config.fetched[6]``, ``u_config._014_``, ``u_config.hold_means``, ``_1358_``,
+``net67098``, ``u_config.snapshot[46]``, ``u_config.push_start``,
+``u_ring.status_hold[46]``, ``u_ring._076_``, ``net74108``, ``u_ring._176_``,
+``_1364_``, ``u_config.push_release``, ``u_config._003_``,
+``u_config.out_of_reset``, ``u_ingest.frame_hold_means``, ``_3122_``, ``net71984``,
+``u_ingest.mean_loading``, ``u_ingest._0004_``, ``net63231``,
+``u_ingest.mean_update_n``, ``u_ingest.mean_update``, ``u_ring.ring_q[5]``,
+``net67495``, ``u_ring.ring_q[55]``, ``net67493``, ``_0314_``, ``net66669``,
+``_1342_``, ``net67465``, ``u_config.snapshot[45]``, ``net67510``,
+``u_ring.status_hold[26]``, ``net67524``.

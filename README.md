@@ -139,7 +139,9 @@ Open:
 - The hand-off of release 1.3 (`make handoff` at 22f636a, top from the ECO, tile
   from the spare tile) read all twelve level, mode and corner cases back and
   wrote a manifest of a clean tree, which names no release run, since there is
-  none yet. `make handoff-selftest` refused all 13 bad hand-offs.
+  none yet. `make handoff-selftest` refused all 13 bad hand-offs. `make handoff
+  HANDOFF_TOP=release12` still builds the release 1.2 hand-off (a trial into its
+  own folder read all twelve cases back).
 - `bench_seconds`: the five runs took 51 s (CI) and 61 s (the ECO's sign-off)
   against the 40 s aimed at (`signoff/pending`); the `hold_means` run alone
   takes about 9.5 s for its 484,078 cycles.
