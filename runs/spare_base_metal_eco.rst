@@ -338,6 +338,12 @@ Then both passed:
      - 0.520 to 0.858 ns
      - 0.520 to 0.857 ns
 
+``make bench-earlier`` then ran the benches of releases 1.1 and 1.2 (lock, design
+and bench of ``pca_top`` and ``pca_top_eco``, each PASS) and the snapshot assertion
+on both releases with its bad input (``CHECK PASS snapshot assertion: fails on
+release 1.1, holds on release 1.2``, and the swapped logs refused). CI on a fresh
+clone of 4921630 passed in 15.5 min.
+
 Hand-off
 --------
 
@@ -354,9 +360,6 @@ Not run
   --release`` on ``pca_tile_spare`` and ``pca_top_metal``. The build above holds
   release 1.1 and 1.2 stages from the clean run of 07da7de and release 1.3 stages
   run from the committed scripts.
-- The benches of releases 1.1 and 1.2 in ``make bench-earlier``; each ran in the
-  sign-off of ``pca_tile_spare`` (release 1.1's bench) and ``pca_top_spare``
-  (release 1.2's), and passed.
 
 The kit's extra rules
 ---------------------
