@@ -393,3 +393,12 @@ or lost a pin (sign-off counts 90 nets whose wires changed):
 ``net67495``, ``u_ring.ring_q[55]``, ``net67493``, ``_0314_``, ``net66669``,
 ``_1342_``, ``net67465``, ``u_config.snapshot[45]``, ``net67510``,
 ``u_ring.status_hold[26]``, ``net67524``.
+
+Repeatability
+-------------
+
+Run again at 4 threads into folders of their own, the spare stage of the top and the
+metal-only ECO wrote databases equal byte for byte to those above
+(``spare.odb`` md5 ``acf0ca44...``, ``metal.odb`` md5 ``6e1cafec...``), and the tile's
+spare stage, run again after a change of the script that did not touch the tile,
+gave the same database, so its finishing stage was kept.
