@@ -405,3 +405,19 @@ aside.
      - not read
      - 0
      - 895,570
+   * - :doc:`spare_base_metal_eco`, spare tile, release run in the same build
+     - release, PASS
+     - +0.21
+     - 0
+     - +0.09
+     - not read
+     - 0
+     - 334,080
+   * - :doc:`spare_base_metal_eco`, metal-only ECO, release run in the same build
+     - release, PASS
+     - +0.16
+     - 0
+     - +0.07
+     - not read
+     - 0
+     - 895,570

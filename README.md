@@ -17,11 +17,11 @@ changes only. In one build folder, at the commits of this release's records,
 `signoff run --record` gave SIGNOFF PASS for the spare tile (`pca_tile_spare`,
 29 checks), the spare top (`pca_top_spare`, 31 checks) and the metal-only ECO
 (`pca_top_metal`, 32 checks), and the project's own checks passed on
-both spare tops (`make checks-spare`, `make checks-metal`). One `make signoff`
-from a clean checkout with an empty build folder, and `signoff run --release`
-on the spare tile and the ECO, have not been run for release 1.3: they are the
-open items of this release, so release 1.3 is not yet signed off by the
-project's own rule. Release 1.2 (commit 07da7de) is signed off as its section
+both spare tops (`make checks-spare`, `make checks-metal`). In the same build
+`signoff run --release` passed on the spare tile (30 checks) and on the ECO (33
+checks). One `make signoff` from a clean checkout with an empty build folder has
+not been run for release 1.3: it is the open item of this release, so release
+1.3 is not yet signed off by the project's own rule. Release 1.2 (commit 07da7de) is signed off as its section
 says, and its figures stand in the table below where a row names it. Release
 1.2 stays buildable with `make signoff SIGNOFF_RELEASE=1.2`, release 1.1
 (commit 635645b) and release 1.0 (commit b392987) from their commits.
@@ -102,7 +102,7 @@ into the netlist that the ECO must equal (`make eco13-synth`).
 
 | figure (release 1.3 build) | `pca_tile_spare` | `pca_top_spare` | `pca_top_metal` |
 |---|---|---|---|
-| sign-off | PASS, 29 checks | PASS, 31 checks | PASS, 32 checks |
+| sign-off | PASS, 29 checks; `--release` PASS, 30 | PASS, 31 checks | PASS, 32 checks; `--release` PASS, 33 |
 | setup, slow corner | +0.210 ns (release 1.1: +0.207) | +0.161 ns (release 1.2: +0.147) | +0.161 ns |
 | hold, fast corner | +0.086 ns (+0.098) | +0.067 ns (+0.067) | +0.067 ns |
 | cells added, moved, removed, resized | 267, 0, 0, 0 | 846, 0, 0, 0 | 0, 0, 0, 0 |
@@ -132,11 +132,11 @@ field) each fail the bench's `hold_means` run in the ECO's sign-off.
 
 Open:
 
-- Release 1.3 has not had its clean `make signoff` nor `signoff run --release`
-  on `pca_tile_spare` and `pca_top_metal`. The per-level runs above are of one
-  build folder, whose release 1.1 and 1.2 stages came from the clean run of
-  07da7de and whose release 1.3 stages ran from the committed scripts; a clean
-  run takes about three hours.
+- Release 1.3 has not had its clean `make signoff`, nor the release runs on a
+  clean build. The runs above, `--release` included, are of one build folder,
+  whose release 1.1 and 1.2 stages came from the clean run of 07da7de and whose
+  release 1.3 stages ran from the committed scripts; a clean run takes about
+  three hours.
 - The hand-off of release 1.3 (`make handoff` at 22f636a, top from the ECO, tile
   from the spare tile) read all twelve level, mode and corner cases back and
   wrote a manifest of a clean tree, which names no release run, since there is
