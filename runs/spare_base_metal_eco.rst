@@ -357,9 +357,9 @@ Release runs
 ------------
 
 In the same build, ``signoff run signoff/NAME.toml --release --out
-build/signoff-release/NAME`` gave ``SIGNOFF PASS pca_tile_spare: 30 passed`` (at
--j 6) and ``SIGNOFF PASS pca_top_metal: 33 passed`` (-j 8), each
-with its figures within 2% of the rows recorded above.
+build/signoff-release/NAME`` gave ``SIGNOFF PASS pca_tile_spare: 30 passed``
+(-j 6) and ``SIGNOFF PASS pca_top_metal: 33 passed`` (-j 8), each with its figures
+within 2% of the rows recorded above.
 
 Not run
 -------
