@@ -380,6 +380,12 @@ kit's pixel SRAM cell ``RM_IHPSG13_1P_256x64_c2_bm_bist``, none in a cell of the
 design. They are listed here and not fixed, since the cell is the kit's and its GDS
 is taken as it ships.
 
+The extra rule deck then ran from 10:58 in deep mode on one core (5.6 GB) and wrote
+nothing past its set-up lines in 1 h 42 min. It was stopped at 12:40 so that the
+release could land, and its result is missing: the extra rules are not run on the
+release 1.3 top. A run of its own beside no other job, or the deck split by rule,
+is what is left to try.
+
 Nets rerouted
 -------------
 

@@ -117,7 +117,9 @@ own (`make drc-extra`, `runs/spare_base_metal_eco.rst`). Its first part, the mai
 deck's tables without the front- and back-end rules (pins, off-grid, angles),
 took 41 min and gave 1,024 markers, all `metal1_pin_Offgrid` inside the kit's pixel
 SRAM cell and none in the design's own cells; they are listed, not fixed, since
-the cell is the kit's.
+the cell is the kit's. The extra rule deck itself (`sg13g2_maximal`) did not
+finish: it ran 1 h 42 min on one core without reporting a single rule and was
+stopped, so the extra rules are not run on the release 1.3 top.
 
 CI now runs lock, design, bench, coverage and mutants once, on the release 1.3
 copy, which holds release 1.2 and, with `hold_means` 0, the function of release
@@ -143,6 +145,9 @@ Open:
   none yet. `make handoff-selftest` refused all 13 bad hand-offs. `make handoff
   HANDOFF_TOP=release12` still builds the release 1.2 hand-off (a trial into its
   own folder read all twelve cases back).
+- The kit's extra rule deck on the release 1.3 top did not finish in 1 h 42 min
+  and was stopped (`make drc-extra`); its result is missing, and only the main
+  deck's remaining tables ran (1,024 markers inside the kit's pixel SRAM cell).
 - `bench_seconds`: the five runs took 51 s (CI) and 61 s (the ECO's sign-off)
   against the 40 s aimed at (`signoff/pending`); the `hold_means` run alone
   takes about 9.5 s for its 484,078 cycles.
