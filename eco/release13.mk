@@ -140,7 +140,7 @@ metal-finish: metal
 SPARE_CHECKS_BUILD ?= build/checks-spare
 METAL_CHECKS_BUILD ?= build/checks-metal
 # CHECKS_GOALS names some of the checks, to run them again alone
-CHECKS_GOALS ?= checks
+CHECKS_GOALS ?= checks selftest-flat-timing-tied
 SPARE_TILE_CHECKS = TILE_BUILD=$(SPARE_TILE_BUILD) TILE_SYNTH_NETLIST=$(TILE_BUILD)/synth/pca_tile.v \
   TILE_PLACED_NETLIST=$(TILE_BUILD)/place.v TILE_SIGNOFF_NAME=pca_tile_spare
 
@@ -155,6 +155,28 @@ checks-metal: metal-paths
 	$(MAKE) $(CHECKS_GOALS) $(SPARE_TILE_CHECKS) TOP_BUILD=$(METAL_TOP_BUILD) TOP_RTL="$(ECO13_RTL)" \
 	  TOP_SYNTH_NETLIST=$(ECO13_BUILD)/synth/pca_top.v TOP_PLACED_NETLIST=$(METAL_TOP_BUILD)/final.v \
 	  CHECKS_BUILD=$(METAL_CHECKS_BUILD) TOP_SIGNOFF_NAME=pca_top_metal
+
+# Bad input of the flat check's spare branch: a copy of the top's final netlist in which
+# one unused spare flip-flop, its scan enable still tied low, has the name of a design
+# register.
+# Only spares may have a scan enable that scan_en does not reach, so the shift session at
+# the fast corner must count that enable as unreached and the check must fail.
+TIED_BAD = $(CHECKS_BUILD)/selftest/flat_tied
+
+.PHONY: selftest-flat-timing-tied
+
+selftest-flat-timing-tied:
+	$(call require,$(FLAT_INPUTS),the routed databases and their parasitics at both corners)
+	rm -rf $(TIED_BAD) && mkdir -p $(TIED_BAD)
+	spare=$$(awk '/^ sg13g2_sdfrbpq_1 spare_/ { name = $$2 } name && /[.]SCE[(]spare_[A-Za-z0-9_]*_low[0-9]*[)]/ \
+	  { print name; exit } /;$$/ { name = "" }' $(TOP_FINAL_NETLIST)); \
+	  test -n "$$spare" || { echo "CHECK FAIL no spare flip-flop in $(TOP_FINAL_NETLIST)"; exit 1; }; \
+	  sed "s/ $$spare (/ u_unstitched_ff (/" $(TOP_FINAL_NETLIST) > $(TIED_BAD)/final.v; \
+	  test $$(grep -c ' u_unstitched_ff (' $(TIED_BAD)/final.v) -eq 1 || \
+	    { echo "CHECK FAIL $$spare was not renamed once"; exit 1; }
+	@$(call expect_fail,$(subst $(TOP_FINAL_NETLIST),$(TIED_BAD)/final.v,$(subst $(FLAT_BUILD)/,$(TIED_BAD)/,\
+	  $(call flat_session,shift,fast,FAST))) && python3 scripts/flat_timing.py shift:fast=$(TIED_BAD)/shift_fast.txt,\
+	  reaches no timed path at 1 of .* such as u_unstitched_ff/SCE,$(TIED_BAD)/check.log)
 
 # Worst paths into the endpoints that the metal-only ECO made or changed, at the slow and
 # fast corners
