@@ -216,3 +216,43 @@ drc-extra:
 integration-tables-metal:
 	$(MAKE) integration-tables $(SPARE_TILE_CHECKS) TOP_BUILD=$(METAL_TOP_BUILD) \
 	  CHECKS_BUILD=$(METAL_CHECKS_BUILD) TOP_SIGNOFF_NAME=pca_top_metal
+
+# The kit's extra rule deck split by rule family (scripts/drc_extra_split.py), each part
+# with only the derived layers that its rules read, run DRC_EXTRA_JOBS at a time on one
+# thread each, in deep mode as the deck sets it, with DRC_EXTRA_TIMEOUT seconds a part.
+# A part that does not finish in time is listed with its rules as not run.
+DRC_PARTS_BUILD = $(METAL_TOP_BUILD)/drc_extra_parts
+KIT_EXTRA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
+DRC_EXTRA_JOBS ?= 4
+DRC_EXTRA_TIMEOUT ?= 3600
+
+.PHONY: drc-extra-parts
+
+drc-extra-parts: selftest-drc-extra
+	$(call require,$(METAL_TOP_BUILD)/final.gds,make metal-finish)
+	rm -rf $(DRC_PARTS_BUILD) && mkdir -p $(DRC_PARTS_BUILD)
+	python3 scripts/drc_extra_split.py --deck $(KIT_EXTRA_DECK) --out $(DRC_PARTS_BUILD)
+	cut -f1 $(DRC_PARTS_BUILD)/parts.tsv | xargs -P $(DRC_EXTRA_JOBS) -I PART sh -c \
+	  'start=$$(date +%s); timeout $(DRC_EXTRA_TIMEOUT) klayout -b -r $(DRC_PARTS_BUILD)/PART.drc \
+	     -rd input=$(abspath $(METAL_TOP_BUILD))/final.gds -rd topcell=pca_top -rd run_mode=deep -rd threads=1 \
+	     -rd report=$(abspath $(DRC_PARTS_BUILD))/PART.lyrdb -rd log=$(abspath $(DRC_PARTS_BUILD))/PART.log \
+	     > $(DRC_PARTS_BUILD)/PART.out 2>&1; status=$$?; \
+	   echo "$$status $$(( $$(date +%s) - start ))" > $(DRC_PARTS_BUILD)/PART.status; \
+	   echo "PART ended $$status"'
+	python3 scripts/drc_extra_report.py $(DRC_PARTS_BUILD) --timeout $(DRC_EXTRA_TIMEOUT) \
+	  | tee $(DRC_PARTS_BUILD)/report.txt; exit $${PIPESTATUS[0]}
+
+# Bad inputs of the split run's table and of the split: a part that timed out, a part
+# that printed no count for one of its rules, a part with a marker, and a deck with a
+# line among its derived layers that is not an assignment
+DRC_EXTRA_CASES = tests/checks/drc_extra
+DRC_EXTRA_BAD = $(CHECKS_BUILD)/selftest/drc_extra
+
+.PHONY: selftest-drc-extra
+
+selftest-drc-extra:
+	@mkdir -p $(DRC_EXTRA_BAD)
+	@$(call expect_fail,python3 scripts/drc_extra_report.py $(DRC_EXTRA_CASES)/timed_out --timeout 3600,not run (A. timed out): A.a,$(DRC_EXTRA_BAD)/timed_out.log)
+	@$(call expect_fail,python3 scripts/drc_extra_report.py $(DRC_EXTRA_CASES)/silent_rule --timeout 3600,not run (A. no count for A.b),$(DRC_EXTRA_BAD)/silent_rule.log)
+	@$(call expect_fail,python3 scripts/drc_extra_report.py $(DRC_EXTRA_CASES)/marker --timeout 3600,DRC-EXTRA FAIL 1 markers,$(DRC_EXTRA_BAD)/marker.log)
+	@$(call expect_fail,python3 scripts/drc_extra_split.py --deck $(DRC_EXTRA_CASES)/bad_deck.drc --out $(DRC_EXTRA_BAD)/split,deck line 4 is not understood,$(DRC_EXTRA_BAD)/split.log)
