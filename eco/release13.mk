@@ -218,29 +218,46 @@ integration-tables-metal:
 	  CHECKS_BUILD=$(METAL_CHECKS_BUILD) TOP_SIGNOFF_NAME=pca_top_metal
 
 # The kit's extra rule deck split by rule family (scripts/drc_extra_split.py), each part
-# with only the derived layers that its rules read, run DRC_EXTRA_JOBS at a time on one
-# thread each, in deep mode as the deck sets it, with DRC_EXTRA_TIMEOUT seconds a part.
-# A part that does not finish in time is listed with its rules as not run.
+# with only the derived layers that its rules read, run DRC_EXTRA_JOBS at a time with
+# DRC_EXTRA_THREADS threads each, in DRC_EXTRA_MODE (deep, as the deck sets it, or flat),
+# with DRC_EXTRA_TIMEOUT seconds a part. A part that does not finish in time is listed
+# with its rules as not run. drc-extra-rerun runs the parts named in DRC_EXTRA_PARTS
+# again in the same folder, with the settings given, and writes the table again.
 DRC_PARTS_BUILD = $(METAL_TOP_BUILD)/drc_extra_parts
 KIT_EXTRA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
 DRC_EXTRA_JOBS ?= 4
+DRC_EXTRA_THREADS ?= 1
+DRC_EXTRA_MODE ?= deep
 DRC_EXTRA_TIMEOUT ?= 3600
+DRC_EXTRA_PARTS ?= $$(cut -f1 $(DRC_PARTS_BUILD)/parts.tsv)
 
-.PHONY: drc-extra-parts
+# $(call drc_parts,PARTS) runs the named parts, each into PART.lyrdb, PART.out and
+# PART.status (exit status, wall seconds, mode and threads)
+drc_parts = for part in $(1); do echo $$part; done | xargs -P $(DRC_EXTRA_JOBS) -I PART sh -c \
+	  'rm -f $(DRC_PARTS_BUILD)/PART.lyrdb $(DRC_PARTS_BUILD)/PART.log $(DRC_PARTS_BUILD)/PART.status; \
+	   start=$$(date +%s); timeout $(DRC_EXTRA_TIMEOUT) klayout -b -r $(DRC_PARTS_BUILD)/PART.drc \
+	     -rd input=$(abspath $(METAL_TOP_BUILD))/final.gds -rd topcell=pca_top -rd run_mode=$(DRC_EXTRA_MODE) \
+	     -rd threads=$(DRC_EXTRA_THREADS) -rd report=$(abspath $(DRC_PARTS_BUILD))/PART.lyrdb \
+	     -rd log=$(abspath $(DRC_PARTS_BUILD))/PART.log > $(DRC_PARTS_BUILD)/PART.out 2>&1; status=$$?; \
+	   echo "$$status $$(( $$(date +%s) - start )) $(DRC_EXTRA_MODE) $(DRC_EXTRA_THREADS)" > $(DRC_PARTS_BUILD)/PART.status; \
+	   echo "PART ended $$status"'
+drc_parts_report = python3 scripts/drc_extra_report.py $(DRC_PARTS_BUILD) --timeout $(DRC_EXTRA_TIMEOUT) \
+	  | tee $(DRC_PARTS_BUILD)/report.txt; exit $${PIPESTATUS[0]}
+
+.PHONY: drc-extra-parts drc-extra-rerun
 
 drc-extra-parts: selftest-drc-extra
 	$(call require,$(METAL_TOP_BUILD)/final.gds,make metal-finish)
 	rm -rf $(DRC_PARTS_BUILD) && mkdir -p $(DRC_PARTS_BUILD)
 	python3 scripts/drc_extra_split.py --deck $(KIT_EXTRA_DECK) --out $(DRC_PARTS_BUILD)
-	cut -f1 $(DRC_PARTS_BUILD)/parts.tsv | xargs -P $(DRC_EXTRA_JOBS) -I PART sh -c \
-	  'start=$$(date +%s); timeout $(DRC_EXTRA_TIMEOUT) klayout -b -r $(DRC_PARTS_BUILD)/PART.drc \
-	     -rd input=$(abspath $(METAL_TOP_BUILD))/final.gds -rd topcell=pca_top -rd run_mode=deep -rd threads=1 \
-	     -rd report=$(abspath $(DRC_PARTS_BUILD))/PART.lyrdb -rd log=$(abspath $(DRC_PARTS_BUILD))/PART.log \
-	     > $(DRC_PARTS_BUILD)/PART.out 2>&1; status=$$?; \
-	   echo "$$status $$(( $$(date +%s) - start ))" > $(DRC_PARTS_BUILD)/PART.status; \
-	   echo "PART ended $$status"'
-	python3 scripts/drc_extra_report.py $(DRC_PARTS_BUILD) --timeout $(DRC_EXTRA_TIMEOUT) \
-	  | tee $(DRC_PARTS_BUILD)/report.txt; exit $${PIPESTATUS[0]}
+	$(call drc_parts,$(DRC_EXTRA_PARTS))
+	$(drc_parts_report)
+
+drc-extra-rerun:
+	$(call require,$(DRC_PARTS_BUILD)/parts.tsv,make drc-extra-parts)
+	python3 scripts/drc_extra_split.py --deck $(KIT_EXTRA_DECK) --out $(DRC_PARTS_BUILD)
+	$(call drc_parts,$(DRC_EXTRA_PARTS))
+	$(drc_parts_report)
 
 # Bad inputs of the split run's table and of the split: a part that timed out, a part
 # that printed no count for one of its rules, a part with a marker, and a deck with a

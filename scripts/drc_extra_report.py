@@ -15,13 +15,16 @@ from collections import Counter
 
 
 def read_status(path):
-    """Exit status and wall seconds that the runner wrote for a part."""
+    """Exit status, wall seconds, and the mode and threads that the runner wrote for a
+    part (the first runs wrote no mode: deep, one thread)."""
     if not os.path.exists(path):
-        return None, None
+        return None, None, "-"
     fields = open(path).read().split()
-    if len(fields) != 2:
+    if len(fields) == 2:
+        fields += ["deep", "1"]
+    if len(fields) != 4:
         raise ValueError(f"{path} is not understood: {' '.join(fields)}")
-    return int(fields[0]), float(fields[1])
+    return int(fields[0]), float(fields[1]), f"{fields[2]} {fields[3]}"
 
 
 RULE = re.compile(r"^Rule (\S+): (\d+) error\(s\)$")
@@ -72,7 +75,7 @@ def main():
     rows = []
     total_seconds = 0.0
     for name, rules in parts:
-        status, seconds = read_status(os.path.join(args.folder, f"{name}.status"))
+        status, seconds, how = read_status(os.path.join(args.folder, f"{name}.status"))
         report = os.path.join(args.folder, f"{name}.lyrdb")
         if status is None:
             ended = "not started"
@@ -106,11 +109,11 @@ def main():
         markers.update(found)
         total_seconds += seconds or 0.0
         shown = ", ".join(f"{rule} {count}" for rule, count in sorted(found.items())) or "-"
-        rows.append((name, str(len(rules)), ended, f"{seconds:.0f}" if seconds is not None else "-",
+        rows.append((name, str(len(rules)), how, ended, f"{seconds:.0f}" if seconds is not None else "-",
                      shown))
 
-    header = ("part", "rules", "ended", "wall s", "markers")
-    widths = [max(len(row[column]) for row in rows + [header]) for column in range(5)]
+    header = ("part", "rules", "mode, threads", "ended", "wall s", "markers")
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     for row in [header] + rows:
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
     print(f"parts {len(parts)}, finished {len(parts) - len(unfinished)}, "

@@ -4,11 +4,13 @@ layers that its rules need, so that one slow derivation holds up only its own ru
 
 The kit's deck derives every layer before its first rule, whether a rule reads it or
 not, and some derivations (the latch-up rules' contact growth over 6 um in 0.21 um
-steps) take hours in deep mode on a whole top. Each part written here keeps the deck's
-own set-up, the derived layers that its rules read (found by name, transitively, in
-the deck's order), its rules with their switch blocks, and the deck's closing count.
-Nothing of a rule is changed; the parts are written into the build folder at run time
-from the installed deck, and the deck's file is not copied into the project.
+steps, 36 min alone on the top in deep mode) take long. Each part written here keeps
+the deck's own set-up, the derived layers that its rules read (found by name,
+transitively, in the deck's order), its rules with their switch blocks, and the deck's
+closing count. Nothing of a rule is changed; a line of the deck's own log follows each
+derived layer, so that the log shows where the time goes. The parts are written into
+the build folder at run time from the installed deck, whose file is not copied into
+the project.
 
 It judges nothing: it stops on any line of the deck that it does not understand."""
 
@@ -118,7 +120,10 @@ def main():
     for family in families:
         members = [block for block in blocks if block["family"] == family]
         text = "\n".join(line for block in members for line in block["lines"])
-        part = list(setup) + needed(text, layers)
+        part = list(setup)
+        for line in needed(text, layers):
+            # The deck's own logger marks each derived layer done, with time and memory
+            part += [line, f'logger.info("derived {line.split(" = ")[0]}")']
         for block in members:
             part += [switch for switch in block["switches"]]
             part += block["lines"]
