@@ -483,3 +483,135 @@ sources are the release 1.1 tile (``build/flow/tile``) and the ECO's top
 (``build/flow/top_eco``), and all twelve read-back cases passed (top function mode
 +0.1904 ns setup at slow and +0.0965 ns hold at fast, shift mode +3.3791 ns setup at
 slow). ``make handoff-selftest`` refused all 13 bad inputs.
+
+Release 1.3
+-----------
+
+Release 1.3 is signed off on commit 356e3e7: a new clone with ``build/`` linked to an
+empty folder, then::
+
+   make signoff THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record
+
+which builds releases 1.1 and 1.2 on the way, the patched copy of release 1.3 and its
+synthesis, the spare tile, the spare top and the metal-only ECO on it (run record
+"Release 1.3: spare base and the hold_means field as a metal-only ECO"), signs off
+``pca_tile_spare``, ``pca_top_spare`` and ``pca_top_metal``, runs ``make
+checks-spare``, ``make checks-metal`` and the benches of the earlier releases
+(``make bench-earlier``). ``signoff run --release`` followed on ``pca_tile_spare``
+and ``pca_top_metal`` of that build, one after the other, each into
+``build/signoff-release/NAME``. The run began at 12:59:51 and ended at 15:04:59.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - verdict
+   * - synthesis and layout of releases 1.1, 1.2 and 1.3, feed points
+     - 13.6 min
+     - all stages built, no stage error
+   * - sign-off of ``pca_tile_spare``
+     - 17.7 min
+     - SIGNOFF PASS, 29 passed
+   * - sign-off of ``pca_top_spare``
+     - 28.9 min
+     - SIGNOFF PASS, 31 passed
+   * - sign-off of ``pca_top_metal``
+     - 31.6 min
+     - SIGNOFF PASS, 32 passed (3 planted faults caught)
+   * - ``make checks-spare`` and ``make checks-metal``
+     - 31.7 min
+     - every check PASS on both tops
+   * - ``make bench-earlier``
+     - 1.5 min
+     - lock, design and bench PASS on ``pca_top`` and ``pca_top_eco``, snapshot
+       assertion as expected
+   * - whole ``make signoff``
+     - 125.1 min
+     - exit 0
+   * - ``signoff run --release``, ``pca_tile_spare``
+     - 13.1 min
+     - SIGNOFF PASS, 30 passed
+   * - ``signoff run --release``, ``pca_top_metal``
+     - 42.8 min
+     - SIGNOFF PASS, 33 passed (3 planted faults caught)
+
+The verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS pca_tile_spare: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+   SIGNOFF PASS pca_top_spare: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS pca_top_metal: 32 passed; not applicable: rebuilt, record
+   SCAN PASS 9 chains of pca_top, 18331 flip-flops of 18401     (spare top)
+   SCAN PASS 9 chains of pca_top, 18338 flip-flops of 18401     (metal-only ECO)
+   PIPELINE PASS every stage of both paths has positive setup slack (both tops)
+   FLAT PASS setup and hold met at every mode and corner (both tops)
+   CLOCK PASS every SRAM clock pin leads by 0.5 to 0.9 ns (both tops)
+   TILE PORT BUDGET PASS (both tops)
+   CHECK PASS snapshot assertion: fails on release 1.1, holds on release 1.2
+   SIGNOFF PASS pca_tile_spare: 30 passed; not applicable: macros, rebuilt, levels, faults
+   SIGNOFF PASS pca_top_metal: 33 passed; not applicable: rebuilt
+
+The scan check counts the flip-flops on the chains against all scan flip-flops of
+the top; the 70 spare flip-flops of the top are off the chains, and the ECO
+stitched 7 of them in (18,331 and 18,338 of 18,401). ``--record`` wrote the same
+figures as the rows already in ``runs/signoff.csv`` for the three configurations,
+so the file did not change, and no committed file that the run writes (pictures,
+generated tables) changed either. The layouts are those of the build in which the
+release was made (run record "Release 1.3: spare base and the hold_means field as a
+metal-only ECO"): the final DEF and netlist of the spare tile, the spare top and the
+ECO are equal byte for byte, and the ECO's GDS has the same 12,473,704 records with
+only the date fields of its library and structure headers differing. The project's
+checks wrote the same tables (flat timing, port budgets, SRAM lead, pipeline slack).
+
+The figures of the clean run, as in the README:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``pca_tile_spare``
+     - ``pca_top_spare``
+     - ``pca_top_metal``
+   * - setup slack, slow, function (ns)
+     - +0.210
+     - +0.161
+     - +0.161
+   * - hold slack, fast (ns)
+     - +0.086
+     - +0.067
+     - +0.067
+   * - cells added, moved, removed, resized
+     - 267, 0, 0, 0
+     - 846, 0, 0, 0
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 150
+     - 456
+     - 90
+   * - power on the workload (mW)
+     - 17.56
+     - 121.54
+     - 121.54
+   * - flat timing: function setup, function hold, shift hold (ns)
+     -
+     - +0.203, +0.085, +0.085
+     - +0.203, +0.085, +0.085
+   * - tile port budget, least margin (ns)
+     -
+     - 0.379 (``rot_x``)
+     - 0.379 (``rot_x``)
+
+The bench's runs took 49 s (tile), 51 s (spare top, release 1.2's four runs) and
+71 s (the ECO, five runs) in the sign-offs of this run, beside other checks at
+``-j 12``, and 42 s and 58 s in the two release runs; the earlier releases' benches
+took 40 s or less (release 1.1) and 43 s (release 1.2) in ``make bench-earlier``.
+All are against the 40 s aimed at (``signoff/pending``).
+
+While the sign-off ran, the tile's views were checked against the trap of timing
+views written with several corners loaded: ``flow/finish.tcl`` writes each corner's
+view in a session of its own, with only that corner's Liberty read
+(``flow/load.tcl``), and the spare tile's views give ``out_valid`` a clock-to-output
+of 1.48 ns at slow, 0.94 ns at typical and 0.63 ns at fast (first table entry), so
+the fast view carries the fast delays.

@@ -361,12 +361,13 @@ build/signoff-release/NAME`` gave ``SIGNOFF PASS pca_tile_spare: 30 passed``
 (-j 6) and ``SIGNOFF PASS pca_top_metal: 33 passed`` (-j 8), each with its figures
 within 2% of the rows recorded above.
 
-Not run
--------
+Clean run
+---------
 
-- One ``make signoff`` of release 1.3 from a clean checkout. The build above holds
-  release 1.1 and 1.2 stages from the clean run of 07da7de and release 1.3 stages
-  run from the committed scripts.
+The clean ``make signoff`` of release 1.3, on a new clone of commit 356e3e7 with an
+empty build folder, and ``signoff run --release`` on ``pca_tile_spare`` and
+``pca_top_metal`` of that build all gave SIGNOFF PASS, with the same figures and the
+same layouts as above (run record "Release sign-off runs", section Release 1.3).
 
 The kit's extra rules
 ---------------------
@@ -381,10 +382,37 @@ design. They are listed here and not fixed, since the cell is the kit's and its 
 is taken as it ships.
 
 The extra rule deck then ran from 10:58 in deep mode on one core (5.6 GB) and wrote
-nothing past its set-up lines in 1 h 42 min. It was stopped at 12:40 so that the
-release could land, and its result is missing: the extra rules are not run on the
-release 1.3 top. A run of its own beside no other job, or the deck split by rule,
-is what is left to try.
+nothing past its set-up lines in 1 h 42 min, and was stopped at 12:40.
+
+Where its time goes. The deck derives all of its 573 layers before its first rule.
+A copy with a log line after each derivation, run on the same GDS with four threads,
+showed it: after 64 min it had derived the layers up to line 1950 of the deck's
+2021, and one derivation, ``size_Cont`` (contacts grown inside the unconnected
+Activ in 29 steps of 0.21 um up to 6 um, read only by the latch-up rule LU.d), had
+taken 35.6 min of that; the next longest took under 2 min. It was stopped there.
+
+The split run. ``scripts/drc_extra_split.py`` writes one deck a rule family from the
+installed deck at run time: the deck's own set-up, only the derived layers that the
+family's rules read (found by name, transitively, in the deck's order), the rules
+with their switch blocks and the closing count, with no rule changed; 272 rules in
+47 parts. ``make drc-extra-parts`` runs the parts in deep mode, one thread each,
+with a time-out a part, and ``scripts/drc_extra_report.py`` tables them: a part
+counts as finished only if every one of its rules printed its count and the counts
+agree with the report's markers. Its bad inputs (a part timed out, a rule without a
+count, a marker, a deck line that is not understood) are refused
+(``make selftest-drc-extra``).
+
+The first split run, three parts at a time from 13:16 (95 min), beside the clean
+sign-off: 46 parts, 267 rules, finished with 0 markers. The longest were pSD (16
+rules, 27 min), Cnt (13 min), CntB (9 min), M1 (9 min), Gat (7 min) and NW (6 min);
+most took under two minutes. The latch-up part (LU.a, LU.c, LU.c1, LU.d, LU.d1) did
+not finish in its hour; KLayout did not stop on the time-out's TERM and was killed
+(the runner now sends a KILL a minute after the TERM). The same part in flat mode
+on two threads, tried beside it, had written nothing after 90 min (6.7 GB) and was
+stopped. The latch-up part then ran again alone in deep mode with three hours
+(``make drc-extra-rerun DRC_EXTRA_PARTS=LU DRC_EXTRA_TIMEOUT=10800``): its
+``size_Cont`` took 41 min (14:52 to 15:33), and the rest of its derivations
+followed.
 
 Nets rerouted
 -------------

@@ -10,28 +10,28 @@ as four copies of one tile (`pca_tile`) and a top level (`pca_top`) with 16 SRAM
 
 ![Routed top level of release 1.2: four tiles around the centre column, pixel SRAMs north, matrix banks south](doc/images/pca_top_eco_routed.png)
 
-**Status: Release 1.3, each level signed off in one build; no clean run yet.**
-Release 1.3 puts spare cells into the base layers of the tile and the top and
-adds the configuration field `hold_means` to the top with metal and via
-changes only. In one build folder, at the commits of this release's records,
-`signoff run --record` gave SIGNOFF PASS for the spare tile (`pca_tile_spare`,
-29 checks), the spare top (`pca_top_spare`, 31 checks) and the metal-only ECO
-(`pca_top_metal`, 32 checks), and the project's own checks passed on
-both spare tops (`make checks-spare`, `make checks-metal`). In the same build
-`signoff run --release` passed on the spare tile (30 checks) and on the ECO (33
-checks). One `make signoff` from a clean checkout with an empty build folder has
-not been run for release 1.3: it is the open item of this release, so release
-1.3 is not yet signed off by the project's own rule. Release 1.2 (commit 07da7de) is signed off as its section
-says, and its figures stand in the table below where a row names it. Release
-1.2 stays buildable with `make signoff SIGNOFF_RELEASE=1.2`, release 1.1
-(commit 635645b) and release 1.0 (commit b392987) from their commits.
+**Status: Release 1.3, signed off on commit 356e3e7.** Release 1.3 puts spare
+cells into the base layers of the tile and the top and adds the configuration
+field `hold_means` to the top with metal and via changes only. One `make
+signoff` from a new clone of 356e3e7 with an empty build folder gave SIGNOFF
+PASS for the spare tile (`pca_tile_spare`, 29 checks), the spare top
+(`pca_top_spare`, 31 checks) and the metal-only ECO (`pca_top_metal`, 32
+checks), and the project's own checks passed on both spare tops (`make
+checks-spare`, `make checks-metal`); `signoff run --release` then passed on the
+spare tile (30 checks) and on the ECO (33 checks) of that build
+(`runs/release_signoff.rst`, section Release 1.3). The layouts are byte for byte
+those of the build in which the release was first made. Release 1.2 (commit
+07da7de) is signed off as its section says, and its figures stand in the table
+below where a row names it. Release 1.2 stays buildable with `make signoff
+SIGNOFF_RELEASE=1.2`, release 1.1 (commit 635645b) and release 1.0 (commit
+b392987) from their commits.
 
 ## Targets and results
 
 Timing is the sign-off command's, on extracted wires, at the slow corner
 (1.08 V, 125 C) for setup and the fast corner for hold, with 5% OCV.
 
-| target | required | measured (release 1.3: `pca_tile_spare` and `pca_top_metal` in the build of commit c29fdf7; release 1.2: clean run of 07da7de) |
+| target | required | measured (release 1.3: `pca_tile_spare` and `pca_top_metal`, clean run of 356e3e7; release 1.2: clean run of 07da7de) |
 |---|---|---|
 | core clock, setup at slow corner | 7.5 ns, 225 ps uncertainty | tile +0.210 ns, top +0.161 ns slack (release 1.2: +0.207, +0.148) |
 | hold, fast corner | 50 ps uncertainty | tile +0.086 ns, top +0.067 ns slack (release 1.2: +0.098, +0.067) |
@@ -52,9 +52,9 @@ Timing is the sign-off command's, on extracted wires, at the slow corner
 | layers | tile Metal1 to Metal5, top to TopMetal1 | as required, TopMetal2 unused |
 | static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.05%, top 0.14% fed at a 100 um TopMetal2 chip grid's crossings (estimates: SRAM and tile power from their views) |
 | power on the workload | not bounded | top 121.5 mW with tiles and SRAMs, tile 17.56 mW (release 1.2: 119.2, 17.2) |
-| DRC, LVS | clean | tile clean with the kit's extra rules; top clean (0 markers; extra rules in a run of their own, see Release 1.3) |
+| DRC, LVS | clean | tile clean with the kit's extra rules; top clean (0 markers); the kit's extra rules on the top in a split run of their own: 267 of 272 rules run, 0 markers, the 5 latch-up rules open (see Release 1.3) |
 | SRAM clock lead | 0.6 ns asked of the tree (`doc/clocking.rst`) | 0.520 to 0.857 ns at the slow corner (`make checks-metal`) |
-| bench run time | 40 s aimed at | 61 s on release 1.3 in the ECO's sign-off, 51 s in CI; release 1.2's 51 s in its clean sign-off (`signoff/pending`) |
+| bench run time | 40 s aimed at | release 1.3: 71 s in the ECO's clean sign-off, 58 s in its release run, 51 s in CI; release 1.2's 51 s in its clean sign-off (`signoff/pending`) |
 | mutants | 85% and 70% | top 28 of 30 and 18 of 20 on releases 1.2 and 1.3; tile 26 of 30 and 15 of 20 |
 | coverage | 90% of lines and branches | top 99.7% and 99.0% on releases 1.2 and 1.3, tile 100% and 100% |
 | spare base: start cells moved, removed, resized | 0 | 0, 0, 0 at both levels (sign-off [frozen] against the release 1.1 tile and the release 1.2 top); 267 and 846 cells added |
@@ -100,26 +100,31 @@ into the netlist that the ECO must equal (`make eco13-synth`).
   goals of no cell added, removed, moved or resized, and three planted faults of
   the new logic that its bench must catch.
 
-| figure (release 1.3 build) | `pca_tile_spare` | `pca_top_spare` | `pca_top_metal` |
+| figure (clean run of 356e3e7) | `pca_tile_spare` | `pca_top_spare` | `pca_top_metal` |
 |---|---|---|---|
 | sign-off | PASS, 29 checks; `--release` PASS, 30 | PASS, 31 checks | PASS, 32 checks; `--release` PASS, 33 |
 | setup, slow corner | +0.210 ns (release 1.1: +0.207) | +0.161 ns (release 1.2: +0.147) | +0.161 ns |
 | hold, fast corner | +0.086 ns (+0.098) | +0.067 ns (+0.067) | +0.067 ns |
 | cells added, moved, removed, resized | 267, 0, 0, 0 | 846, 0, 0, 0 | 0, 0, 0, 0 |
-| nets rerouted | | | 90 |
+| nets rerouted | 150 | 456 | 90 |
 | power on the workload | 17.56 mW (17.21) | 121.5 mW (119.2) | 121.5 mW |
 
 The spare tile's views, written again from its database, time the spare top
 and the ECO. Into the ECO's own endpoints the worst paths are +1.34 ns of setup
 (the means' inputs) and +0.197 ns of hold (a used flip-flop's scan path), from
-`make metal-paths`. The kit's extra DRC rules run once on the ECO's GDS in a run of their
-own (`make drc-extra`, `runs/spare_base_metal_eco.rst`). Its first part, the main
-deck's tables without the front- and back-end rules (pins, off-grid, angles),
-took 41 min and gave 1,024 markers, all `metal1_pin_Offgrid` inside the kit's pixel
-SRAM cell and none in the design's own cells; they are listed, not fixed, since
-the cell is the kit's. The extra rule deck itself (`sg13g2_maximal`) did not
-finish: it ran 1 h 42 min on one core without reporting a single rule and was
-stopped, so the extra rules are not run on the release 1.3 top.
+`make metal-paths`. The kit's extra DRC rules ran on the ECO's GDS in runs of
+their own (`runs/spare_base_metal_eco.rst`, section The kit's extra rules). The
+main deck's tables that sign-off leaves out (pins, off-grid, angles; `make
+drc-extra`) took 41 min and gave 1,024 markers, all `metal1_pin_Offgrid` inside
+the kit's pixel SRAM cell and none in the design's own cells; they are listed,
+not fixed, since the cell is the kit's. The extra rule deck (`sg13g2_maximal`)
+derives all its layers before its first rule, and on the whole top that took
+over an hour, 36 min of it in the latch-up rules' contact growth, so whole it
+had not reported a rule when it was stopped. `make drc-extra-parts` splits it by
+rule family, each part deriving only the layers that its rules read: 46 of its
+47 parts (267 of 272 rules) finished in deep mode with 0 markers, in 95 min at
+three parts at a time. The latch-up part (LU.a, LU.c, LU.c1, LU.d, LU.d1) did
+not finish in its hour and runs again with three hours.
 
 CI now runs lock, design, bench, coverage and mutants once, on the release 1.3
 copy, which holds release 1.2 and, with `hold_means` 0, the function of release
@@ -134,23 +139,17 @@ field) each fail the bench's `hold_means` run in the ECO's sign-off.
 
 Open:
 
-- Release 1.3 has not had its clean `make signoff`, nor the release runs on a
-  clean build. The runs above, `--release` included, are of one build folder,
-  whose release 1.1 and 1.2 stages came from the clean run of 07da7de and whose
-  release 1.3 stages ran from the committed scripts; a clean run takes about
-  three hours.
-- The hand-off of release 1.3 (`make handoff` at 22f636a, top from the ECO, tile
-  from the spare tile) read all twelve level, mode and corner cases back and
-  wrote a manifest of a clean tree, which names no release run, since there is
-  none yet. `make handoff-selftest` refused all 13 bad hand-offs. `make handoff
-  HANDOFF_TOP=release12` still builds the release 1.2 hand-off (a trial into its
-  own folder read all twelve cases back).
-- The kit's extra rule deck on the release 1.3 top did not finish in 1 h 42 min
-  and was stopped (`make drc-extra`); its result is missing, and only the main
-  deck's remaining tables ran (1,024 markers inside the kit's pixel SRAM cell).
-- `bench_seconds`: the five runs took 51 s (CI) and 61 s (the ECO's sign-off)
-  against the 40 s aimed at (`signoff/pending`); the `hold_means` run alone
-  takes about 9.5 s for its 484,078 cycles.
+- The hand-off of release 1.3 is written from the clean run's build after the
+  records of the release (`runs/release_signoff.rst`, section Release 1.3).
+- The kit's extra rule deck: the latch-up part of the split run (5 of 272
+  rules) did not finish in deep mode in an hour, and a trial of that part in
+  flat mode on two threads had not finished after 90 min (6.7 GB) and was
+  stopped. The 1,024 `metal1_pin_Offgrid` markers of the main deck's tables lie
+  in the kit's pixel SRAM cell and are not fixed.
+- `bench_seconds`: the five runs took 71 s in the ECO's clean sign-off, 58 s in
+  its release run and 51 s in CI, against the 40 s aimed at
+  (`signoff/pending`); the `hold_means` run alone takes about 9.5 s for its
+  484,078 cycles.
 - The tile has 11 clusters, not about 12: its ungated register leaves' parents
   had 11 loads to spare, and hanging a cluster elsewhere would put spare
   flip-flops behind a clock gate or higher in the tree.
@@ -162,9 +161,12 @@ Open:
   change of bits 5:0, and its fetch timing rests on this RTL's cycle counts
   (margins of 5 to 16 cycles). The default mutant draw put no mutant in the new
   logic. The planted faults show that the run catches the three faults named.
-- The flat timing check now counts the spare flip-flops' tied scan enables
-  apart (158 of 18,728 at the spare top); its bad input covers an enable that
-  scan_en misses, not the way a tied spare is told apart.
+- The flat timing check counts the spare flip-flops' tied scan enables apart
+  (158 of 18,728 at the spare top). Its bad input for that branch (`make
+  selftest-flat-timing-tied`: an unused spare renamed as a design register must
+  count as unreached) was added after the clean run of 356e3e7 and fails as
+  expected on the ECO's netlist; it runs in `make checks-spare` and `make
+  checks-metal` from then on.
 
 
 ## Release 1.2
@@ -291,12 +293,15 @@ tile and the spare top (`make spare`, in `build/flow/tile_spare/` and
 `pca_top_metal`, runs `make checks-spare` and `make checks-metal`, and the benches
 of releases 1.1 and 1.2 with the snapshot assertion on both (`make bench-earlier`).
 `make signoff SIGNOFF_RELEASE=1.2` signs off `pca_tile`, `pca_top` and
-`pca_top_eco` instead, as release 1.2 did. Releases 1.0 to 1.2 were made with
+`pca_top_eco` instead, as release 1.2 did. Releases 1.0 to 1.3 were made with
 `make signoff THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`, then `signoff run
 signoff/NAME.toml --release -j 12 --out build/signoff-release/NAME`: for releases
-1.0 and 1.1 on `pca_tile` and `pca_top`, for release 1.2 on `pca_top_eco`. The kit's
-extra DRC rules on the release 1.3 top run alone with `make drc-extra` (one core,
-several hours).
+1.0 and 1.1 on `pca_tile` and `pca_top`, for release 1.2 on `pca_top_eco`, for
+release 1.3 on `pca_tile_spare` and `pca_top_metal`. The kit's extra DRC rules on
+the release 1.3 top run alone: `make drc-extra` (the main deck's remaining tables,
+one core, 41 min) and `make drc-extra-parts` (the extra rule deck split by rule
+family, `DRC_EXTRA_JOBS` parts at a time; `make drc-extra-rerun
+DRC_EXTRA_PARTS=...` runs named parts again with other settings).
 
 `make handoff RELEASE_RUN=...` writes the views (GDS, LEF, Liberty of both
 modes, netlist, SPEF, stand-alone SDC) of both levels into `build/handoff/`, reads
