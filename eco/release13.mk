@@ -220,7 +220,8 @@ integration-tables-metal:
 # The kit's extra rule deck split by rule family (scripts/drc_extra_split.py), each part
 # with only the derived layers that its rules read, run DRC_EXTRA_JOBS at a time with
 # DRC_EXTRA_THREADS threads each, in DRC_EXTRA_MODE (deep, as the deck sets it, or flat),
-# with DRC_EXTRA_TIMEOUT seconds a part. A part that does not finish in time is listed
+# with DRC_EXTRA_TIMEOUT seconds a part (KLayout may not stop on a plain TERM, so a KILL
+# follows a minute later). A part that does not finish in time is listed
 # with its rules as not run. drc-extra-rerun runs the parts named in DRC_EXTRA_PARTS
 # again in the same folder, with the settings given, and writes the table again.
 DRC_PARTS_BUILD = $(METAL_TOP_BUILD)/drc_extra_parts
@@ -235,7 +236,7 @@ DRC_EXTRA_PARTS ?= $$(cut -f1 $(DRC_PARTS_BUILD)/parts.tsv)
 # PART.status (exit status, wall seconds, mode and threads)
 drc_parts = for part in $(1); do echo $$part; done | xargs -P $(DRC_EXTRA_JOBS) -I PART sh -c \
 	  'rm -f $(DRC_PARTS_BUILD)/PART.lyrdb $(DRC_PARTS_BUILD)/PART.log $(DRC_PARTS_BUILD)/PART.status; \
-	   start=$$(date +%s); timeout $(DRC_EXTRA_TIMEOUT) klayout -b -r $(DRC_PARTS_BUILD)/PART.drc \
+	   start=$$(date +%s); timeout -k 60 $(DRC_EXTRA_TIMEOUT) klayout -b -r $(DRC_PARTS_BUILD)/PART.drc \
 	     -rd input=$(abspath $(METAL_TOP_BUILD))/final.gds -rd topcell=pca_top -rd run_mode=$(DRC_EXTRA_MODE) \
 	     -rd threads=$(DRC_EXTRA_THREADS) -rd report=$(abspath $(DRC_PARTS_BUILD))/PART.lyrdb \
 	     -rd log=$(abspath $(DRC_PARTS_BUILD))/PART.log > $(DRC_PARTS_BUILD)/PART.out 2>&1; status=$$?; \
