@@ -18,12 +18,12 @@ those of release 1.2, applied to a copy.
   ``pix_tuser`` beat. Status bit 6 shows it, and a change of it starts a status
   push. With bit 6 at 0 the engine behaves as release 1.2. No port, no other
   field and no cycle count changes.
-- Spare cells: 11 clusters in the tile (264 cells) and 35 at the top (840
-  cells), 24 cells each, with clocked spare flip-flops off the scan chains
+- Spare cells: 11 clusters in the tile and 35 at the top, 24 cells each, with
+  3 and 6 clock relays (267 and 846 cells), and clocked spare flip-flops off the scan chains
   (:doc:`integration`, section Release 1.3). No start cell was moved, resized
   or removed.
 - The change uses 31 spares of the top and changes only routing layers and
-  vias: no cell is added, moved, resized or removed, and 95 nets are rerouted.
+  vias: no cell is added, moved, resized or removed, and 90 nets are rerouted.
   Seven used spare flip-flops join the scan chains.
 - The tile's views are written again from the spare tile, since its clock tree
   has new leaves, and the top's from the metal-only ECO.
@@ -32,6 +32,11 @@ those of release 1.2, applied to a copy.
   both resets and the status push. CI runs the bench, coverage and mutants on
   the release 1.3 copy, and ``make signoff`` runs the benches of releases 1.1
   and 1.2.
+- Signed off on commit 356e3e7: one clean ``make signoff`` gave SIGNOFF PASS for
+  the spare tile, the spare top and the metal-only ECO, with the project's own
+  checks on both spare tops, and ``signoff run --release`` passed on the spare
+  tile and the ECO (run record "Release sign-off: one clean build and run at both levels", section Release 1.3).
+  The hand-off was written from that build at commit 589b529.
 
 Release 1.2
 -----------

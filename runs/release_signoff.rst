@@ -615,3 +615,12 @@ view in a session of its own, with only that corner's Liberty read
 (``flow/load.tcl``), and the spare tile's views give ``out_valid`` a clock-to-output
 of 1.48 ns at slow, 0.94 ns at typical and 0.63 ns at fast (first table entry), so
 the fast view carries the fast delays.
+
+``make handoff`` on the release build, with the clone moved on to commit 589b529 (the
+records of this release on top of 356e3e7, no layout script changed), took 8.2
+minutes and wrote a manifest of a clean tree naming the release run. Its sources are
+the spare tile (``build/flow/tile_spare``) and the metal-only ECO's top
+(``build/flow/top_metal``). All twelve read-back cases passed (top function mode
++0.2026 ns setup at slow and +0.0965 ns hold at fast, shift mode +3.3788 ns setup at
+slow; tile function mode +0.1539 ns and +0.0821 ns), and ``make handoff-selftest``
+refused all 13 bad hand-offs (``handoff selftest: 13 passed, 0 failed``).

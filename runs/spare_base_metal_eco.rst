@@ -367,7 +367,8 @@ Clean run
 The clean ``make signoff`` of release 1.3, on a new clone of commit 356e3e7 with an
 empty build folder, and ``signoff run --release`` on ``pca_tile_spare`` and
 ``pca_top_metal`` of that build all gave SIGNOFF PASS, with the same figures and the
-same layouts as above (run record "Release sign-off runs", section Release 1.3).
+same layouts as above (run record "Release sign-off: one clean build and run at both levels",
+section Release 1.3).
 
 The kit's extra rules
 ---------------------

@@ -20,7 +20,9 @@ checks), and the project's own checks passed on both spare tops (`make
 checks-spare`, `make checks-metal`); `signoff run --release` then passed on the
 spare tile (30 checks) and on the ECO (33 checks) of that build
 (`runs/release_signoff.rst`, section Release 1.3). The layouts are byte for byte
-those of the build in which the release was first made. Release 1.2 (commit
+those of the build in which the release was first made. The hand-off (`make
+handoff` at commit 589b529 on that build) read all twelve level, mode and corner
+cases back and wrote a manifest of a clean tree that names the release run. Release 1.2 (commit
 07da7de) is signed off as its section says, and its figures stand in the table
 below where a row names it. Release 1.2 stays buildable with `make signoff
 SIGNOFF_RELEASE=1.2`, release 1.1 (commit 635645b) and release 1.0 (commit
@@ -139,8 +141,6 @@ field) each fail the bench's `hold_means` run in the ECO's sign-off.
 
 Open:
 
-- The hand-off of release 1.3 is written from the clean run's build after the
-  records of the release (`runs/release_signoff.rst`, section Release 1.3).
 - The kit's extra rule deck: the latch-up part of the split run (5 of 272
   rules) did not finish in deep mode in an hour, and a trial of that part in
   flat mode on two threads had not finished after 90 min (6.7 GB) and was
