@@ -231,6 +231,9 @@ DRC_EXTRA_THREADS ?= 1
 DRC_EXTRA_MODE ?= deep
 DRC_EXTRA_TIMEOUT ?= 3600
 DRC_EXTRA_PARTS ?= $$(cut -f1 $(DRC_PARTS_BUILD)/parts.tsv)
+# Rule families written as one part a rule, such as the latch-up rules (LU), whose
+# rules each grow shapes in many steps and need different derived layers
+DRC_EXTRA_BY_RULE ?=
 
 # $(call drc_parts,PARTS) runs the named parts, each into PART.lyrdb, PART.out and
 # PART.status (exit status, wall seconds, mode and threads)
@@ -250,13 +253,15 @@ drc_parts_report = python3 scripts/drc_extra_report.py $(DRC_PARTS_BUILD) --time
 drc-extra-parts: selftest-drc-extra
 	$(call require,$(METAL_TOP_BUILD)/final.gds,make metal-finish)
 	rm -rf $(DRC_PARTS_BUILD) && mkdir -p $(DRC_PARTS_BUILD)
-	python3 scripts/drc_extra_split.py --deck $(KIT_EXTRA_DECK) --out $(DRC_PARTS_BUILD)
+	python3 scripts/drc_extra_split.py --deck $(KIT_EXTRA_DECK) --out $(DRC_PARTS_BUILD) \
+	  --by-rule $(DRC_EXTRA_BY_RULE)
 	$(call drc_parts,$(DRC_EXTRA_PARTS))
 	$(drc_parts_report)
 
 drc-extra-rerun:
 	$(call require,$(DRC_PARTS_BUILD)/parts.tsv,make drc-extra-parts)
-	python3 scripts/drc_extra_split.py --deck $(KIT_EXTRA_DECK) --out $(DRC_PARTS_BUILD)
+	python3 scripts/drc_extra_split.py --deck $(KIT_EXTRA_DECK) --out $(DRC_PARTS_BUILD) \
+	  --by-rule $(DRC_EXTRA_BY_RULE)
 	$(call drc_parts,$(DRC_EXTRA_PARTS))
 	$(drc_parts_report)
 

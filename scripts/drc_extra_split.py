@@ -107,10 +107,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--deck", required=True, help="the kit's extra rule deck")
     parser.add_argument("--out", required=True, help="folder for the parts")
+    parser.add_argument("--by-rule", nargs="*", default=[], metavar="FAMILY",
+                        help="families written as one part a rule (FAMILY_RULE)")
     args = parser.parse_args()
     with open(args.deck) as handle:
         lines = handle.read().split("\n")
     setup, layers, blocks, closing = parse(lines)
+    unknown = set(args.by_rule) - {block["family"] for block in blocks}
+    if unknown:
+        sys.exit(f"drc_extra_split: no rule family {' '.join(sorted(unknown))} in the deck")
+    for block in blocks:
+        if block["family"] in args.by_rule:
+            block["family"] = f"{block['family']}_{block['rules'][0].split('.', 1)[1]}"
     families = []
     for block in blocks:
         if block["family"] not in families:
