@@ -266,8 +266,9 @@ drc-extra-rerun:
 	$(drc_parts_report)
 
 # Bad inputs of the split run's table and of the split: a part that timed out, a part
-# that printed no count for one of its rules, a part with a marker, and a deck with a
-# line among its derived layers that is not an assignment
+# that printed no count for one of its rules, a part with a marker, a deck with a
+# line among its derived layers that is not an assignment, and a rule family to split
+# by rule that the deck does not have
 DRC_EXTRA_CASES = tests/checks/drc_extra
 DRC_EXTRA_BAD = $(CHECKS_BUILD)/selftest/drc_extra
 
@@ -279,3 +280,4 @@ selftest-drc-extra:
 	@$(call expect_fail,python3 scripts/drc_extra_report.py $(DRC_EXTRA_CASES)/silent_rule --timeout 3600,not run (A. no count for A.b),$(DRC_EXTRA_BAD)/silent_rule.log)
 	@$(call expect_fail,python3 scripts/drc_extra_report.py $(DRC_EXTRA_CASES)/marker --timeout 3600,DRC-EXTRA FAIL 1 markers,$(DRC_EXTRA_BAD)/marker.log)
 	@$(call expect_fail,python3 scripts/drc_extra_split.py --deck $(DRC_EXTRA_CASES)/bad_deck.drc --out $(DRC_EXTRA_BAD)/split,deck line 4 is not understood,$(DRC_EXTRA_BAD)/split.log)
+	@$(call expect_fail,python3 scripts/drc_extra_split.py --deck $(KIT_EXTRA_DECK) --out $(DRC_EXTRA_BAD)/split_family --by-rule XX,no rule family XX in the deck,$(DRC_EXTRA_BAD)/split_family.log)
