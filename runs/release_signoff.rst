@@ -624,3 +624,6 @@ the spare tile (``build/flow/tile_spare``) and the metal-only ECO's top
 +0.2026 ns setup at slow and +0.0965 ns hold at fast, shift mode +3.3788 ns setup at
 slow; tile function mode +0.1539 ns and +0.0821 ns), and ``make handoff-selftest``
 refused all 13 bad hand-offs (``handoff selftest: 13 passed, 0 failed``).
+
+CI (``.ci/run`` with an empty ``HOME``) passed on a fresh clone of 589b529 in 19.3
+minutes, with the latch-up runs of the kit's extra rule deck beside it.
