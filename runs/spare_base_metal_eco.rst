@@ -412,8 +412,45 @@ not finish in its hour; KLayout did not stop on the time-out's TERM and was kill
 on two threads, tried beside it, had written nothing after 90 min (6.7 GB) and was
 stopped. The latch-up part then ran again alone in deep mode with three hours
 (``make drc-extra-rerun DRC_EXTRA_PARTS=LU DRC_EXTRA_TIMEOUT=10800``): its
-``size_Cont`` took 41 min (14:52 to 15:33), and the rest of its derivations
-followed.
+``size_Cont`` took 41 min (14:52 to 15:33), the derivations after it reached
+``devExclud`` at 15:45, and the next, ``Abut_PWell_Tie_NAct`` (the N+ Activ that
+touches an abutted substrate tie, read only by LU.c1), had not ended at 16:24, when
+the part was stopped so that each latch-up rule could run on its own.
+
+The latch-up rules one part a rule (``make drc-extra-rerun DRC_EXTRA_BY_RULE=LU
+DRC_EXTRA_PARTS="LU_a LU_c LU_c1 LU_d LU_d1" DRC_EXTRA_JOBS=5
+DRC_EXTRA_TIMEOUT=6000``, from 16:24, deep mode, one thread each, beside CI):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - what it checks
+     - wall time
+     - markers
+   * - LU.a
+     - P+ Activ in NWell within 20 um of an NWell tie (grown in 200 steps of 0.1 um)
+     - 54 min
+     - 0
+   * - LU.c
+     - abutted NWell tie extends at most 6 um beyond a contact
+     - 24 min
+     - 0
+   * - LU.c1
+     - abutted substrate tie extends at most 6 um beyond a contact
+     - see below
+     - see below
+   * - LU.d
+     - NWell tie Activ extends at most 6 um beyond a contact
+     - 42 min
+     - 0
+   * - LU.d1
+     - substrate tie Activ extends at most 6 um beyond a contact
+     - 40 min
+     - 0
+
+So 271 of the deck's 272 rules ran on the release 1.3 top, all with 0 markers.
+LU.c1 stood on ``Abut_PWell_Tie_NAct`` from 16:29 in this run as in the one before.
 
 Nets rerouted
 -------------
