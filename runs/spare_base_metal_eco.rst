@@ -438,8 +438,8 @@ DRC_EXTRA_TIMEOUT=6000``, from 16:24, deep mode, one thread each, beside CI):
      - 0
    * - LU.c1
      - abutted substrate tie extends at most 6 um beyond a contact
-     - see below
-     - see below
+     - 94 min
+     - 0
    * - LU.d
      - NWell tie Activ extends at most 6 um beyond a contact
      - 42 min
@@ -449,8 +449,19 @@ DRC_EXTRA_TIMEOUT=6000``, from 16:24, deep mode, one thread each, beside CI):
      - 40 min
      - 0
 
-So 271 of the deck's 272 rules ran on the release 1.3 top, all with 0 markers.
-LU.c1 stood on ``Abut_PWell_Tie_NAct`` from 16:29 in this run as in the one before.
+LU.c1's derivation ``Abut_PWell_Tie_NAct`` took 82 min (16:29 to 17:51) and the rule
+then ended at 17:58. So all 272 rules of the extra deck ran on the release 1.3 top,
+with 0 markers, and the table of the split run reads (``report.txt``, last lines)::
+
+   parts 51, finished 51, rules 272, wall seconds summed 21445
+   markers 0
+   DRC-EXTRA PASS every part finished without a marker
+
+The whole deck took about 6 h of one core, split in 51 parts; its longest part,
+LU.c1, took 94 min. Every run of the extra rules read the ECO's GDS of the build
+above, whose records equal those of the clean run's GDS but for the date fields
+(run record "Release sign-off: one clean build and run at both levels", section
+Release 1.3).
 
 Nets rerouted
 -------------

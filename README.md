@@ -54,7 +54,7 @@ Timing is the sign-off command's, on extracted wires, at the slow corner
 | layers | tile Metal1 to Metal5, top to TopMetal1 | as required, TopMetal2 unused |
 | static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.05%, top 0.14% fed at a 100 um TopMetal2 chip grid's crossings (estimates: SRAM and tile power from their views) |
 | power on the workload | not bounded | top 121.5 mW with tiles and SRAMs, tile 17.56 mW (release 1.2: 119.2, 17.2) |
-| DRC, LVS | clean | tile clean with the kit's extra rules; top clean (0 markers); the kit's extra rules on the top in a split run of their own: 271 of 272 rules run, 0 markers, latch-up rule LU.c1 open (see Release 1.3) |
+| DRC, LVS | clean | tile clean with the kit's extra rules; top clean (0 markers); the kit's extra rules on the top in a split run of their own: all 272 rules, 0 markers (see Release 1.3) |
 | SRAM clock lead | 0.6 ns asked of the tree (`doc/clocking.rst`) | 0.520 to 0.857 ns at the slow corner (`make checks-metal`) |
 | bench run time | 40 s aimed at | release 1.3: 71 s in the ECO's clean sign-off, 58 s in its release run, 51 s in CI; release 1.2's 51 s in its clean sign-off (`signoff/pending`) |
 | mutants | 85% and 70% | top 28 of 30 and 18 of 20 on releases 1.2 and 1.3; tile 26 of 30 and 15 of 20 |
@@ -126,11 +126,10 @@ had not reported a rule when it was stopped. `make drc-extra-parts` splits it by
 rule family, each part deriving only the layers that its rules read: 46 of its
 47 parts (267 of 272 rules) finished in deep mode with 0 markers, in 95 min at
 three parts at a time. The latch-up part did not finish as one part; run one
-part a rule (`DRC_EXTRA_BY_RULE=LU`), LU.a, LU.c, LU.d and LU.d1 finished with
-0 markers in 24 to 54 min each, so 271 of the 272 rules ran on the top without a
-marker. LU.c1 (an abutted substrate tie at most 6 um beyond a contact) did not
-finish: one derivation that only it reads, the N+ Activ touching an abutted
-substrate tie, had not ended after more than an hour in each of two runs.
+part a rule (`DRC_EXTRA_BY_RULE=LU`), all five finished with 0 markers in 24
+to 94 min each. So all 272 rules of the extra deck ran on the top with 0
+markers (`DRC-EXTRA PASS every part finished without a marker`), about 6 h of
+one core in 51 parts.
 
 CI now runs lock, design, bench, coverage and mutants once, on the release 1.3
 copy, which holds release 1.2 and, with `hold_means` 0, the function of release
@@ -145,13 +144,9 @@ field) each fail the bench's `hold_means` run in the ECO's sign-off.
 
 Open:
 
-- The kit's extra rule deck: latch-up rule LU.c1 has not run on the top. Its
-  derivation of the N+ Activ touching an abutted substrate tie did not end in
-  deep mode within 39 min (the latch-up family's part) nor within 96 min (the
-  rule's own part), and the family's part in flat mode on two threads had not
-  finished after 90 min (6.7 GB). The other 271 rules gave 0 markers. The
-  1,024 `metal1_pin_Offgrid` markers of the main deck's tables lie in the kit's
-  pixel SRAM cell and are not fixed.
+- The 1,024 `metal1_pin_Offgrid` markers of the main deck's tables lie in the
+  kit's pixel SRAM cell as it ships and are not fixed. The extra rule deck ran
+  on the release 1.3 top only, split in parts, not as the kit's one deck.
 - `bench_seconds`: the five runs took 71 s in the ECO's clean sign-off, 58 s in
   its release run and 51 s in CI, against the 40 s aimed at
   (`signoff/pending`); the `hold_means` run alone takes about 9.5 s for its
