@@ -136,8 +136,9 @@ copy, which holds release 1.2 and, with `hold_means` 0, the function of release
 1.1 (`make bench-release13`); `make signoff` runs the benches of releases 1.1
 and 1.2 (`make bench-earlier`, which passed in the clean run). CI passed in 19.3
 min on a fresh clone of 589b529 with the extra rule deck's runs beside it, 20.6
-min on one of 70a9817 with a sign-off beside it, and 15.5 min on one of 4921630. The bench's five runs took 51 s there and 61 s in the
-ECO's sign-off. Coverage of the patched RTL is 99.7% of lines and 99.0% of
+min on one of 70a9817 with a sign-off beside it, and 15.5 min on one of 4921630.
+The bench's five runs took 51 s in CI, 71 s in the ECO's clean sign-off and 58 s
+in its release run. Coverage of the patched RTL is 99.7% of lines and 99.0% of
 branches, mutants 28 of 30 and 18 of 20 (the survivors of release 1.2), and the
 three planted faults (frame copy bypassed, hold ignored, push compare without the
 field) each fail the bench's `hold_means` run in the ECO's sign-off.
