@@ -85,7 +85,8 @@
       "tests/cases/workload",
       "tests/cases/frames",
       "tests/cases/reset_sweep",
-      "tests/cases/status"
+      "tests/cases/status",
+      "tests/cases/hold_means"
     ],
     "seconds": 47,
     "timescale": "1ns/1ps",
@@ -96,7 +97,8 @@
       "+test=workload",
       "+test=frames +seed=3 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reset_sweep",
-      "+test=status"
+      "+test=status",
+      "+test=hold_means"
     ]
   },
   "spec": "doc/specification.rst",

@@ -262,11 +262,72 @@ def run_status():
     return start_only("status", 1009)
 
 
+def run_hold_means():
+    # Release 1.3. A frame cut in block 0 under hold_means, and one cut by a core
+    # reset in its mean load. Three frames follow from zero means, the first with
+    # hold_means 0 at its pix_tuser beat and 1 from a fetch that completes after it,
+    # the second the other way round, and the third held by a write between frames.
+    # Band 5 is constant at 8,000 in the first and at 9,000 in the others, so the two
+    # frames centred on the first one's means see deviations of 1,000 in it.
+    case = Case("hold_means")
+    rng = np.random.default_rng(1013)
+    model = configured(10)
+    model.configure(size=10, enable=1, clear=0, hold_means=1)
+
+    cut = correlated_pixels(rng, 32, band_levels(rng))
+    case.frame(0, plain(beats_of(cut)), size=10)
+    model.core_reset()
+    model.configure(size=10, enable=1, clear=0, hold_means=1)
+    model.configure(size=10, enable=1, clear=0, hold_means=0)
+
+    pixels = correlated_pixels(rng, FILE_PIXELS, band_levels(rng))
+    case.frame(1, plain(beats_of(pixels)), size=10)
+    model.core_reset()
+    model.configure(size=10, enable=1, clear=0, hold_means=0)
+
+    # The fetch that is open at the pix_tuser beat brings the new hold_means
+    def started(pixels, hold_means):
+        stream = plain(beats_of(pixels))
+        assert model.stream(stream[:1]) == []
+        model.configure(size=10, enable=1, clear=0, hold_means=hold_means)
+        results = model.stream(stream[1:])
+        assert len(results) == 1
+        return stream, results[0]
+
+    pixels = correlated_pixels(rng, FILE_PIXELS, band_levels(rng), constant={5: 8000})
+    stream, result = started(pixels, 1)
+    assert result.means == [0] * BANDS and model.hold_means == 1
+    loaded = list(model.means)
+    assert loaded[5] == 8000
+    case.frame(2, stream, result)
+
+    pixels = correlated_pixels(rng, FILE_PIXELS, band_levels(rng), constant={5: 9000})
+    stream, result = started(pixels, 0)
+    assert result.means == loaded and model.means == loaded and model.hold_means == 0
+    assert result.covariance[5][5] == FILE_PIXELS * 1000 ** 2
+    case.frame(3, stream, result)
+
+    model.configure(size=10, enable=1, clear=0, hold_means=1)
+    pixels = correlated_pixels(rng, FILE_PIXELS, band_levels(rng), constant={5: 9000})
+    result = model.frame(pixels)
+    assert result.means == loaded and model.means == loaded
+    assert result.covariance[5][5] == FILE_PIXELS * 1000 ** 2
+    case.frame(4, plain(beats_of(pixels)), result)
+
+    # The host closes ingest with hold_means set, and a ring reset clears it
+    model.configure(size=14, enable=0, clear=0, hold_means=1)
+    assert model.status()["hold_means"] == 1
+    model.configure(size=pca_model.SIZE_RESET, enable=0, clear=0)
+    assert model.status()["hold_means"] == 0
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "frames": run_frames,
     "reset_sweep": run_reset_sweep,
     "status": run_status,
+    "hold_means": run_hold_means,
 }
 
 

@@ -187,6 +187,7 @@ class PcaModel:
         self.means = [0] * BANDS
         self.size = SIZE_RESET
         self.enable = 0
+        self.hold_means = 0
         self.busy = 0
         self.frames = 0
         self.bad_size = 0
@@ -196,8 +197,9 @@ class PcaModel:
         self.rotate_latency = 0
         self.pending = None
         self.pending_size = SIZE_RESET
+        self.pending_hold_means = 0
 
-    def configure(self, size=SIZE_RESET, enable=1, clear=0):
+    def configure(self, size=SIZE_RESET, enable=1, clear=0, hold_means=0):
         """Apply the fields of a completed configuration fetch."""
         # Clear acts on errors seen before this fetch, so a bad size in the
         # same fetch is still reported.
@@ -210,6 +212,7 @@ class PcaModel:
         else:
             self.bad_size = 1
         self.enable = 1 if enable else 0
+        self.hold_means = 1 if hold_means else 0
 
     def beats(self, pixels_or_beats):
         if is_beats(pixels_or_beats):
@@ -224,9 +227,9 @@ class PcaModel:
             samples = beats_to_pixels(pixels_or_beats)
         else:
             samples = np.asarray(pixels_or_beats, dtype=np.int64)
-        return self._run(samples, self.size)
+        return self._run(samples, self.size, self.hold_means)
 
-    def _run(self, samples, size):
+    def _run(self, samples, size, hold_means):
         if samples.shape != (1 << size, BANDS):
             raise ValueError(f"frame of {samples.shape} samples, size {size} needs {1 << size} x {BANDS}")
         if samples.min() < 0 or samples.max() >= (1 << SAMPLE_BITS):
@@ -250,8 +253,9 @@ class PcaModel:
         eigenvalues = [int(a[k, k]) for k in range(BANDS)]
         vectors = vt.tolist()
 
-        # means for the next frame, with this frame's own size
-        self.means = [int(band_sum) >> size for band_sum in band_sums]
+        # means for the next frame, with this frame's own size, unless the frame holds them
+        if not hold_means:
+            self.means = [int(band_sum) >> size for band_sum in band_sums]
         self.frames = (self.frames + 1) % (1 << FRAME_COUNT_BITS)
         self.busy = 0
         self.angle_latency = timing.ANGLE_LATENCY
@@ -277,8 +281,9 @@ class PcaModel:
         """Feed (tdata, tuser) beats as ingest takes them; returns the frames completed.
 
         Beats before a pix_tuser beat are discarded and set lost, a pix_tuser
-        beat inside a frame is an ordinary beat and sets early. A partial frame
-        waits for the next call, and core_reset drops it.
+        beat inside a frame is an ordinary beat and sets early. A frame keeps the
+        size and hold_means in force at its pix_tuser beat. A partial frame waits
+        for the next call, and core_reset drops it.
         """
         if not self.enable:
             raise RuntimeError("ingest is closed while enable is 0")
@@ -290,13 +295,15 @@ class PcaModel:
                     continue
                 self.pending = []
                 self.pending_size = self.size
+                self.pending_hold_means = self.hold_means
             elif tuser:
                 self.early = 1
             self.pending.append(int(tdata))
             if len(self.pending) == GROUPS << self.pending_size:
                 frame_beats = self.pending
                 self.pending = None
-                results.append(self._run(beats_to_pixels(frame_beats), self.pending_size))
+                results.append(self._run(beats_to_pixels(frame_beats), self.pending_size,
+                                         self.pending_hold_means))
         return results
 
     def status(self):
@@ -304,6 +311,7 @@ class PcaModel:
             "size": self.size,
             "enable": self.enable,
             "busy": self.busy,
+            "hold_means": self.hold_means,
             "frames": self.frames,
             "bad_size": self.bad_size,
             "early": self.early,
@@ -318,6 +326,7 @@ class PcaModel:
             status["size"]
             | status["enable"] << 4
             | status["busy"] << 5
+            | status["hold_means"] << 6
             | status["frames"] << 8
             | status["bad_size"] << 24
             | status["early"] << 25

@@ -339,6 +339,98 @@ def test_status():
     assert model.status_word() == 14 and model.means == [0] * pca_model.BANDS
 
 
+# Held means
+
+def band_frame(rng, level, band=5, pixels=1024):
+    frame = random_frame(rng, pixels)
+    frame[:, band] = level
+    return frame
+
+
+def test_held_means():
+    # band 5 at 8,000 sets its mean, held frames at 9,000 deviate by 1,000 and keep it
+    rng = np.random.default_rng(17)
+    model = configured(10)
+    model.frame(band_frame(rng, 8000))
+    held = list(model.means)
+    assert held[5] == 8000
+
+    model.configure(size=10, enable=1, clear=0, hold_means=1)
+    expected = 10 | 1 << 4 | 1 << 6 | 1 << 8 | timing.ANGLE_LATENCY << 32 | timing.ROTATE_LATENCY << 40
+    assert model.status()["hold_means"] == 1
+    assert model.status_word() == expected, hex(model.status_word())
+    for frame in range(2):
+        result = model.frame(band_frame(rng, 9000))
+        assert result.means == held, f"held frame {frame} not centred on the held means"
+        assert model.means == held, f"held frame {frame} loaded its means"
+        assert result.covariance[5][5] == 1024 * 1000 ** 2
+
+    # a frame keeps the value in force at its pix_tuser beat
+    model.configure(size=10, enable=1, clear=0, hold_means=0)
+    beats = model.beats(band_frame(rng, 9000))
+    assert model.stream([(beat, index == 0) for index, beat in enumerate(beats[:100])]) == []
+    model.configure(size=10, enable=1, clear=0, hold_means=1)
+    results = model.stream([(beat, 0) for beat in beats[100:]])
+    assert len(results) == 1 and results[0].means == held
+    assert model.means[5] == 9000, "a fetch inside the frame changed its hold_means"
+    assert model.status()["hold_means"] == 1
+
+    loaded = list(model.means)
+    beats = model.beats(band_frame(rng, 7000))
+    model.stream([(beat, index == 0) for index, beat in enumerate(beats[:100])])
+    model.configure(size=10, enable=1, clear=0, hold_means=0)
+    results = model.stream([(beat, 0) for beat in beats[100:]])
+    assert len(results) == 1 and results[0].means == loaded
+    assert model.means == loaded, "a fetch inside a held frame changed its hold_means"
+    assert model.status()["hold_means"] == 0
+
+
+def test_held_means_clear():
+    # the frame after the clear is still centred on the held means and loads its own
+    rng = np.random.default_rng(19)
+    model = configured(10)
+    model.frame(band_frame(rng, 8000))
+    held = list(model.means)
+    model.configure(size=10, enable=1, clear=0, hold_means=1)
+    model.frame(band_frame(rng, 9000))
+    assert model.means == held
+
+    model.configure(size=10, enable=1, clear=0)
+    assert model.status()["hold_means"] == 0
+    pixels = band_frame(rng, 9000)
+    result = model.frame(pixels)
+    assert result.means == held
+    assert result.covariance[5][5] == 1024 * 1000 ** 2
+    assert model.means == (pixels.sum(axis=0) >> 10).tolist()
+    assert model.means[5] == 9000
+
+    # a fetch with clear set or a bad size still takes hold_means
+    model.configure(size=10, enable=1, clear=1, hold_means=1)
+    assert model.status()["hold_means"] == 1
+    model.configure(size=15, enable=1, clear=0, hold_means=0)
+    assert model.status()["hold_means"] == 0 and model.status()["bad_size"] == 1
+
+
+def test_held_means_reset():
+    # a core reset clears the means and hold_means, so the next frame loads its means
+    rng = np.random.default_rng(23)
+    model = configured(10)
+    model.frame(band_frame(rng, 8000))
+    model.configure(size=10, enable=1, clear=0, hold_means=1)
+    beats = model.beats(band_frame(rng, 9000))
+    model.stream([(beat, index == 0) for index, beat in enumerate(beats[:100])])
+
+    model.core_reset()
+    assert model.status()["hold_means"] == 0 and model.status_word() == 14
+    assert model.means == [0] * pca_model.BANDS
+
+    model.configure(size=10, enable=1, clear=0)
+    pixels = band_frame(rng, 9000)
+    result = model.frame(pixels)
+    assert result.means == [0] * pca_model.BANDS
+    assert model.means == (pixels.sum(axis=0) >> 10).tolist()
+
+
 TESTS = [value for name, value in list(globals().items()) if name.startswith("test_")]
 
 

@@ -77,3 +77,19 @@ reason = "samples are 14 bits in 16-bit lanes, and the interface ignores bits 15
 # and a release of a block over 10,000 cells leaves them out as well
 [decks]
 extra_rules = false
+
+# Planted faults of the hold_means logic, which the bench's hold_means run must catch
+[[fault]]
+name = "frame_copy_bypassed"
+patch = "tests/faults/frame_copy_bypassed.patch"
+fails = "bench"
+
+[[fault]]
+name = "hold_ignored"
+patch = "tests/faults/hold_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "push_compare"
+patch = "tests/faults/push_compare.patch"
+fails = "bench"
