@@ -11,8 +11,7 @@ SIGNOFF_FLAGS ?=
 
 export PDK_ROOT FLOW_HOME
 
-.PHONY: all ci test model-test bench bench-tile bench-eco bench-release13 bench-earlier signoff feed-points \
-  handoff clean
+.PHONY: all ci test model-test bench bench-tile signoff feed-points spare-inventory clean
 
 all: place-tile place-top
 
@@ -20,8 +19,7 @@ include flow/flow.mk
 -include flow/backend.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
--include eco/eco.mk
--include eco/release13.mk
+-include flow/drc_extra.mk
 
 # Reference model
 model-test:
@@ -39,50 +37,17 @@ bench:
 bench-tile:
 	$(SIGNOFF) run signoff/pca_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-ci/pca_tile
 
-# Release 1.2: the patched copy of the RTL and bench
-bench-eco: eco-src
-	$(SIGNOFF) run signoff/pca_top_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-ci/pca_top_eco
-
-# Release 1.3: the patched copy of the RTL and bench, which holds release 1.2 and, with
-# hold_means 0, the function of release 1.1
-bench-release13: eco13-src
-	$(SIGNOFF) run signoff/pca_top_metal.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	  --out build/signoff-ci/pca_top_metal
-
-# The benches of the earlier releases, which make signoff runs
-bench-earlier: eco-src
-	$(SIGNOFF) run signoff/pca_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-earlier/pca_top
-	$(SIGNOFF) run signoff/pca_top_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-earlier/pca_top_eco
-	$(MAKE) eco-fault-selftest
-
 # What CI runs on every landing
-ci: model-test bench-release13 bench-tile ci-flow equiv-ci early check-floorplan
+ci: model-test bench bench-tile ci-flow equiv-ci early check-floorplan
 
 test: ci
 
-# Whole sign-off from a clean checkout, one level at a time. Release 1.3 (the default)
-# rebuilds the databases of releases 1.1 and 1.2 on the way, signs off the spare tile,
-# the spare top and the metal-only ECO on it, runs the project's own checks on both spare
-# tops and the benches of the earlier releases. SIGNOFF_RELEASE=1.2 signs off the tile,
-# the top of release 1.1 and the ECO of release 1.2 on it, with the checks of both tops.
-SIGNOFF_RELEASE ?= 1.3
-
-ifeq ($(SIGNOFF_RELEASE),1.2)
-signoff: finish-tile finish-top feed-points eco
+# Whole sign-off from a clean checkout, one level at a time, then the project's own
+# checks on both levels
+signoff: finish-tile finish-top feed-points
 	$(SIGNOFF) run signoff/pca_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/pca_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/pca_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
-	$(MAKE) checks-eco
-else
-signoff: finish-tile finish-top feed-points eco eco13-synth spare metal-finish
-	$(SIGNOFF) run signoff/pca_tile_spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/pca_top_spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/pca_top_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) checks-spare
-	$(MAKE) checks-metal
-	$(MAKE) bench-earlier
-endif
 
 # Supply feed points of the top's static drop, where the chip's TopMetal2 grid crosses
 # the top's TopMetal1 straps
@@ -90,6 +55,11 @@ feed-points: finish-top
 	$(PYTHON) scripts/feed_points.py --def build/flow/top/final.def --pitch 100 --offset 25 \
 	  --out signoff/pca_top.feed.toml
 
+# Spare inventory of the integration notes
+spare-inventory:
+	$(PYTHON) scripts/spare_inventory.py --tile $(TILE_BUILD)/spare_inventory.tsv \
+	  --top $(TOP_BUILD)/spare_inventory.tsv --out doc/generated/spare_inventory.rst
+
 clean:
-	rm -rf build/flow build/eco build/eco13 build/signoff build/signoff-ci build/signoff-earlier build/handoff \
-	  build/handoff-check build/checks build/checks-eco build/checks-spare build/checks-metal
+	rm -rf build/flow build/signoff build/signoff-ci build/signoff-early build/handoff build/handoff-check \
+	  build/checks

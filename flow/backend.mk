@@ -11,13 +11,21 @@ TILE_GDS = $(PLATFORM)/gds/sg13g2_stdcell.gds
 TOP_LEFS = $(TILE_LEFS) $(KIT_SRAM)/lef/$(PIXEL_SRAM).lef $(KIT_SRAM)/lef/$(BANK_SRAM).lef $(TILE_HANDOFF)/pca_tile.lef
 TOP_GDS = $(TILE_GDS) $(KIT_SRAM)/gds/$(PIXEL_SRAM).gds $(KIT_SRAM)/gds/$(BANK_SRAM).gds $(TILE_BUILD)/final.gds
 
-.PHONY: cts-tile route-tile eco-tile finish-tile cts-top route-top eco-top finish-top backend
+.PHONY: spare-tile cts-tile route-tile eco-tile finish-tile spare-top cts-top route-top eco-top finish-top \
+  backend
 
 # Tile
 
-cts-tile: place-tile
+# Spare clusters in free rows, ahead of the tree, which clocks their flip-flops
+spare-tile: place-tile
+	$(STAGE) $@ --stamp $(TILE_BUILD)/spare.stamp --log $(TILE_BUILD)/spare.log \
+	  --inputs $(TILE_BUILD)/place.odb $(TILE_SDC) $(call BACKEND_SCRIPTS,tile) $(FLOW_DIR)/spare.tcl \
+	  --outputs $(TILE_BUILD)/spare.odb $(TILE_BUILD)/spare_inventory.tsv -- \
+	  $(BACKEND_ENV) LEVEL=tile OUT=$(TILE_BUILD) $(PNR) $(FLOW_DIR)/spare.tcl
+
+cts-tile: spare-tile
 	$(STAGE) $@ --stamp $(TILE_BUILD)/cts.stamp --log $(TILE_BUILD)/cts.log \
-	  --inputs $(TILE_BUILD)/place.odb $(TILE_SDC) $(call BACKEND_SCRIPTS,tile) $(FLOW_DIR)/cts.tcl \
+	  --inputs $(TILE_BUILD)/spare.odb $(TILE_SDC) $(call BACKEND_SCRIPTS,tile) $(FLOW_DIR)/cts.tcl \
 	  --outputs $(TILE_BUILD)/cts.odb -- \
 	  $(BACKEND_ENV) LEVEL=tile OUT=$(TILE_BUILD) $(PNR) $(FLOW_DIR)/cts.tcl
 
@@ -53,14 +61,21 @@ finish-tile: eco-tile
 
 # Top, with the routed tile
 
-cts-top: place-top finish-tile
+spare-top: place-top finish-tile
+	$(STAGE) $@ --stamp $(TOP_BUILD)/spare.stamp --log $(TOP_BUILD)/spare.log \
+	  --inputs $(TOP_BUILD)/place.odb $(TOP_SDC) $(call BACKEND_SCRIPTS,top) $(FLOW_DIR)/spare.tcl \
+	    $(TILE_HANDOFF)/pca_tile_slow.lib \
+	  --outputs $(TOP_BUILD)/spare.odb $(TOP_BUILD)/spare_inventory.tsv -- \
+	  $(BACKEND_ENV) LEVEL=top OUT=$(TOP_BUILD) $(PNR_TOP) $(FLOW_DIR)/spare.tcl
+
+cts-top: spare-top finish-tile
 	$(STAGE) $@ --stamp $(TOP_BUILD)/cts.stamp --log $(TOP_BUILD)/cts.log \
-	  --inputs $(TOP_BUILD)/place.odb $(TOP_SDC) $(call BACKEND_SCRIPTS,top) $(FLOW_DIR)/cts.tcl \
+	  --inputs $(TOP_BUILD)/spare.odb $(TOP_SDC) $(call BACKEND_SCRIPTS,top) $(FLOW_DIR)/cts.tcl \
 	    $(TILE_HANDOFF)/pca_tile_slow.lib $(TILE_HANDOFF)/pca_tile_fast.lib \
 	  --outputs $(TOP_BUILD)/cts.odb -- \
 	  $(BACKEND_ENV) LEVEL=top OUT=$(TOP_BUILD) $(PNR_TOP) $(FLOW_DIR)/cts.tcl
 
-route-top: cts-top
+route-top: cts-top check-sram-lead-cts
 	$(STAGE) $@ --stamp $(TOP_BUILD)/route.stamp --log $(TOP_BUILD)/route.log \
 	  --inputs $(TOP_BUILD)/cts.odb $(TOP_SDC) $(call BACKEND_SCRIPTS,top) $(FLOW_DIR)/route.tcl \
 	    $(TILE_HANDOFF)/pca_tile_slow.lib $(TILE_HANDOFF)/pca_tile_fast.lib \

@@ -7,7 +7,7 @@ if {[info exists ::env(BACKEND_HOOKS)] && $::env(BACKEND_HOOKS) ne ""} {
 source $::env(FLOW_DIR)/$::env(LEVEL)/cts_settings.tcl
 set out $::env(OUT)
 
-read_db $out/place.odb
+read_db $out/spare.odb
 design_settings
 set block [ord::get_db_block]
 
@@ -51,21 +51,22 @@ estimate_parasitics -placement
 
 # Macro clock pins on an early branch. The negative latency asks the tree to reach these
 # pins that much ahead of the registers; the tree then gives it and the latency is gone.
-set early_pins {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match $early_branch_cells $master]} {
-    continue
-  }
-  foreach name $early_branch_pins {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend early_pins [get_pins [$inst getName]/$name]
+foreach {cells lead} $early_branch_leads {
+  set early_pins {}
+  foreach inst [$block getInsts] {
+    if {![string match $cells [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach name $early_branch_pins {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend early_pins [get_pins [$inst getName]/$name]
+      }
     }
   }
-}
-if {[llength $early_pins]} {
-  set_clock_latency [expr {-$early_branch_lead}] $early_pins
+  if {[llength $early_pins]} {
+    set_clock_latency [expr {-$lead}] $early_pins
+  }
 }
 
 # Tree. Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8.
@@ -78,6 +79,105 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $sdc_func
 estimate_parasitics -placement
+
+# SRAM clock lead. The builder balances each early branch only within its skew bound,
+# which can leave a single SRAM short of the lead that its input hold rests on. Such an
+# SRAM's own leaf buffer is moved up its branch to the first net of the same polarity
+# that is early enough, and the buffers left without a load are removed.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc pin_arrival {iterm} {
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
+if {[llength $early_branch_leads]} {
+  set arrivals [lmap pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    get_property $pin arrival_max_rise
+  }]
+  set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set lifted {}
+  set memories {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "pca_tile"} {
+      lappend memories $inst
+    }
+  }
+  foreach inst $memories {
+    foreach name $early_branch_pins {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set leaf [clock_driver [$iterm getNet]]
+      if {$leaf eq "" || [lsearch -exact $lifted [$leaf getInst]] >= 0} {
+        continue
+      }
+      set lead [expr {$register_mean - [pin_arrival $leaf]}]
+      if {$lead >= $early_branch_floor} {
+        continue
+      }
+      set leaf_input [[$leaf getInst] findITerm A]
+      set start [$leaf_input getNet]
+      set leaf_delay [expr {[pin_arrival $leaf] - [pin_arrival [clock_driver $start]]}]
+      set net $start
+      set parity 0
+      set choice ""
+      while {1} {
+        set driver [clock_driver $net]
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_\d+$} [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        if {[string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+          set parity [expr {1 - $parity}]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+          break
+        }
+        set upper [clock_driver $net]
+        if {$upper eq "" || $parity || [llength [$net getITerms]] > $cts_cluster_size} {
+          continue
+        }
+        set new_lead [expr {$register_mean - [pin_arrival $upper] - $leaf_delay}]
+        if {$new_lead >= $early_branch_target} {
+          set choice $net
+          break
+        }
+      }
+      if {$choice eq ""} {
+        error "cts: no net up the branch of [$inst getName]/$name gives it $early_branch_target ns of lead"
+      }
+      $leaf_input disconnect
+      $leaf_input connect $choice
+      lappend lifted [$leaf getInst]
+      puts [format "cts: leaf of %s/%s moved from %s to %s, lead %.3f to about %.3f ns" [$inst getName] $name \
+        [$start getName] [$choice getName] $lead $new_lead]
+
+      # Buffers of the old branch that drive nothing now
+      set net $start
+      while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set driver [clock_driver $net]
+        if {$driver eq ""} {
+          break
+        }
+        set buffer [$driver getInst]
+        set above [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $above
+      }
+    }
+  }
+  puts "cts: [llength $lifted] SRAM leaves moved up their branch"
+  estimate_parasitics -placement
+}
 report_clock_skew > $out/cts_skew.rpt
 report_worst_slack -max > $out/cts_before_repair.rpt
 report_tns >> $out/cts_before_repair.rpt

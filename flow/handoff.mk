@@ -1,7 +1,6 @@
 # Views of both levels for chip integration, their read-back in a fresh timing session,
 # and the manifest. Included by the Makefile after flow/backend.mk, whose stages and
-# variables it uses, and before eco/eco.mk and eco/release13.mk, whose builds and
-# finishing stages it uses.
+# variables it uses.
 HANDOFF ?= build/handoff
 HANDOFF_CHECK ?= build/handoff-check
 HANDOFF_LEVELS = tile top
@@ -11,42 +10,21 @@ RELEASE_RUN ?=
 STA ?= sta
 READBACK_SESSION = $(STA) -no_splash -threads $(THREADS) -exit
 # Both timers read the same netlist, parasitics and cell tables. Their delay calculation
-# differs by up to 19 ps on the top's reset tree, whose slews reach 1.1 ns, and by 27 ps
-# on one sg13g2_a22oi_1 of the top (release 1.1 and the ECO alike), whose rising output
-# the two timers take from different conditional arcs, and by a few picoseconds elsewhere.
+# differs by up to 19 ps on the top's reset tree, whose slews reach 1.1 ns, by 27 ps on
+# one sg13g2_a22oi_1 of the top, whose rising output the two timers take from different
+# conditional arcs, and by a few picoseconds elsewhere.
 # A view read differently moves slack by far more than 35 ps.
 READBACK_TOLERANCE = 0.035
 READBACK_ENV = env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) TOLERANCE=$(READBACK_TOLERANCE)
 
-# Source of each level's views. Release 1.3 (the default) takes the top from the
-# metal-only ECO's database and the tile from the spare tile's. HANDOFF_TOP=release12
-# takes the top from the release 1.2 ECO's database and HANDOFF_TOP=release11 the frozen
-# flow's top, both with the tile of release 1.1. The manifest names each source and
-# checks the copied views against it.
-HANDOFF_TOP ?= release13
-ifeq ($(HANDOFF_TOP),release13)
-HANDOFF_TILE_BUILD = $(SPARE_TILE_BUILD)
-HANDOFF_TILE_STAGE = spare-tile-finish
-HANDOFF_TILE_SOURCE = release 1.3 tile, the spare base on the routed tile of release 1.1
-HANDOFF_TOP_BUILD = $(METAL_TOP_BUILD)
-HANDOFF_TOP_STAGE = metal-finish
-HANDOFF_TOP_SOURCE = release 1.3, the metal-only ECO on the spare base of the release 1.2 top
-else
+# Both levels come from the main flow's final databases. The manifest names each source
+# and checks the copied views against it.
 HANDOFF_TILE_BUILD = $(TILE_BUILD)
 HANDOFF_TILE_STAGE = finish-tile
-HANDOFF_TILE_SOURCE = release 1.1 tile
-endif
-ifeq ($(HANDOFF_TOP),release12)
-HANDOFF_TOP_BUILD = $(ECO_TOP_BUILD)
-HANDOFF_TOP_STAGE = eco-finish
-HANDOFF_TOP_SOURCE = release 1.2, the functional ECO on the routed top of release 1.1
-else ifeq ($(HANDOFF_TOP),release11)
+HANDOFF_TILE_SOURCE = release 2.0 tile
 HANDOFF_TOP_BUILD = $(TOP_BUILD)
 HANDOFF_TOP_STAGE = finish-top
-HANDOFF_TOP_SOURCE = release 1.1 top
-else ifneq ($(HANDOFF_TOP),release13)
-$(error HANDOFF_TOP is release13, release12 or release11, not $(HANDOFF_TOP))
-endif
+HANDOFF_TOP_SOURCE = release 2.0 top
 # The top's sessions read the views of the tile that is handed off with it
 HANDOFF_TILE_VIEWS = $(HANDOFF_TILE_BUILD)/final
 HANDOFF_ENV = $(BACKEND_ENV) TILE_VIEWS=$(HANDOFF_TILE_VIEWS)
@@ -69,8 +47,7 @@ handoff: handoff-readback
 	  --levels $(HANDOFF_LEVELS) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) $(HANDOFF_SOURCES)
 
 # Layout, abstract, timing models, netlist and parasitics as the back end wrote them.
-# A view is copied whenever its content differs, not by date, because the ECO's top is
-# newer than release 1.1's and would otherwise stay after a switch back to release 1.1.
+# A view is copied whenever its content differs, not by date.
 # $(call handoff_views,LEVEL,BUILD)
 handoff_views = for pair in final.gds:pca_$(1).gds final.v:pca_$(1).v final/pca_$(1).lef:pca_$(1).lef \
 	  $(foreach corner,$(HANDOFF_CORNERS),final/pca_$(1)_$(corner).lib:pca_$(1)_$(corner).lib \

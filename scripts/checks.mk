@@ -20,16 +20,16 @@ include $(TOOLS_DIR)/xprop.mk
 include $(TOOLS_DIR)/scan_shift.mk
 
 .PHONY: checks checks-selftest check-xprop check-scan check-pipeline-slack \
-  check-flat-timing check-clock-latency check-tile-port-budget \
+  check-flat-timing check-clock-latency check-sram-lead-cts check-tile-port-budget \
   xprop-rtl-tile xprop-rtl-top xprop-synth-tile xprop-synth-top xprop-final-tile xprop-final-top \
   scan-tile scan-top selftest-xprop selftest-scan selftest-pipeline-slack \
   selftest-flat-timing selftest-clock-latency selftest-tile-port-budget
 
 checks: check-xprop check-scan check-pipeline-slack check-flat-timing check-clock-latency \
-  check-tile-port-budget
+  check-clock-slew check-tile-port-budget selftest-flat-timing-tied
 
 checks-selftest: selftest-xprop selftest-scan selftest-pipeline-slack selftest-flat-timing \
-  selftest-clock-latency selftest-tile-port-budget
+  selftest-clock-latency selftest-clock-slew selftest-tile-port-budget
 
 # A missing input fails the check that needs it
 require = @for file in $(1); do test -f $$file || \
@@ -267,10 +267,59 @@ check-clock-latency:
 	  --signoff-report pca_tile=$(SIGNOFF_BUILD)/$(TILE_SIGNOFF_NAME)/report.json \
 	  --signoff-report pca_top=$(SIGNOFF_BUILD)/$(TOP_SIGNOFF_NAME)/report.json --out $(CHECKS_BUILD)/clock_latency.rst
 
+# The same lead on the top's clock tree before routing, in the router's session on its
+# own database with the wires it estimates, as the clock tree stage saw them, since a
+# tree that loses the lead fails SRAM input hold at the slow corner. Routing waits for it.
+check-sram-lead-cts: cts-top
+	mkdir -p $(CLOCK_BUILD)
+	$(TIMING_ENV) LEVEL=top CORNER=slow TILE_VIEWS=$(ROUTED_TILE_VIEWS) DB=$(TOP_BUILD)/cts.odb SPEF= \
+	  OUT=$(CLOCK_BUILD)/top_cts.txt $(PNR_TOP) scripts/clock_latency.tcl > $(CLOCK_BUILD)/top_cts.log 2>&1 || \
+	  { tail -n 20 $(CLOCK_BUILD)/top_cts.log; echo "CHECK FAIL the router's session ended with an error"; exit 1; }
+	python3 scripts/clock_latency.py top:slow=$(CLOCK_BUILD)/top_cts.txt
+
 # Bad input: arrivals of a top whose SRAM clock pins hang on the registers' branch
 selftest-clock-latency:
 	@mkdir -p $(CHECKS_BUILD)/selftest
 	@$(call expect_fail,python3 scripts/clock_latency.py top:slow=tests/checks/clock_latency/sram_on_register_branch.txt,CLOCK FAIL .* leads the registers by 0.0,$(CHECKS_BUILD)/selftest/clock_latency.log)
+
+# Slew at every pin of the clock networks of both routed levels, in both modes, against
+# the limit that the tree is built to. The typical corner is read where its parasitics
+# and the tile's typical view exist.
+
+SLEW_BUILD = $(CHECKS_BUILD)/clock_slew
+SLEW_CASES = tests/checks/clock_slew
+SLEW_VERDICT = python3 scripts/clock_slew.py
+SLEW_TYP_INPUTS = $(call parasitics,$(TILE_BUILD),pca_tile,typ) $(call parasitics,$(TOP_BUILD),pca_top,typ) \
+  $(ROUTED_TILE_VIEWS)/pca_tile_typ.lib
+SLEW_CORNERS = slow fast $(if $(filter $(words $(SLEW_TYP_INPUTS)),$(words $(wildcard $(SLEW_TYP_INPUTS)))),typ)
+SLEW_SESSIONS = $(foreach level,tile top,$(foreach mode,func shift,$(foreach corner,$(SLEW_CORNERS),$(level):$(mode):$(corner))))
+SLEW_INPUTS = $(TILE_BUILD)/final.def $(TOP_BUILD)/final.def $(foreach corner,slow fast, \
+  $(call parasitics,$(TILE_BUILD),pca_tile,$(corner)) $(call parasitics,$(TOP_BUILD),pca_top,$(corner)) \
+  $(ROUTED_TILE_VIEWS)/pca_tile_$(corner).lib)
+
+# $(call slew_session,LEVEL,MODE,CORNER) writes SLEW_BUILD/LEVEL_MODE_CORNER.txt
+slew_level_build = $(if $(filter top,$(1)),$(TOP_BUILD),$(TILE_BUILD))
+slew_session = $(call timing_session,scripts/clock_slew.tcl,$(SLEW_BUILD)/$(1)_$(2)_$(3).log,LEVEL=$(1) MODE=$(2) \
+  CORNER=$(3) TILE_VIEWS=$(ROUTED_TILE_VIEWS) DEF=$(call slew_level_build,$(1))/final.def \
+  SPEF=$(call parasitics,$(call slew_level_build,$(1)),pca_$(1),$(3)) OUT=$(SLEW_BUILD)/$(1)_$(2)_$(3).txt)
+
+.PHONY: check-clock-slew selftest-clock-slew
+
+check-clock-slew:
+	$(call require,$(SLEW_INPUTS),the routed databases and their parasitics at both corners)
+	rm -rf $(SLEW_BUILD) && mkdir -p $(SLEW_BUILD)
+	@$(foreach level,tile top,$(foreach mode,func shift,$(foreach corner,$(SLEW_CORNERS),\
+	  echo "clock slew session $(level) $(mode) $(corner)"; $(call slew_session,$(level),$(mode),$(corner));)))
+	$(SLEW_VERDICT) $(foreach session,$(SLEW_SESSIONS),$(session)=$(SLEW_BUILD)/$(subst :,_,$(session)).txt)
+
+# Bad inputs: a leaf driver left at the smallest size, a session file cut off within a
+# line, a register clocked from outside the clock network and a session that wrote nothing
+selftest-clock-slew:
+	@mkdir -p $(CHECKS_BUILD)/selftest && rm -f $(CHECKS_BUILD)/selftest/clock_slew_absent.txt
+	@$(call expect_fail,$(SLEW_VERDICT) tile:func:slow=$(SLEW_CASES)/leaf_over_limit.txt,CLOCK-SLEW FAIL .*/CLK 0.232 at tile func slow,$(CHECKS_BUILD)/selftest/clock_slew_leaf.log)
+	@$(call expect_fail,$(SLEW_VERDICT) tile:func:slow=$(SLEW_CASES)/cut_off.txt,is not understood,$(CHECKS_BUILD)/selftest/clock_slew_cut_off.log)
+	@$(call expect_fail,$(SLEW_VERDICT) tile:func:slow=$(SLEW_CASES)/off_network.txt,1 of 3 clock pins are not on a clock network,$(CHECKS_BUILD)/selftest/clock_slew_off_network.log)
+	@$(call expect_fail,$(SLEW_VERDICT) tile:func:slow=$(CHECKS_BUILD)/selftest/clock_slew_absent.txt,the session did not run,$(CHECKS_BUILD)/selftest/clock_slew_absent.log)
 
 # Outside delay at every tile port of the routed top against the tile's own port budgets,
 # at the slow corner. The top's parasitics are sign-off's maximum RC, as the tile's own
@@ -322,3 +371,25 @@ integration-tables:
 	  --top-def $(TOP_BUILD)/final.def --chains $(INTEGRATION_BUILD)/chains.json \
 	  --top-report $(SIGNOFF_BUILD)/$(TOP_SIGNOFF_NAME)/report.json --tile-report $(SIGNOFF_BUILD)/$(TILE_SIGNOFF_NAME)/report.json \
 	  --out doc/generated
+
+# Bad input of the flat check's spare branch: a copy of the top's final netlist in which
+# one unused spare flip-flop, its scan enable still tied low, has the name of a design
+# register.
+# Only spares may have a scan enable that scan_en does not reach, so the shift session at
+# the fast corner must count that enable as unreached and the check must fail.
+TIED_BAD = $(CHECKS_BUILD)/selftest/flat_tied
+
+.PHONY: selftest-flat-timing-tied
+
+selftest-flat-timing-tied:
+	$(call require,$(FLAT_INPUTS),the routed databases and their parasitics at both corners)
+	rm -rf $(TIED_BAD) && mkdir -p $(TIED_BAD)
+	spare=$$(awk '/^ sg13g2_sdfrbpq_1 spare_/ { name = $$2 } name && /[.]SCE[(]spare_[A-Za-z0-9_]*_low[0-9]*[)]/ \
+	  { print name; exit } /;$$/ { name = "" }' $(TOP_FINAL_NETLIST)); \
+	  test -n "$$spare" || { echo "CHECK FAIL no spare flip-flop in $(TOP_FINAL_NETLIST)"; exit 1; }; \
+	  sed "s/ $$spare (/ u_unstitched_ff (/" $(TOP_FINAL_NETLIST) > $(TIED_BAD)/final.v; \
+	  test $$(grep -c ' u_unstitched_ff (' $(TIED_BAD)/final.v) -eq 1 || \
+	    { echo "CHECK FAIL $$spare was not renamed once"; exit 1; }
+	@$(call expect_fail,$(subst $(TOP_FINAL_NETLIST),$(TIED_BAD)/final.v,$(subst $(FLAT_BUILD)/,$(TIED_BAD)/,\
+	  $(call flat_session,shift,fast,FAST))) && python3 scripts/flat_timing.py shift:fast=$(TIED_BAD)/shift_fast.txt,\
+	  reaches no timed path at 1 of .* such as u_unstitched_ff/SCE,$(TIED_BAD)/check.log)

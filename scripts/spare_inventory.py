@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Spare inventory of the integration notes, from the spare stage's listings of both
-levels and the metal-only ECO's report."""
+levels."""
 
 import argparse
 import re
@@ -17,9 +17,9 @@ def read_inventory(path):
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.rstrip("\n").split("\t")
-            if fields[0] == "cluster" and len(fields) == 8:
+            if fields[0] == "cluster" and len(fields) == 7:
                 clusters.append({"name": fields[1], "clock": fields[2], "x": float(fields[3]),
-                                 "y": float(fields[4]), "parent": fields[6], "count": int(fields[7]),
+                                 "y": float(fields[4]), "clock_net": fields[5], "count": int(fields[6]),
                                  "cells": []})
             elif fields[0] == "cell" and len(fields) == 5 and clusters:
                 clusters[-1]["cells"].append((fields[1], fields[2]))
@@ -31,22 +31,6 @@ def read_inventory(path):
         if len(cluster["cells"]) != cluster["count"]:
             sys.exit(f"spare_inventory: cluster {cluster['name']} of {path} is not whole")
     return clusters
-
-
-def read_used(path):
-    used = []
-    listing = False
-    with open(path) as stream:
-        for line in stream:
-            if line.startswith("cells used:"):
-                listing = True
-            elif listing and line.startswith("  "):
-                used.append(line.split()[0])
-            elif listing:
-                break
-    if not used:
-        sys.exit(f"spare_inventory: {path} lists no used spare")
-    return set(used)
 
 
 def kind(master):
@@ -69,15 +53,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--tile", required=True, help="the spare tile's spare_inventory.tsv")
     parser.add_argument("--top", required=True, help="the spare top's spare_inventory.tsv")
-    parser.add_argument("--metal", required=True, help="the metal-only ECO's metal_eco.rpt")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     levels = {"pca_tile": read_inventory(args.tile), "pca_top": read_inventory(args.top)}
-    used = read_used(args.metal)
-    known = {name for clusters in levels.values() for cluster in clusters for name, _ in cluster["cells"]}
-    if used - known:
-        sys.exit(f"spare_inventory: the ECO used cells that no inventory lists: {sorted(used - known)}")
 
     lines = [HEADER, ""]
     lines.append("Clusters by region, with the clock of their flip-flops:")
@@ -94,16 +73,14 @@ def main():
     lines += table(rows, ["level", "region", "clock", "clusters", "cells", "cluster places (um)"])
     lines.append("")
 
-    lines.append("Spare cells by kind, and those left after the release 1.3 ECO:")
+    lines.append("Spare cells by kind:")
     lines.append("")
     rows = []
     for level, clusters in levels.items():
         counts = Counter(kind(master) for cluster in clusters for _, master in cluster["cells"])
-        left = Counter(kind(master) for cluster in clusters for name, master in cluster["cells"]
-                       if name not in used)
         for cell in sorted(counts):
-            rows.append([f"``{level}``", f"``{cell}``", counts[cell], left[cell]])
-    lines += table(rows, ["level", "cell", "in the base", "left"])
+            rows.append([f"``{level}``", f"``{cell}``", counts[cell]])
+    lines += table(rows, ["level", "cell", "count"])
     lines.append("")
 
     with open(args.out, "w") as stream:

@@ -7,9 +7,8 @@ set port_buffer sg13g2_buf_2
 set cts_cluster_size 8
 set cts_root_buffer sg13g2_buf_16
 set cts_max_skew 0.15
-set early_branch_cells ""
 set early_branch_pins {}
-set early_branch_lead 0.0
+set early_branch_leads {}
 
 # Repair. Sign-off has read inner paths of the tile up to 0.18 ns slower than the
 # finishing stage, so the ECO on the extracted wires repairs setup to 0.2 ns.

@@ -37,6 +37,10 @@ set place_density 0.66
 set scan_case_ports {scan_en test_mode}
 set register_clones 0
 
+# Spare cells: clusters spread across the core
+set spare_clusters 11
+set spare_ring_clusters 0
+
 # Scan
 set scan_chains 2
 set scan_band 40.0

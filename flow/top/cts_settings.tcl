@@ -6,13 +6,17 @@ set port_buffer sg13g2_buf_2
 # Clock tree. The SRAM clock pins hang on an early branch about 0.7 ns ahead of the
 # registers around them, which recovers the read stage and meets the SRAM input hold.
 # The tree overshoots the lead that it is asked for by 0.03 to 0.22 ns, so it is asked
-# for 0.6 ns.
+# for 0.6 ns. It can also fall short at single SRAMs (0.46 ns at one pixel SRAM, with
+# the spare clusters in place), so a leaf below the floor is moved up its branch to a
+# net that gives it the target. The floor keeps 0.1 ns over the check's 0.5 ns, for
+# the routed wires: the router's estimate gave that SRAM 0.553 ns before routing.
 set cts_cluster_size 8
 set cts_root_buffer sg13g2_buf_16
 set cts_max_skew 0.3
-set early_branch_cells RM_IHPSG13_*
 set early_branch_pins {A_CLK B_CLK}
-set early_branch_lead 0.6
+set early_branch_leads {RM_IHPSG13_* 0.6}
+set early_branch_floor 0.6
+set early_branch_target 0.68
 
 # Repair. The SRAM inputs ask for 0.1 ns of hold margin, which is given everywhere.
 set setup_margin 0.0

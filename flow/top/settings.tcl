@@ -76,6 +76,11 @@ set clone_margin 15.0
 set clone_slack 1.875
 set clone_excluded_pins {RESET_B CLK SCE SCD rst_n clk scan_* test_mode}
 
+# Spare cells: clusters spread over the rows in proportion to the logic, and three
+# beside the ring node, the only place that ring_clk reaches
+set spare_clusters 35
+set spare_ring_clusters 3
+
 # Scan
 set scan_band 60.0
 set sync_first_stage {*stage1*}

@@ -1,36 +1,46 @@
-# Spare cells in the base layers of a routed level, added into free sites with no start
-# cell moved, resized or removed. Each cluster has two clocked scan flip-flops on a leaf
-# of its own, their load multiplexers, data buffers, a few gates and the ties that hold
-# every input. Outputs stay open and the flip-flops are off the scan chains.
+# Spare cells: clusters of unused gates and flip-flops in free rows of the placed level,
+# so that a later logic change can be made in metal alone. The flip-flops hang on the
+# ungated root net of their clock, so the tree builder clocks them as sinks. Every input
+# is tied, outputs stay open and the flip-flops join no scan chain.
 source $::env(FLOW_DIR)/load.tcl
-if {[info exists ::env(BACKEND_HOOKS)] && $::env(BACKEND_HOOKS) ne ""} {
-  source $::env(BACKEND_HOOKS)
-}
 source $::env(FLOW_DIR)/$::env(LEVEL)/cts_settings.tcl
-source $::env(FLOW_DIR)/corners.tcl
-source [file dirname [info script]]/spare_lib.tcl
 set out $::env(OUT)
-file mkdir $out
 
-read_db $::env(START)
+read_db $out/place.odb
 design_settings
-set ::clock_tree_built 1
 read_sdc $sdc_func
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Cluster contents
+# Cluster contents. The clock buffer and the relay are spares for a flip-flop that a
+# change moves to a leaf of its own or to the other clock.
 set cluster_cells {
   ff0 sg13g2_sdfrbpq_1 ff1 sg13g2_sdfrbpq_1 mux0 sg13g2_mux2_1 mux1 sg13g2_mux2_1
-  buf0 sg13g2_buf_4 buf1 sg13g2_buf_4 inv0 sg13g2_inv_1 inv1 sg13g2_inv_1
-  nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1 nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1
-  and sg13g2_and2_1 or sg13g2_or2_1 xor sg13g2_xor2_1 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1
+  buf0 sg13g2_buf_4 buf1 sg13g2_buf_4 clk sg13g2_buf_4 relay sg13g2_buf_8
+  inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1
+  nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1 and sg13g2_and2_1 or sg13g2_or2_1 xor sg13g2_xor2_1
+  a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1
 }
 set tie_loads 8
 
-# Free space, from the fill cells outside the placement regions, in bins of 40 um. Rows
-# stop 10 um short of every macro, so the keep-outs hold no fill.
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc inside {point box} {
+  lassign $point x y
+  lassign $box x0 y0 x1 y1
+  expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}
+}
+
+# Free area in bins of 40 um: row area less the placed cells, outside the placement
+# regions in front of the macros
 set bin [expr {40 * $dbu}]
 set region_boxes {}
 foreach region [$block getRegions] {
@@ -39,42 +49,48 @@ foreach region [$block getRegions] {
   }
 }
 set free {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set j [expr {([$box yMin] + $height / 2) / $bin}]
+  for {set i [expr {[$box xMin] / $bin}]} {$i <= ([$box xMax] - 1) / $bin} {incr i} {
+    set x0 [expr {max([$box xMin], $i * $bin)}]
+    set x1 [expr {min([$box xMax], ($i + 1) * $bin)}]
+    dict incr free "$i $j" [expr {($x1 - $x0) * $height}]
+  }
+}
+set macros {}
 foreach cell [$block getInsts] {
-  if {[lsearch -exact $fill_cells [[$cell getMaster] getName]] < 0} {
+  set master [$cell getMaster]
+  if {[$master isBlock]} {
+    lappend macros $cell
     continue
   }
   lassign [centre_of $cell] x y
-  set in_region 0
+  set key "[expr {$x / $bin}] [expr {$y / $bin}]"
+  if {[dict exists $free $key]} {
+    dict incr free $key [expr {-[$master getWidth] * [$master getHeight]}]
+  }
+}
+foreach key [dict keys $free] {
+  lassign $key i j
+  set centre [list [expr {$i * $bin + $bin / 2}] [expr {$j * $bin + $bin / 2}]]
   foreach box $region_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      set in_region 1
+    if {[inside $centre $box]} {
+      dict unset free $key
       break
     }
   }
-  if {$in_region} {
-    continue
-  }
-  set master [$cell getMaster]
-  dict incr free "[expr {$x / $bin}] [expr {$y / $bin}]" [expr {[$master getWidth] * [$master getHeight]}]
 }
 set keep_out [expr {10 * $dbu}]
-set macros {}
-foreach cell [$block getInsts] {
-  if {[[$cell getMaster] isBlock]} {
-    lappend macros $cell
-  }
-}
 set cluster_area [expr {500 * $dbu * $dbu}]
 
-# Regions of the level, each a box with its clock. At the top they are cut by the
-# tiles' band: the centre column between the inner tiles, the spines above and below,
-# and the strips beyond the outer tiles. The tile takes its clusters across its core.
+# Regions of the level, each a box. At the top they are cut by the tiles' band: the
+# centre column between the inner tiles, the spines above and below, and the strips
+# beyond the outer tiles. The tile takes its clusters across its core.
 set core [$block getCoreArea]
 set regions {}
 if {$::env(LEVEL) eq "top"} {
-  set clusters 35
-  set ring_clusters 3
   set tiles {}
   foreach cell $macros {
     if {[[$cell getMaster] getName] eq "pca_tile"} {
@@ -95,30 +111,14 @@ if {$::env(LEVEL) eq "top"} {
     west [list [$core xMin] [$core yMin] $west [$core yMax]] \
     east [list $east [$core yMin] [$core xMax] [$core yMax]]
 } else {
-  # Most of the tile's registers are behind clock gates, and the five parents of its
-  # 29 ungated register leaves have 11 loads to spare between them
-  set clusters 11
-  set ring_clusters 0
   lappend regions core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 }
 
-# A trial takes fewer clusters
-if {[info exists ::env(SPARE_CLUSTERS)]} {
-  lassign $::env(SPARE_CLUSTERS) clusters ring_clusters
-}
-
-proc inside {point box} {
-  lassign $point x y
-  lassign $box x0 y0 x1 y1
-  expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}
-}
-
-# Logic of each region, the cells that are neither fill, tie, tap nor macro
+# Logic of each region, the cells that are neither tie, tap nor macro
 set logic {}
 foreach cell [$block getInsts] {
   set master [[$cell getMaster] getName]
-  if {[[$cell getMaster] isBlock] || [lsearch -exact $fill_cells $master] >= 0
-      || [regexp {^sg13g2_(tie|antenna)} $master]} {
+  if {[[$cell getMaster] isBlock] || [regexp {^sg13g2_(tie|antenna|fill|decap)} $master]} {
     continue
   }
   set point [centre_of $cell]
@@ -130,21 +130,21 @@ foreach cell [$block getInsts] {
   }
 }
 
-# Clusters of each region in proportion to its logic, by largest remainder
+# Clusters of each region in proportion to its logic, by largest remainder. The strips
+# beyond the outer tiles hold a few dozen cells, whose share rounds to none, so every
+# region with logic takes one cluster first and the rest go by share.
+set spread [expr {$spare_clusters - $spare_ring_clusters}]
 set total 0
-foreach {name box} $regions {
-  incr total [llength [dict get $logic $name]]
-}
-# The strips beyond the outer tiles hold a few dozen cells, whose share rounds to none,
-# so every region with logic takes one cluster first and the rest go by share
-set spread [expr {$clusters - $ring_clusters}]
 set holding 0
 foreach {name box} $regions {
-  if {[llength [dict get $logic $name]] > 0} {
-    incr holding
+  if {![dict exists $logic $name]} {
+    dict set logic $name {}
   }
+  incr total [llength [dict get $logic $name]]
+  incr holding [expr {[llength [dict get $logic $name]] > 0}]
 }
 set shares {}
+set remainders {}
 set given 0
 foreach {name box} $regions {
   set cells [llength [dict get $logic $name]]
@@ -195,14 +195,11 @@ proc take_bin {key} {
 }
 
 # Sites. Along each region's long side the clusters split its logic into equal shares;
-# across it the tile alternates between three bands. The ring clusters take the free bins
-# nearest the ring node's logic.
+# across it the tile alternates between three bands. The ring clusters take the free
+# bins nearest the ring node's logic, since ring_clk reaches only there.
 set sites {}
 foreach {name box} $regions {
   set count [dict get $shares $name]
-  if {$count == 0} {
-    continue
-  }
   lassign $box x0 y0 x1 y1
   set wide [expr {$x1 - $x0 >= $y1 - $y0}]
   set axis [expr {$wide ? 0 : 1}]
@@ -228,7 +225,7 @@ foreach {name box} $regions {
     lappend sites ${name}$k clk [take_bin $key]
   }
 }
-if {$ring_clusters > 0} {
+if {$spare_ring_clusters > 0} {
   set x 0
   set y 0
   set count 0
@@ -241,7 +238,7 @@ if {$ring_clusters > 0} {
     }
   }
   set ring_node [list [expr {$x / $count}] [expr {$y / $count}]]
-  for {set k 0} {$k < $ring_clusters} {incr k} {
+  for {set k 0} {$k < $spare_ring_clusters} {incr k} {
     set best ""
     dict for {key area} $free {
       if {$area <= $cluster_area || [dict exists $taken $key]} {
@@ -261,62 +258,33 @@ if {$ring_clusters > 0} {
   }
 }
 
-# Fill makes room, and the router follows the edits from here on
-remove_fillers
-global_route -start_incremental
-
-# Each cluster's leaf hangs from the parent of the nearest register leaf of its clock
-# whose parent has a load to spare
-set long_leaf [expr {400 * $dbu}]
-set leaves [dict create clk [register_leaves clk]]
-if {$ring_clusters > 0} {
-  dict set leaves ring_clk [register_leaves ring_clk]
+# Clock root nets, where the ungated registers hang before the tree is built
+set roots {}
+foreach clock [lsort -unique [lmap {cluster clock place} $sites {set clock}]] {
+  set port [$block findBTerm $clock]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "spare: no clock port $clock"
+  }
+  dict set roots $clock [$port getNet]
 }
+
+# Cells, every input tied: resets inactive, the rest low
+set new_cells {}
+proc add_cell {master name place} {
+  set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  if {$cell eq "NULL"} {
+    error "spare: cannot add $name"
+  }
+  lassign $place x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  lappend ::new_cells $cell
+  return $cell
+}
+
 set inventory {}
 foreach {cluster clock place} $sites {
   set prefix spare_${cluster}
-  set best ""
-  foreach leaf [dict get $leaves $clock] {
-    set parent [pin_net [[driver $leaf] getInst] A]
-    if {![parent_has_room $parent]} {
-      continue
-    }
-    set far [distance $place [location [[driver $leaf] getInst]]]
-    if {$best eq "" || $far < $best_far} {
-      set best $leaf
-      set best_far $far
-    }
-  }
-  if {$best eq ""} {
-    error "spare: no register leaf of $clock has a parent with a load to spare"
-  }
-  # The leaf buffer stands beside its sibling and is the sibling's cell, so that the
-  # parent's wire and the latency of the sibling leaves barely change. Where the
-  # cluster lies more than 400 um away, a buf_8 relay half way drives the leaf: a
-  # buf_4 and a buf_8 over 837 um gave the top's clock pins 213 and 166 ps of slew at
-  # the typical corner, against 150, and a leaf buffer half way lengthened its
-  # parent's wire and took 0.07 ns of hold from the sibling leaves.
-  set sibling [[driver $best] getInst]
-  set parent [pin_net $sibling A]
-  set leaf_buffer [add_cell [[$sibling getMaster] getName] ${prefix}_clk [location $sibling]]
-  join_pin $leaf_buffer A $parent
-  set leaf [add_net ${prefix}_leaf]
-  set clock_cells [list $leaf_buffer]
-  if {$best_far > $long_leaf} {
-    lassign [location $sibling] sibling_x sibling_y
-    lassign $place site_x site_y
-    set relay [add_cell sg13g2_buf_8 ${prefix}_clk_relay \
-      [list [expr {($sibling_x + $site_x) / 2}] [expr {($sibling_y + $site_y) / 2}]]]
-    set trunk [add_net ${prefix}_trunk]
-    join_pin $leaf_buffer X $trunk
-    join_pin $relay A $trunk
-    join_pin $relay X $leaf
-    lappend clock_cells $relay
-  } else {
-    join_pin $leaf_buffer X $leaf
-  }
-
-  # Cells, every input tied: resets inactive, the rest low
   set low_pins {}
   set high_pins {}
   set cells {}
@@ -329,7 +297,7 @@ foreach {cluster clock place} $sites {
       }
       set pin [$mterm getName]
       if {$pin eq "CLK"} {
-        join_pin $cell CLK $leaf
+        [$cell findITerm CLK] connect [dict get $roots $clock]
       } elseif {$pin eq "RESET_B"} {
         lappend high_pins [list $cell $pin]
       } else {
@@ -342,25 +310,28 @@ foreach {cluster clock place} $sites {
       set index [expr {$first / $tie_loads}]
       set tie [add_cell [expr {$kind eq "low" ? "sg13g2_tielo" : "sg13g2_tiehi"}] ${prefix}_tie_$kind$index $place]
       lappend cells $tie
-      set net [add_net ${prefix}_$kind$index]
-      join_pin $tie $tie_pin $net
+      set net [odb::dbNet_create $block ${prefix}_$kind$index]
+      [$tie findITerm $tie_pin] connect $net
       foreach pin [lrange $pins $first [expr {$first + $tie_loads - 1}]] {
-        join_pin {*}$pin $net
+        lassign $pin cell name
+        [$cell findITerm $name] connect $net
       }
     }
   }
-  lappend inventory [list $cluster $clock $place [$best getName] [$parent getName] $clock_cells $cells]
+  lappend inventory [list $cluster $clock $place $cells]
 }
 global_connect
 
-# Placement and checks of where the clusters went
-place_new_cells
+# Legal places near each site, then checks of where the clusters went
+detailed_placement
+check_placement
 set reach [expr {90 * $dbu}]
 foreach entry $inventory {
-  lassign $entry cluster clock place
-  foreach cell [lindex $entry end] {
-    if {[distance $place [location $cell]] > $reach} {
-      error "spare: [$cell getName] stands [expr {[distance $place [location $cell]] / $dbu}] um from its cluster"
+  lassign $entry cluster clock place cells
+  foreach cell $cells {
+    set far [distance $place [centre_of $cell]]
+    if {$far > $reach} {
+      error "spare: [$cell getName] stands [expr {$far / $dbu}] um from its cluster"
     }
     set box [$cell getBBox]
     foreach macro $macros {
@@ -375,41 +346,30 @@ foreach entry $inventory {
 foreach cell $new_cells {
   $cell setDoNotTouch 1
 }
-
-# Routing of the new nets and the clock parents, then fill around the clusters
-reroute_touched
-set top_layer [lindex [split $routing_layers -] end]
-detailed_route -output_drc $out/spare_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
-  -verbose 1
-check_antennas -report_file $out/spare_antennas.rpt
-filler_placement $fill_cells
-global_connect
-check_placement
-stage_checks placement power_grid routed route_violations antennas
-
-write_db $out/spare.odb
-write_def $out/spare.def
+stage_checks placement power_grid
 
 # Inventory: a line for each cluster, then one for each of its cells
 set report [open $out/spare_inventory.tsv w]
-puts $report "# cluster\tclock\tx_um\ty_um\tsibling_leaf\tparent\tcells"
+puts $report "# cluster\tclock\tx_um\ty_um\tclock_net\tcells"
 foreach entry $inventory {
-  lassign $entry cluster clock place sibling parent clock_cells cells
+  lassign $entry cluster clock place cells
   lassign $place x y
-  puts $report "cluster\t$cluster\t$clock\t[expr {$x / double($dbu)}]\t[expr {$y / double($dbu)}]\t$sibling\t$parent\t[expr {[llength $cells] + [llength $clock_cells]}]"
-  foreach cell [concat $clock_cells $cells] {
-    lassign [location $cell] cell_x cell_y
-    puts $report "cell\t[$cell getName]\t[[$cell getMaster] getName]\t[expr {$cell_x / double($dbu)}]\t[expr {$cell_y / double($dbu)}]"
+  puts $report "cluster\t$cluster\t$clock\t[expr {$x / double($dbu)}]\t[expr {$y / double($dbu)}]\t[[dict get $roots $clock] getName]\t[llength $cells]"
+  foreach cell $cells {
+    set box [$cell getBBox]
+    puts $report "cell\t[$cell getName]\t[[$cell getMaster] getName]\t[expr {[$box xMin] / double($dbu)}]\t[expr {[$box yMin] / double($dbu)}]"
   }
 }
 close $report
 
 set report [open $out/spare.rpt w]
-puts $report "clusters: [llength $inventory] cells added: [llength $new_cells] nets rerouted: [llength $touched_nets]"
+puts $report "clusters: [llength $inventory] cells added: [llength $new_cells]"
 foreach {name box} $regions {
   puts $report "region $name: [llength [dict get $logic $name]] logic cells, [dict get $shares $name] clusters"
 }
-puts $report "ring clusters: $ring_clusters"
+puts $report "ring clusters: $spare_ring_clusters"
 close $report
 
-report_timing_summary spare
+write_db $out/spare.odb
+write_def $out/spare.def
+write_verilog $out/spare.v

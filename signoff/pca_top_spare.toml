@@ -1,111 +1,0 @@
-# Karibibite-PCA top level of release 1.3: the spare base, on the routed top of the
-# release 1.2 ECO, under the top's locked limits
-include = ["signoff/pca_top.limits.toml", "signoff/pca_top.feed.toml"]
-design = "eco/design.json"
-patience = 3
-
-[vars]
-spare = "build/flow/top_spare"
-tile = "build/flow/tile_spare"
-
-[files]
-synth = "build/eco/synth/pca_top.v"
-def = "$spare/final.def"
-gds = "$spare/final.gds"
-
-# The pixel SRAM takes the kit's views, as the layout does: the flow platform's copy of
-# its Liberty, found first otherwise, gives its outputs a capacitance limit of 6.4e-14 pF
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# The spare tile's views, written again from its database, whose Liberty carries the
-# clock insertion delay of its grown tree, and its own sign-off run
-[[macro]]
-name = "pca_tile"
-lef = "$tile/final/pca_tile.lef"
-gds = "$tile/final.gds"
-lib = { slow = "$tile/final/pca_tile_slow.lib", typical = "$tile/final/pca_tile_typ.lib", fast = "$tile/final/pca_tile_fast.lib" }
-report = "build/signoff/pca_tile_spare/report.json"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/pca_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pca_top_shift.sdc"]
-
-# Scan flip-flops are swapped in and stitched by the layout flow
-[[inserted]]
-hold = { scan_en = 0, "pca_tile/scan_in[0]" = 0, "pca_tile/scan_in[1]" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout flow swaps every flip-flop for its scan twin after the floorplan, stitches chains 0 to 7 through the tiles' chains and chain 8 through the ring node; the RTL ties each tile's scan inputs low, the layout drives them from the top's part of a chain, and the tile reads them only while scan_en is high"
-
-# Resets, each released by a two-stage synchronizer in its own domain
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously, released through pca_reset_sync in the domain that it resets"
-
-# In test mode the synchronizers are bypassed and scan drives the resets
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so that the scan ports control the resets directly"
-
-# Request and acknowledge of the configuration fetch and the status push
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config.fetch_req", "u_config.push_req", "u_ring.fetch_ack", "u_ring.push_ack"]
-reason = "four-phase handshakes between clk and ring_clk, each level through pca_sync"
-
-# Held data, loaded when the synchronized handshake is seen
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.config_hold", "u_config.snapshot"]
-reason = "the configuration holding register and the status snapshot change only while no transfer is open, and the far side loads them behind its synchronized acknowledge or request"
-
-# The top two bits of each 16-bit sample lane carry no data
-[[allow]]
-what = "unread_input"
-names = ["pix_tdata[14]", "pix_tdata[15]", "pix_tdata[30]", "pix_tdata[31]", "pix_tdata[46]", "pix_tdata[47]", "pix_tdata[62]", "pix_tdata[63]"]
-reason = "samples are 14 bits in 16-bit lanes, and the interface ignores bits 15 and 14 of each lane"
-
-# The deck's extra rules run one script at a time on one core, over an hour on this die,
-# and a release of a block over 10,000 cells leaves them out as well
-[decks]
-extra_rules = false
-
-# The routed top of the release 1.2 ECO is the start. Spare cells are added in free
-# sites only, so no start cell moves, is resized or removed. The clock tree keeps its
-# cells, places and sinks but for the spares: each cluster's leaf buffer is a new sink of
-# a parent in the register tree, and its two flip-flops are the leaf's sinks.
-[frozen]
-start = "build/flow/top_eco/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["spare_*"]
-reason = "the spare clusters add leaf buffers and flip-flops to the clock tree; every start cell of the tree keeps its place and sinks"
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_added"
