@@ -19,6 +19,7 @@ include flow/flow.mk
 -include flow/backend.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
+-include scripts/power.mk
 -include flow/drc_extra.mk
 
 # Reference model
