@@ -69,6 +69,14 @@ foreach {cells lead} $early_branch_leads {
   }
 }
 
+# Clock gate outputs get a buffer of their own where the level asks for it
+source $::env(FLOW_DIR)/clock_repair.tcl
+if {$gate_drive_buffer ne ""} {
+  buffer_gate_outputs $gate_drive_buffer
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Tree. Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8.
 # Hardened blocks are balanced by the insertion delay of their timing views.
 set_cts_config -sink_clustering_size $cts_cluster_size -root_buf $cts_root_buffer
@@ -178,6 +186,15 @@ if {[llength $early_branch_leads]} {
   puts "cts: [llength $lifted] SRAM leaves moved up their branch"
   estimate_parasitics -placement
 }
+# Clock slew, with a tenth of the limit kept for the routed wires
+gate_buffers_beside_gates
+join_macro_regions
+detailed_placement
+estimate_parasitics -placement
+repair_clock_slew [expr {0.9 * $clock_leaf_slew_limit}] {estimate_parasitics -placement} $out/cts_clock_slew.rpt
+detailed_placement
+estimate_parasitics -placement
+
 report_clock_skew > $out/cts_skew.rpt
 report_worst_slack -max > $out/cts_before_repair.rpt
 report_tns >> $out/cts_before_repair.rpt

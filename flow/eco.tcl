@@ -44,36 +44,13 @@ set_case_analysis 0 [get_ports $scan_case_ports]
 # 0.6 ns slew limit, so slew and load are repaired once more
 repair_design -slew_margin $design_margin -cap_margin $design_margin
 
-# Clock leaves. Sign-off holds the slew at every clock pin to 150 ps at the typical
-# corner, and a leaf driver that legalization left far from its registers can miss it
-# (one 200 um leaf net across a pixel SRAM read 154 ps). The driver of a clock pin that
-# sees more than the slow corner's equivalent of 130 ps gets the next size up.
-set leaf_upsizes {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16
-  sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-set leaf_drivers {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= $clock_leaf_slew_limit} {
-    continue
-  }
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if {[llength $driver] == 1} {
-    set cell [get_cells -of_objects $driver]
-    if {[lsearch -exact $leaf_drivers [get_full_name $cell]] < 0} {
-      lappend leaf_drivers [get_full_name $cell]
-    }
-  }
-}
-set report [open $out/eco_clock_leaves.rpt w]
-foreach name $leaf_drivers {
-  set master [get_property [get_cells $name] ref_name]
-  if {[dict exists $leaf_upsizes $master]} {
-    replace_cell [get_cells $name] [dict get $leaf_upsizes $master]
-    puts $report "$name $master [dict get $leaf_upsizes $master]"
-  } else {
-    puts $report "$name $master left, no larger size listed"
-  }
-}
-close $report
+# Clock slew. Sign-off holds the slew at every clock pin to 150 ps at the typical
+# corner, and a driver that legalization left far from its loads can miss it (one
+# 200 um leaf net across a pixel SRAM read 154 ps). The driver of any clock network pin
+# that sees more than the slow corner's limit gets the next size up. The wires stay as
+# extracted, and the timer follows each new size.
+source $::env(FLOW_DIR)/clock_repair.tcl
+repair_clock_slew $clock_leaf_slew_limit {} $out/eco_clock_leaves.rpt
 
 join_macro_regions
 detailed_placement
