@@ -62,8 +62,11 @@ handled without overflow, although only ``0 <= a_pp, a_qq < 2^22`` and
 All outputs come straight from the broadcast register, which layout clones
 next to every tile, except bit 15 of ``cs_sin``, which is tied to 0 (see the
 widths below). ``cs_valid`` is cleared by ``rst_n``, and the other
-registers have no reset. The input register loads only with ``in_valid``, so
-the stages hold still between pairs.
+registers have no reset. The input register loads only with ``in_valid``, and
+the broadcast register's data only with a pair, so ``cs_cos``, ``cs_sin``,
+``cs_neg`` and ``cs_pair`` hold between pairs. The stages share one clock gate,
+which runs from the first pair of a step until the last has left, and stops
+through the whole accumulation (see :doc:`clocking`).
 
 Algorithm
 ---------

@@ -134,6 +134,241 @@ Gates enable the accumulator rows and cosine table entries in the tiles, the
 mean registers and band sums in ingest, and the wide registers of the
 normalizer and output, which load rarely.
 
+Clock gating for power
+----------------------
+
+Release 2.0 adds gates to the groups of registers that were clocked in every
+cycle while they held. The largest is the angle pipeline, whose 1,065 registers
+were clocked through the whole accumulation although its input register held.
+The others are ingest's counter and mean registers, the accumulation delay
+stages, the drain's element tags, the normalizer's counters, the configuration
+and status registers on both clocks, and two parent gates in the tile above gates
+that were already there. None of them changes a
+port in any bit or cycle, and none adds a cycle to a path.
+
+Each enable is a window. It opens no later than the cycle that ends with the
+group's first load and closes no earlier than the cycle that ends with its last
+load, so that work which runs past a phase boundary (the last drain, the mean
+load, the last pair of a step) is not cut. An enable that is high in a cycle lets
+the edge at the end of that cycle through. A group with an asynchronous reset also
+has its gate open while that reset is asserted. The reset itself needs no edge, but
+a simulation that starts in reset sees no falling edge of it and relies on a clock
+edge to clear the registers. A group without a reset whose registers load by
+default during a reset (the ring node's configuration registers) has that load in
+its enable.
+
+Every new gate is a ``pca_clock_gate`` with ``scan_en`` on its scan enable, so it
+is open during scan shift and every register stays on its chain. Every enable is
+a named signal of the module that holds the gate. Each enable is a small function
+of registers, with three exceptions. The ring node's enables take ``ring_capture``,
+``ring_shift`` and ``ring_update`` from their ports within the 40 ns period. The
+terms ``~rst_n`` and ``~ring_rst_n`` are the synchronized resets as the modules
+see them, timed like the recovery paths of the same registers. The widened beat
+gate keeps its enable ``take``, which includes ``pix_tvalid``. No enable path
+needed a register of its own.
+
+The SRAM clock pins stay on their ungated early branch, and no new gate has an
+SRAM under it. Every SRAM enable was already raised only for an access whose data
+or write is used, so the enables stay as they are. The tile's boundary registers, multipliers and output register stay
+off every new gate, and the tile's gates take their enables from its boundary
+registers (``rot_cs_valid`` registered at edge 21, ``acc_ctrl`` registered and
+carried two stages on), so the tile keeps its pins.
+
+.. list-table:: New and widened clock gates of the top (``clk`` unless noted)
+   :header-rows: 1
+   :widths: 18 20 20 24 18
+
+   * - gate
+     - registers
+     - enable
+     - open in
+     - loads covered
+   * - ``u_matrix.u_jacobi.u_angle.u_input_gate``
+     - ``app``, ``aqq``, ``apq`` (72)
+     - ``input_clock_enable = in_valid``
+     - exactly the cycles with ``in_valid`` high, which end with edge 2 of a
+       pair's angle latency, 16 a step
+     - the input load, which took ``in_valid`` as its load enable before
+   * - ``u_matrix.u_jacobi.u_angle.u_angle_gate``
+     - ``valid[17:0]`` (18, reset), ``pair[0..17]`` (72), the ``negative`` and
+       ``apq_zero`` lines (30), and every register of ``u_magnitude``,
+       ``u_normalize``, ``u_vector3`` to ``u_vector8``, ``u_turn``,
+       ``u_rotate10`` to ``u_rotate16`` and ``u_round`` (837), 957 in all
+     - ``angle_clock_enable = in_valid | (|valid) | ~rst_n``
+     - from the cycle that ends with edge 2 of a step's first pair to the cycle
+       that ends with edge 20 of its last pair, and while the core reset is
+       asserted
+     - stage ``k`` at every edge with ``valid[k-1]`` (stage 0 and ``valid[0]``
+       with ``in_valid``), the edge that clears ``valid[17]`` after the last
+       pair, the reset of ``valid``
+   * - ``u_matrix.u_jacobi.u_angle.u_broadcast_gate``
+     - ``cs_pair`` (4), ``cs_cos`` (16), ``cs_sin_q`` (15), ``cs_neg`` (1), 36 in
+       all, and the layout's copies of them
+     - ``broadcast_clock_enable = valid[17]``
+     - exactly the cycles that end with edge 20 of a pair, 16 a step
+     - the broadcast of each pair. ``cs_valid`` stays on ``clk`` and clears
+       itself after the last pair
+   * - ``u_accum.u_accumulation_gate``
+     - ``delay1``, ``delay2``, ``delay3`` (10 each), ``column_select`` (3),
+       ``row_select`` (12), 45 in all
+     - ``accumulation_clock_enable = running | delay_valid[1] | delay_valid[2]``
+     - from the cycle of a block's first read issue (``running`` high) to the
+       second cycle after ``running`` falls, across back-to-back blocks
+     - ``delay1`` at edges with ``running``, ``delay2`` with ``delay_valid[1]``,
+       ``delay3`` and both selects with ``delay_valid[2]``
+   * - ``u_accum.u_closing_gate``
+     - ``closing_slot`` (4), ``closing_first``, ``closing_last``, ``drain_slot``
+       (4), ``drain_first``, ``drain_last``, 12 in all
+     - ``closing_clock_enable = closing_load | closing`` with
+       ``closing_load = delay_valid[3] & delay3.slot_end``
+     - the cycle in which a slot's last accumulate control loads and the cycle
+       after it, which ends with the load of ``drain_start``
+     - ``closing_*`` at ``closing_load``, ``drain_*`` at ``closing``
+   * - ``u_ingest.u_ingest_gate``
+     - ``beat`` (17), ``frame_size`` (4), ``frame_hold_means``,
+       ``at_block_start``, ``at_block_end``, 24 in all, all with reset
+     - ``ingest_clock_enable = waiting | in_frame | ~rst_n``
+     - while the frame control waits for a frame (``waiting``, from the
+       completed fresh fetch to the ``pix_tuser`` beat) or is in one
+       (``in_frame``, up to the cycle of the frame's last accepted beat), and
+       while the core reset is asserted
+     - ``beat`` and the block flags at every taken beat, ``frame_size`` and
+       ``frame_hold_means`` at ``frame_start``, the resets. Every taken beat
+       falls in the window
+   * - ``u_ingest.u_beat_gate`` (widened)
+     - ``samples`` (56), ``mean_head`` (56, new), ``write_group`` (3),
+       ``write_addr`` (8), ``beat_first_pixel``, ``write_block_end``,
+       ``write_frame_end``, 126 in all
+     - ``take`` (unchanged)
+     - exactly the cycles of a taken beat
+     - every load. ``mean_head`` takes ``means[beat[2:0]]``, the mean of the
+       beat's band group
+   * - ``u_ingest.g_mean[g].u_gate``, ``g`` = 0 to 7
+     - ``mean_q`` of band group ``g``, four lanes of 14 bits (56 each, 448 in
+       all, reset)
+     - ``mean_clock_enable[g] = (mean_update & mean_step == g) | ~rst_n`` with
+       ``mean_update = mean_loading & ~frame_hold_means``
+     - one cycle a frame, the ``g + 1``-th after the cycle with ``accum_done``
+       high, in which the head of the sums holds band group ``g``, and never in
+       a frame that started with ``hold_means`` at 1. Also while the core reset
+       is asserted
+     - the mean load and the reset
+   * - ``u_matrix.u_drain.g_tile[t].u_element_gate``, ``t`` = 0 to 3
+     - ``stage_element[3:1]`` (12 each, 48 in all, reset)
+     - ``element_clock_enable = beat | stage_valid[1] | stage_valid[2] | ~rst_n``
+     - the cycle of each drained sum that tile ``t`` delivers (``beat``) and
+       the two cycles after it, and while the core reset is asserted
+     - the element tag of each sum along the three stages, in step with
+       ``stage_data`` under ``u_stage_gate``, the reset
+   * - ``u_matrix.u_normalizer.u_control_gate``
+     - ``running``, ``step`` (9), ``trace_pipe`` (4), ``main_slot`` (4),
+       ``main_index`` (4), ``tag_valid`` (3), ``tag_slot`` (12),
+       ``tag_index`` (12), 49 in all, and ``slot0_read``, which only the checks
+       read, all with reset
+     - ``control_clock_enable = start | running | ~rst_n``
+     - from the cycle of the normalizer's start pulse to the cycle of its
+       ``done`` (309 cycles a frame), and while the core reset is asserted
+     - every load of these registers: the start, the step and read counts,
+       the shift of the trace and tag lines, the resets. The last trace and
+       tag bits clear at the edge that ends the ``done`` cycle
+   * - ``u_config.u_config_gate``
+     - ``fetched`` (7), ``size`` (4), ``enable``, ``hold_means``, 13 in all, the
+       last three with reset
+     - ``config_clock_enable = fetch_take | apply | ~rst_n``
+     - the cycle in which the synchronized acknowledge meets the open fetch
+       request (``fetch_take``) and the next (``apply``), and while the core
+       reset is asserted
+     - ``fetched`` at ``fetch_take``, ``size`` (in range only), ``enable`` and
+       ``hold_means`` at ``apply``, the resets
+   * - ``u_config.u_status_gate``
+     - ``frames`` (16), ``frame_angle_latency`` (8), ``frame_rotate_latency``
+       (8), ``frame_exponent`` (5), 37 in all, with reset
+     - ``status_clock_enable = frame_end | ~rst_n``
+     - the cycle of ``frame_end`` (the frame's last result beat accepted), and
+       while the core reset is asserted
+     - all four at ``frame_end``, the resets
+   * - ``u_config.u_snapshot_gate``
+     - ``snapshot`` (47), no reset
+     - ``snapshot_clock_enable = push_start``
+     - the single cycle in which a status push starts. ``push_start`` is 0
+       during a core reset, so the snapshot holds then
+     - the snapshot load
+   * - ``u_ring.u_status_hold_gate`` (``ring_clk``)
+     - ``status_hold`` (47), no reset
+     - ``status_hold_clock_enable = status_load`` (``push_req_sync & ~push_ack``)
+     - the ``ring_clk`` cycle in which the synchronized push request is seen
+       and not yet acknowledged, one a push
+     - the status load
+   * - ``u_ring.u_ring_gate`` (``ring_clk``)
+     - ``ring_q`` (64), with reset
+     - ``ring_clock_enable = ring_capture | ring_shift | ~ring_rst_n``
+     - every ``ring_clk`` cycle with ``ring_capture`` or ``ring_shift`` high,
+       and while the ring reset is asserted
+     - capture, shift, the reset
+   * - ``u_ring.u_config_hold_gate`` (``ring_clk``)
+     - ``config_hold`` (7), ``pending_config`` (7), no reset
+     - ``config_hold_clock_enable = pending_load | hold_load`` with
+       ``pending_load = fetch_open & update`` and
+       ``hold_load = ~fetch_open & (update | update_pending | (defaults_due & ~fetch_req_seen))``
+     - a cycle with an update, the cycle after a fetch closes with an update
+       pending, and every cycle with the defaults due, no fetch open and no
+       request on the reset-free copy, which includes the edges while the ring
+       reset is asserted
+     - ``pending_config`` at an update during a fetch, ``config_hold`` at an
+       update, at a pending update and at the default load after a ring reset
+
+.. list-table:: New clock gates of the tile
+   :header-rows: 1
+   :widths: 18 20 20 24 18
+
+   * - gate
+     - registers
+     - enable
+     - open in
+     - loads covered
+   * - ``u_cs_table.u_table_gate``
+     - parent of the 16 entry gates ``g_entry[n].u_gate`` (33 registers each,
+       528 in all), no reset
+     - ``table_clock_enable = write`` (``cs_valid_q``, ``rot_cs_valid``
+       registered at edge 21)
+     - exactly the cycles that end with edge 22 of a pair, the table write, 16
+       a step
+     - every entry load. An entry's own enable is ``write`` and its index
+   * - ``u_accumulator.g_set[s].u_gate``, ``s`` = 0, 1
+     - parent of the row gates ``g_row[4s]`` to ``g_row[4s+3]`` (192 registers
+       each, 768 a set), no reset
+     - ``set_clock_enable[s] = accumulate && set == s`` (``accumulate_stage2``
+       and ``set_stage2``, from ``acc_ctrl`` at the tile boundary)
+     - every cycle in which set ``s`` accumulates, the first-pixel loads
+       included. Closed while that set drains and in decomposition
+     - every row load. A row's own enable is ``accumulate`` and its set and row
+
+Outside these gates, some registers now hold their value where they loaded in
+every cycle before. In the Jacobi sequencer each lane's bank selects
+(``x_bank_q``, ``y_bank_q``) load only in a cycle in which the lane carries a
+rotation entry or an angle read, and the pair tags (``tile_rot_pair``,
+``tile_rot_dir``) only with a rotation entry, so ``rot_x``, ``rot_y``,
+``rot_pair`` and ``rot_dir`` hold through the drains between passes and the
+angle reads of other lanes, unless a capture register under a held select is
+read again. ``rot_cs_*`` hold between table writes through the broadcast gate,
+and ``acc_col`` and ``acc_row`` already held outside accumulation through
+``u_accum.u_column_gate`` and ``u_accum.u_row_gate``. The tile's own operand
+registers (its boundary registers) follow these buses, and its multiplier stages
+load only with an accumulate or a rotation, as before.
+
+The two tile gates stand above gates that were already there, so their rows and
+entries pass through two gates. The tree builder must balance the sinks under both
+levels against the boundary registers, which see one gate less. The broadcast
+register's copies next to each tile share ``u_broadcast_gate``, as the copies of
+``acc_col`` already share ``u_accum.u_column_gate``.
+
+Some groups stay ungated. In the tile, the only registers that rotation alone uses
+are the two bits of the sign pipeline (``flip_stage1``, ``flip_stage2``), below
+the eight bits a gate is worth, and the multipliers and output register already
+have gates of their own that follow their activity. ``cs_valid``, the pixel
+buffer's pin enables and read flags, and the other single-bit controls stay on
+the free clock.
+
 Resets
 ------
 

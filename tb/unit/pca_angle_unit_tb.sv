@@ -22,6 +22,7 @@ module pca_angle_unit_tb;
   pca_angle dut (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (1'b0),
     .in_valid (in_valid),
     .in_pair  (in_pair),
     .in_app   (in_app),

@@ -70,6 +70,7 @@ module pca_front_ring_tb;
   pca_ring u_ring (
     .ring_clk     (ring_clk),
     .ring_rst_n   (ring_core_rst_n),
+    .scan_en      (1'b0),
     .ring_sdi     (ring_sdi),
     .ring_shift   (ring_shift),
     .ring_capture (ring_capture),
@@ -86,6 +87,7 @@ module pca_front_ring_tb;
   pca_config u_config (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (1'b0),
     .fetch_req      (fetch_req),
     .fetch_ack      (fetch_ack),
     .config_hold    (config_hold),
