@@ -10,6 +10,8 @@ define_scene fast -liberty $fast_libs
 # Sign-off times every path with 5% on-chip variation, late paths 5% slower and early
 # ones 5% faster. The router repairs against the same derate: without it the clock
 # gates' longer branches left the top 0.19 ns short of setup at sign-off while the
-# router read +0.29 ns.
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+# router read +0.29 ns. Each stage applies it once its design is loaded.
+proc signoff_derate {} {
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+}

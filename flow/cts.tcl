@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 source $::env(FLOW_DIR)/corners.tcl
 
 read_sdc $sdc_func
+signoff_derate
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $dont_use
 

@@ -12,6 +12,7 @@ read_db $out/route.odb
 design_settings
 set ::clock_tree_built 1
 read_sdc $sdc_func
+signoff_derate
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $dont_use
 

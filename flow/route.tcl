@@ -14,6 +14,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $sdc_func
+signoff_derate
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $dont_use
 
