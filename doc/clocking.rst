@@ -143,8 +143,11 @@ were clocked through the whole accumulation although its input register held.
 The others are ingest's counter and mean registers, the accumulation delay
 stages, the drain's element tags, the normalizer's counters, the configuration
 and status registers on both clocks, and two parent gates in the tile above gates
-that were already there. None of them changes a
-port in any bit or cycle, and none adds a cycle to a path.
+that were already there. Ingest's 896 band sums used to rotate by one stage at
+every taken beat, so all of them were clocked although only one band group's
+sums changed. They now stay in one gated register per band group, like the
+means, and the beat register takes the group's sums beside its samples. None of
+these changes a port in any bit or cycle, and none adds a cycle to a path.
 
 Each enable is a window. It opens no later than the cycle that ends with the
 group's first load and closes no earlier than the cycle that ends with its last
@@ -236,22 +239,32 @@ carried two stages on), so the tile keeps its pins.
        ``frame_hold_means`` at ``frame_start``, the resets. Every taken beat
        falls in the window
    * - ``u_ingest.u_beat_gate`` (widened)
-     - ``samples`` (56), ``mean_head`` (56, new), ``write_group`` (3),
-       ``write_addr`` (8), ``beat_first_pixel``, ``write_block_end``,
-       ``write_frame_end``, 126 in all
+     - ``samples`` (56), ``mean_head`` (56, new), ``sum_head`` (112, new),
+       ``write_group`` (3), ``write_addr`` (8), ``beat_first_pixel``,
+       ``write_block_end``, ``write_frame_end``, 238 in all
      - ``take`` (unchanged)
      - exactly the cycles of a taken beat
      - every load. ``mean_head`` takes ``means[beat[2:0]]``, the mean of the
-       beat's band group
+       beat's band group, and ``sum_head`` takes ``sums[beat[2:0]]``, the band
+       sums of that group
+   * - ``u_ingest.g_sum[g].u_gate``, ``g`` = 0 to 7
+     - ``sum_q`` of band group ``g``, four lanes of 28 bits (112 each, 896 in
+       all), no reset
+     - ``sum_clock_enable[g] = write_valid & (write_group == g)``
+     - exactly the cycle after each taken beat of band group ``g``, in which
+       that beat is written to the pixel buffer, at most one cycle in eight
+       while a frame is taken
+     - the sum load, which is ``sum_head`` plus the beat's samples, or the
+       samples alone on the frame's first pixel
    * - ``u_ingest.g_mean[g].u_gate``, ``g`` = 0 to 7
      - ``mean_q`` of band group ``g``, four lanes of 14 bits (56 each, 448 in
        all, reset)
      - ``mean_clock_enable[g] = (mean_update & mean_step == g) | ~rst_n`` with
        ``mean_update = mean_loading & ~frame_hold_means``
      - one cycle a frame, the ``g + 1``-th after the cycle with ``accum_done``
-       high, in which the head of the sums holds band group ``g``, and never in
-       a frame that started with ``hold_means`` at 1. Also while the core reset
-       is asserted
+       high, in which ``mean_step`` is ``g`` and the load reads the sums of band
+       group ``g``, and never in a frame that started with ``hold_means`` at 1.
+       Also while the core reset is asserted
      - the mean load and the reset
    * - ``u_matrix.u_drain.g_tile[t].u_element_gate``, ``t`` = 0 to 3
      - ``stage_element[3:1]`` (12 each, 48 in all, reset)
@@ -355,6 +368,27 @@ and ``acc_col`` and ``acc_row`` already held outside accumulation through
 ``u_accum.u_column_gate`` and ``u_accum.u_row_gate``. The tile's own operand
 registers (its boundary registers) follow these buses, and its multiplier stages
 load only with an accumulate or a rotation, as before.
+
+The tile's accumulator rows share one D bus, the four column adders' sum of the
+addressed row and the products. A row whose gate is closed still spends power on
+every toggle of its D pins, because its clock stops low and the first latch of the
+flip-flop stays open. Two operands of the adders are therefore held outside an
+accumulate, inside the tile. ``row_index_stage1`` loads only with
+``accumulate_q`` and ``row_index_stage2`` only with ``accumulate_stage1``, so the
+row that the adders read stays put between accumulates, and in every cycle of an
+accumulate it has the value that it had before. The products enter the adders
+through ``accumulate`` (``accumulate_stage2``), which forces them to zero in any
+cycle without an accumulate, because rotation moves them at almost every pair.
+Outside an accumulate the D bus then carries the stored sum of the held row,
+which changes only when the set flips. The rows load exactly as before, no cycle
+is added, and the boundary registers, the multipliers and the tile's pins are
+unchanged. ``set_stage2`` and ``first_stage2`` run free, because ``set_stage2``
+also gives the drained set of the drain after a slot's last accumulate, and each
+changes at most twice a slot.
+
+During accumulation the D bus still reaches the four rows of the set that does
+not accumulate. A gate per bit on each set's copy of the bus would stop that,
+but its 384 gates a tile do not fit the tile's frozen outline at 58% utilization.
 
 The two tile gates stand above gates that were already there, so their rows and
 entries pass through two gates. The tree builder must balance the sinks under both

@@ -292,26 +292,25 @@ A beat accepted at edge ``E`` is handled as follows.
    * - ``E``
      - the beat register takes the four 14-bit samples, the band group
        ``g = beat mod 8``, the address ``pixel mod 256`` and the four means
-       of group ``g``
+       and four band sums of group ``g``
    * - ``E + 1``
-     - the pin register of SRAM ``g`` takes the deviations, and the band sums
-       rotate by one stage
+     - the pin register of SRAM ``g`` takes the deviations, and the sum
+       register of group ``g`` takes the new band sums
    * - ``E + 2``
      - SRAM ``g`` samples the write
 
 A deviation is ``sample - mean`` as a 15-bit two's complement number,
-sign-extended into its 16-bit lane. The 32 band sums are kept as eight stages
-of four lanes that rotate by one stage at each beat, so the head stage always
-holds the band group of the beat in the beat register. A frame has a multiple
-of eight beats, so the stages line up again at every frame boundary. The sums
-restart with the first pixel of each frame and are 28 bits wide, which holds
-2^14 samples of 14 bits. The 32 means stay still in eight registers of four
-lanes, one for each band group and each behind its own clock gate, and the beat
-register takes the means of its group beside the samples.
+sign-extended into its 16-bit lane. The 32 band sums and the 32 means stay
+still in eight registers of four lanes each, one for each band group and each
+behind its own clock gate, and the beat register takes the sums and the means of
+its group beside the samples. The next beat of a group comes eight beats later
+at the earliest, long after the group's sum register has taken the previous
+beat's sums. The sums restart with the first pixel of each frame and are 28 bits
+wide, which holds 2^14 samples of 14 bits.
 
-``accum_done`` starts the mean load. In the eight cycles that follow, the
-sums rotate once more, and in cycle ``k`` the mean register of group ``k``
-takes the head stage's band sums shifted right by the frame's size. A frame
+``accum_done`` starts the mean load. In cycle ``k`` of the eight cycles that
+follow, the mean register of group ``k`` takes the band sums of group ``k``
+shifted right by the frame's size. A frame
 that started with ``hold_means`` at 1 opens none of the mean gates and keeps
 every mean. For example, band 5 at a constant 8,000 in a frame of 2^11 pixels
 sums to 16,384,000, which gives a mean of 8,000 for the next frame whatever
