@@ -3,9 +3,11 @@ Project checks
 
 The sign-off command judges most of the design, but a few of our own targets
 fall outside it: the four-state behaviour after reset, the scan chains, the
-per-stage slack of the two fixed pipelines, timing across the hierarchy, and
-the early clock branch of the SRAMs. Five short checks cover these. Each is a
-make target in ``scripts/checks.mk``, ``make -k checks`` runs them all, and
+per-stage slack of the two fixed pipelines, timing across the hierarchy, the
+early clock branch of the SRAMs, the tile port budgets, the slew in the clock
+trees and the engine's power on the workload. Each check is a make target in
+``scripts/checks.mk`` (the power check in ``scripts/power.mk``), ``make -k
+checks`` runs them all, and
 ``make checks-selftest`` runs each one on a committed bad input and passes only
 when the check refuses it. A check whose input does not exist yet fails with
 the name of the missing file and the step that makes it.
@@ -39,6 +41,15 @@ Results go to ``build/checks/``. The simulator and its command lines are set in
    * - ``check-tile-port-budget``
      - the routed top with sign-off's slow parasitics, the routed tile's slow view
      - every tile port group keeps the tile's outside budget at the slow corner
+   * - ``check-sram-lead-cts``
+     - the top's clock tree database before routing, in the router's session
+     - every SRAM clock pin leads by 0.5 to 0.9 ns; routing waits for it
+   * - ``check-clock-slew``
+     - both final DEFs with their parasitics at every corner, both modes
+     - no pin of a clock network sees more than 0.18 ns
+   * - ``check-power``
+     - both final netlists, typical parasitics, the workload run
+     - the engine draws at most 105.26 mW (85% of release 1.3's 123.83 mW)
 
 Unknown outputs after reset
 ---------------------------
@@ -323,3 +334,47 @@ refuses it because the two give different budgets. Run on the whole release 1.0
 layout with sign-off's parasitics, the check fails on four groups (run record "Tile
 port budgets that the top keeps").
 
+SRAM clock lead before routing
+------------------------------
+
+The lead of the SRAM clock pins over the top's registers rests on the clock tree,
+so it is checked as soon as the tree stands, before routing starts. ``make
+check-sram-lead-cts`` runs ``scripts/clock_latency.tcl`` in the router's own
+session on ``cts.odb``, with the wires it estimates, and ``route-top`` depends on
+it. Its verdict is that of ``check-clock-latency``, whose bad input it shares. The
+router's estimate reads the lead a little higher than the routed wires do, so the
+clock tree stage moves an SRAM leaf that is below 0.6 ns up its branch.
+
+Clock slew
+----------
+
+The constraints set no slew limit on clock paths, and sign-off holds every clock
+pin of a register, SRAM or tile to the Liberty limits. The trees are built to
+0.18 ns at the slow corner (``clock_leaf_slew_limit`` in each level's
+``cts_settings.tcl``), and ``make check-clock-slew`` holds every pin of every clock
+network to that value at each corner in both modes. ``scripts/clock_slew.tcl``
+finds the pins with the timer's clock network walk and lists the register, SRAM
+and tile clock pins apart, so that a sink the walk misses fails as a pin without a
+slew. ``scripts/clock_slew.py`` ends in ``CLOCK-SLEW PASS`` or ``CLOCK-SLEW FAIL``
+with the worst pins. Its bad inputs are a leaf over the limit, a session file cut
+off within a line, a register clocked from outside the network and a session that
+wrote nothing (``tests/checks/clock_slew/``).
+
+Power
+-----
+
+``make check-power`` measures the engine's power on the workload run with ``make
+power`` and fails above 105.26 mW, 85% of the 123.83 mW that the same measurement
+gives release 1.3 (run record "Power baseline: release 1.3"). The workload run
+of the bench is simulated on both routed netlists, flat, with zero delay, one run
+for each window (accumulation, decomposition, output, idle and reset), each tile
+instance with its own activity. The cell power is the timer's, from the typical
+Liberty, the typical extracted parasitics of both levels and the activity of
+every cell pin. SRAM power is counted from the clock edges of each macro and port
+in each Liberty enable state, times the Liberty energies, and the figure from pin
+duties is shown beside it only as a cross-check. The report splits the power by
+unit, class and phase. It fails on a missing activity file, an instance that the
+netlists do not have, an SRAM that it cannot match and a line it cannot read.
+``make selftest-power`` offers it the last measurement without one window's
+activity and with a tile instance that the netlist lacks, and both are refused.
+Glitches are left out, and the SRAM figures rest on the kit's typical Liberty.

@@ -26,10 +26,10 @@ include $(TOOLS_DIR)/scan_shift.mk
   selftest-flat-timing selftest-clock-latency selftest-tile-port-budget
 
 checks: check-xprop check-scan check-pipeline-slack check-flat-timing check-clock-latency \
-  check-clock-slew check-tile-port-budget selftest-flat-timing-tied
+  check-clock-slew check-tile-port-budget check-gate-enables selftest-flat-timing-tied
 
 checks-selftest: selftest-xprop selftest-scan selftest-pipeline-slack selftest-flat-timing \
-  selftest-clock-latency selftest-clock-slew selftest-tile-port-budget
+  selftest-clock-latency selftest-clock-slew selftest-tile-port-budget selftest-gate-enables
 
 # A missing input fails the check that needs it
 require = @for file in $(1); do test -f $$file || \
@@ -393,3 +393,40 @@ selftest-flat-timing-tied:
 	@$(call expect_fail,$(subst $(TOP_FINAL_NETLIST),$(TIED_BAD)/final.v,$(subst $(FLAT_BUILD)/,$(TIED_BAD)/,\
 	  $(call flat_session,shift,fast,FAST))) && python3 scripts/flat_timing.py shift:fast=$(TIED_BAD)/shift_fast.txt,\
 	  reaches no timed path at 1 of .* such as u_unstitched_ff/SCE,$(TIED_BAD)/check.log)
+
+# Clock gate enables: the fixed bench's five runs on the RTL with the gate assertions of
+# tb/gate_enables.sv bound into the modules that hold the gates. The sign-off command
+# counts a bind as the bench reaching into the design, so these runs are the project's
+# own. Any failed assertion or bench error fails the run.
+include $(TOOLS_DIR)/bench_sim.mk
+GATE_BUILD = $(CHECKS_BUILD)/gate_enables
+GATE_RUNS = workload frames reset_sweep status hold_means
+GATE_SOURCES ?= $(TOP_SOURCES)
+# $(call gate_runs,SOURCES,FOLDER) runs the five runs into FOLDER, two at a time
+gate_runs = mkdir -p $(2) && printf '%s\n' $(GATE_RUNS) | xargs -P 2 -I RUN sh -c \
+	  '$(call bench_sim_run,pca_tb,$(1) tb/pca_tb.sv tb/gate_enables.sv,$(MACRO_MODELS) $(CELL_MODELS),+test=RUN +seed=3 +period_ns=7.5,$(2)/RUN.log); \
+	   echo "exit status $$?" >> $(2)/RUN.log'
+
+.PHONY: check-gate-enables selftest-gate-enables
+
+check-gate-enables:
+	rm -rf $(GATE_BUILD)
+	$(call gate_runs,$(GATE_SOURCES),$(GATE_BUILD))
+	@for run in $(GATE_RUNS); do \
+	  status=$$(sed -n 's/^exit status //p' $(GATE_BUILD)/$$run.log); \
+	  python3 scripts/sim_verdict.py --prefix BENCH $${status:-1} $(GATE_BUILD)/$$run.log || failed=1; \
+	  grep -m3 "Error\|error:" $(GATE_BUILD)/$$run.log; done; \
+	  if [ -n "$$failed" ]; then echo "GATE-ENABLES FAIL"; exit 1; fi; echo "GATE-ENABLES PASS every run"
+
+# Bad inputs: the RTL with one enable term dropped, four ways; each must fail an assertion
+GATE_FAULTS = gate_angle_trailing gate_ingest_reset gate_mean_reset gate_ring_defaults
+
+selftest-gate-enables:
+	@for fault in $(GATE_FAULTS); do \
+	  copy=$(GATE_BUILD)-$$fault; rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && \
+	  patch -d $$copy -p1 -s < tests/faults/$$fault.patch || exit 1; \
+	  $(MAKE) -s check-gate-enables GATE_SOURCES="$(addprefix $$copy/,$(TOP_SOURCES))" GATE_BUILD=$$copy/runs \
+	    > $$copy/check.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "GATE-ENABLES FAIL" $$copy/check.log; then \
+	    echo "$$fault refused as expected ($$copy/check.log)"; else echo "CHECK FAIL $$fault was not refused"; exit 1; fi; \
+	done

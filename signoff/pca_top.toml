@@ -93,3 +93,30 @@ fails = "bench"
 name = "push_compare"
 patch = "tests/faults/push_compare.patch"
 fails = "bench"
+
+# Planted faults of the clock gate enables, each with one term of an enable dropped,
+# which the project's gate assertions must catch (make check-gate-enables). The bench
+# alone misses two of them, since a gate enable is invisible at the ports.
+[[fault]]
+name = "gate_angle_trailing"
+patch = "tests/faults/gate_angle_trailing.patch"
+command = "make check-gate-enables"
+says = "GATE-ENABLES FAIL"
+
+[[fault]]
+name = "gate_ingest_reset"
+patch = "tests/faults/gate_ingest_reset.patch"
+command = "make check-gate-enables"
+says = "GATE-ENABLES FAIL"
+
+[[fault]]
+name = "gate_mean_reset"
+patch = "tests/faults/gate_mean_reset.patch"
+command = "make check-gate-enables"
+says = "GATE-ENABLES FAIL"
+
+[[fault]]
+name = "gate_ring_defaults"
+patch = "tests/faults/gate_ring_defaults.patch"
+command = "make check-gate-enables"
+says = "GATE-ENABLES FAIL"
