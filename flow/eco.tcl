@@ -37,6 +37,21 @@ unset_case_analysis [get_ports $scan_case_ports]
 repair_design -slew_margin $design_margin -cap_margin $design_margin
 set_case_analysis 0 [get_ports $scan_case_ports]
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# Power recovery: cells on paths with more setup slack than the margin get smaller
+# sizes. Hold cells and every cell of the clock networks keep theirs, and hold is
+# repaired again below.
+if {$recover_power_margin ne ""} {
+  set kept [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*" *]
+  foreach pin [get_pins -hierarchical *] {
+    if {[sta::is_clock $pin] && [get_property $pin direction] eq "output"} {
+      lappend kept [get_cells -of_objects $pin]
+    }
+  }
+  set_dont_touch $kept
+  repair_timing -recover_power 100 -setup_margin $recover_power_margin
+  unset_dont_touch $kept
+}
 unset_dont_use $hold_cells
 unset_case_analysis [get_ports $scan_case_ports]
 repair_timing -hold -hold_margin $hold_margin

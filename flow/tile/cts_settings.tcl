@@ -16,6 +16,10 @@ set early_branch_leads {}
 set setup_margin 0.0
 set hold_margin 0.08
 set eco_setup_margin 0.2
+# Power recovery in the ECO keeps the 0.100 ns floor plus the largest gap between the
+# router's setup slack and sign-off's at any endpoint of release 1.3 (0.342 ns at this
+# level, runs/power_recovery_guard.rst)
+set recover_power_margin 0.44
 set design_margin 20
 # Clock pins: 150 ps at the typical corner reads about 1.36 times slower at the slow
 # corner, which the ECO's session times, so its limit of 0.18 ns keeps about 13% in hand

@@ -25,6 +25,10 @@ set early_branch_target 0.68
 set setup_margin 0.0
 set hold_margin 0.1
 set eco_setup_margin 0.0
+# Power recovery in the ECO keeps the 0.100 ns floor plus the largest gap between the
+# router's setup slack and sign-off's at any endpoint of release 1.3 (0.569 ns at this
+# level, runs/power_recovery_guard.rst)
+set recover_power_margin 0.67
 # The ECO repairs slew and load with 20% in hand: sign-off's extraction reads the SRAM
 # input slews up to 4% above the layout tool's, and the load of a 1.4 mm scan input
 # wire 11% above (300.9 fF against 270)
