@@ -6,8 +6,9 @@ and who were given only the requirements and the plan. Each finding below
 comes with the case that fails, and the plan was changed before the RTL was
 written. A second reading of the plan against the requirements gave the cases
 S1 to S5, and the review of the grown outline gave F1 to F5 (see below). The
-release 1.2 change gave E1 to E5 (see "Release 1.2 change") and the release
-1.3 change M1 to M7 (see "Release 1.3 change"). The last column names the test
+release 1.2 change gave E1 to E5 (see "Release 1.2 change"), the release
+1.3 change M1 to M7 (see "Release 1.3 change") and the release 2.0 change P1
+to P8 (see "Release 2.0 change"). The last column names the test
 or run that covers each finding.
 Bench runs are those of :doc:`verification`.
 
@@ -508,3 +509,101 @@ and the release 1.2 ECO. It gave seven findings.
      - the metal ECO's logic trial and sign-off (crossings reads the two new
        crossings as ``qualified/u_ring.config_hold``; equiv and rtl pass)
 
+Release 2.0 change
+------------------
+
+The release 2.0 change (releases 1.2 and 1.3 folded into the RTL, the spare
+base as a stage of the main flow, and power recovery on the new base) was
+reviewed by reading the plan's release 2.0 section against the requirements and
+the kit's SRAM Liberty views, working each case by hand. Nothing was run for
+the review. It gave eight findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - serious
+     - SRAM power from pin toggle rates and duties. The Liberty charges a read
+       edge (49.63 pJ) only in the state ``A_MEN & !A_WEN & A_REN``, and the
+       power engine takes that state's probability as a product of independent
+       duties. A pixel SRAM read one cycle in four gives 0.243 of the edges as
+       reads with ``A_MEN`` held high and 0.068 with ``A_MEN`` raised only for
+       the accesses, for the same reads, so 9.3 mW would look saved with no
+       read removed.
+     - The workload simulation counts each macro's and port's clock edges in
+       each Liberty state, and the power script multiplies them by the Liberty
+       energies. The duty-based figure is shown beside it as a cross-check only.
+     - ``make power`` (the SRAM table of ``runs/power_baseline.rst``)
+   * - P2
+     - serious
+     - A clock gate at the root of the pixel buffer's branch lets the tree
+       builder balance the SRAM clock pins against the registers under it, so
+       the 0.7 ns lead is lost and every SRAM input misses hold by about 0.5 ns
+       at the slow corner, for nothing saved.
+     - SRAM clock pins stay on their ungated early branch and save power through
+       ``A_MEN``. The lead is checked on the tree before routing, and an SRAM
+       leaf that falls short is moved up its branch.
+     - ``make check-sram-lead-cts``, which routing waits for; ``make
+       check-clock-latency`` on the routed top
+   * - P3
+     - serious
+     - Phase gates cut work that runs past a phase: the tile's output register
+       carries the drained sums while the other set accumulates, the last drain
+       and the mean load run after the last accumulation cycle, and the tile has
+       no phase input.
+     - An enable is a window that opens before a group's first load and closes
+       after its last output. The tile's output register, multipliers and
+       boundary registers stay off phase gates, and its gates are enabled from
+       its boundary-registered inputs.
+     - ``make check-gate-enables`` (the bound gate assertions, trailing window);
+       the fixed bench's five runs; the planted fault ``gate_angle_trailing``
+   * - P4
+     - serious
+     - Power recovery drives paths down to its margin on the router's timing
+       and estimated wires, and a hold delay cell can be swapped for a smaller
+       cell of the same function.
+     - The recovery margin is the 0.100 ns floor plus a guard band measured on
+       release 1.3 between the router's and sign-off's setup slack, with the
+       same 5% derate in the router. Hold buffers and clock cells are kept out,
+       and hold repair and the fast-corner check run again.
+     - run record "Power recovery guard band, measured on release 1.3"; the ECO
+       stage's recovery and hold repair; sign-off's hold check at the fast corner
+   * - P5
+     - serious
+     - The ring node's holding register has no asynchronous reset and is
+       cleared by a clocked load while ``ring_rst_n`` is low. A gate enabled by
+       ``ring_update`` alone keeps the old configuration through a ring reset.
+     - Every gated group's enable includes all of its synchronous loads, the
+       default loads during a reset among them.
+     - ``make check-gate-enables`` (reset loads); the planted faults
+       ``gate_ring_defaults``, ``gate_mean_reset`` and ``gate_ingest_reset``;
+       the fixed ``hold_means`` run
+   * - P6
+     - minor
+     - Accumulation has no gap between slots (9 slots of 512 cycles are exactly
+       36 cycles for each of 128 pixels), so bus holding saves nothing there.
+     - Bus holding is placed in decomposition and on ``rot_cs_*`` and
+       ``acc_col`` outside their phase.
+     - the power table by phase (run record "Release 2.0: the folded base and its
+       power recovery")
+   * - P7
+     - minor
+     - Release 1.3 can no longer be signed off from the main line, and the
+       baseline needs release 1.3's databases built outside it.
+     - Earlier releases are built and signed off from their commits, and the
+       power record names commit 356e3e7 and the build folder of the baseline.
+     - the README's release table; ``runs/power_baseline.rst``
+   * - P8
+     - minor
+     - With spare flip-flops clocked by the tree builder, each cluster's own
+       clock buffer is no longer their leaf, and the inventory by kind does not
+       say what becomes of it; the tile has 11 clusters, not about 12.
+     - The cluster's clock buffer stays as a spare buffer and is counted, and a
+       relay buffer joins it. The tile takes 11 clusters.
+     - the spare stage's inventory (``doc/generated/spare_inventory.rst``)

@@ -421,3 +421,43 @@ aside.
      - not read
      - 0
      - 895,570
+   * - :doc:`release20_power`, A: releases 1.2 and 1.3 folded, top
+     - routed
+     - +0.161
+     - 0
+     - +0.075
+     - not read
+     - not run
+     - not read
+   * - :doc:`release20_power`, B: 2.0 start, top
+     - routed
+     - -0.192
+     - not read
+     - -0.029
+     - not read
+     - not run
+     - not read
+   * - :doc:`release20_power`, C: first gating round, top
+     - routed
+     - +0.193
+     - 0
+     - +0.053
+     - not read
+     - not run
+     - not read
+   * - :doc:`release20_power`, D: second round and recovery, top
+     - routed, whole sign-off
+     - +0.271
+     - 0
+     - +0.091
+     - not read
+     - 0
+     - 920,530
+   * - :doc:`release20_power`, D: second round and recovery, tile
+     - routed, whole sign-off
+     - +0.245
+     - 0
+     - +0.106
+     - not read
+     - 0
+     - 333,910

@@ -8,32 +8,37 @@ about the previous frame's means, diagonalizes it with a parallel Jacobi method
 eigenvectors to the spectral compressor. It is hardened on IHP SG13G2 at 133 MHz
 as four copies of one tile (`pca_tile`) and a top level (`pca_top`) with 16 SRAMs.
 
-![Routed top level of release 1.2: four tiles around the centre column, pixel SRAMs north, matrix banks south](doc/images/pca_top_eco_routed.png)
+![Routed top level of release 2.0 before its power changes: four tiles around the centre column, pixel SRAMs north, matrix banks south](doc/images/pca_top_routed.png)
 
-**Status: Release 1.3, signed off on commit 356e3e7.** Release 1.3 puts spare
-cells into the base layers of the tile and the top and adds the configuration
-field `hold_means` to the top with metal and via changes only. One `make
-signoff` from a new clone of 356e3e7 with an empty build folder gave SIGNOFF
-PASS for the spare tile (`pca_tile_spare`, 29 checks), the spare top
-(`pca_top_spare`, 31 checks) and the metal-only ECO (`pca_top_metal`, 32
-checks), and the project's own checks passed on both spare tops (`make
-checks-spare`, `make checks-metal`); `signoff run --release` then passed on the
-spare tile (30 checks) and on the ECO (33 checks) of that build
-(`runs/release_signoff.rst`, section Release 1.3). The layouts are byte for byte
-those of the build in which the release was first made. The hand-off (`make
-handoff` at commit 589b529 on that build) read all twelve level, mode and corner
-cases back and wrote a manifest of a clean tree that names the release run. Release 1.2 (commit
-07da7de) is signed off as its section says, and its figures stand in the table
-below where a row names it. Release 1.2 stays buildable with `make signoff
-SIGNOFF_RELEASE=1.2`, release 1.1 (commit 635645b) and release 1.0 (commit
-b392987) from their commits.
+**Status: release 2.0 under way, not signed off; release 1.3 (commit 356e3e7)
+is the last signed-off release.** The main line now builds release 2.0 only: releases 1.2
+and 1.3, which were patches on release 1.1's RTL and two ECOs on its top, are
+folded into `rtl/`, `model/`, `tb/` and `tests/cases/`, and the spare cells
+are a stage of the main flow. The engine's function at its ports is that of
+release 1.3 in every bit and cycle, and the fixed top-level bench of release
+1.3 (`tb/pca_tb.sv`, `tb/xprop_top_tb.sv` and the five case sets) checks it.
+Release 2.0 then takes power out; see the section Release 2.0 for what is done
+and what is open.
+
+Each earlier release is built and signed off from its own commit:
+
+| release | commit | what `make signoff` builds there |
+|---|---|---|
+| 1.3 | 356e3e7 | release 1.1's databases, the release 1.2 ECO, the spare tile and spare top, and the metal-only ECO (`pca_tile_spare`, `pca_top_spare`, `pca_top_metal`) |
+| 1.2 | 07da7de | release 1.1's databases and the functional ECO on its top (`pca_tile`, `pca_top`, `pca_top_eco`) |
+| 1.1 | 635645b | `pca_tile`, `pca_top` |
+| 1.0 | b392987 | `pca_tile`, `pca_top` |
+
+At those commits the sign-off command's lock item now compares the bench
+against release 2.0's fixed bench files, so it fails there on the bench files.
+Their records stand as signed off at the time (`runs/release_signoff.rst`).
 
 ## Targets and results
 
 Timing is the sign-off command's, on extracted wires, at the slow corner
 (1.08 V, 125 C) for setup and the fast corner for hold, with 5% OCV.
 
-| target | required | measured (release 1.3: `pca_tile_spare` and `pca_top_metal`, clean run of 356e3e7; release 1.2: clean run of 07da7de) |
+| target | required | measured (release 1.3, the last signed-off release: `pca_tile_spare` and `pca_top_metal`, clean run of 356e3e7; release 1.2: clean run of 07da7de) |
 |---|---|---|
 | core clock, setup at slow corner | 7.5 ns, 225 ps uncertainty | tile +0.210 ns, top +0.161 ns slack (release 1.2: +0.207, +0.148) |
 | hold, fast corner | 50 ps uncertainty | tile +0.086 ns, top +0.067 ns slack (release 1.2: +0.098, +0.067) |
@@ -63,7 +68,116 @@ Timing is the sign-off command's, on extracted wires, at the slow corner
 | metal-only ECO: cells added, removed, moved, resized | 0 | 0, 0, 0, 0 (sign-off [frozen] base layers against the spare top); 90 nets rerouted |
 | release 1.2 ECO: cells added | at most 150 | 52, all at the top (16 flip-flops), 118 nets rerouted, none moved, removed or resized |
 
+## Release 2.0
+
+Release 2.0 is a new full-layer base that holds release 1.3's function in its
+RTL, and it is to take power out with no change at the ports
+(`doc/design_review.rst`, section Release 2.0 change, findings P1 to P8).
+
+- Fold. `rtl/`, `model/`, `tb/` and `tests/cases/` hold the release 1.2 and
+  1.3 changes (the status exponent, the whole snapshot across a core reset
+  with its assertion, and `hold_means`). The bench in `design.json` has
+  release 1.3's five runs with their arguments, the `hold_means` cases are
+  written by `model/gen_cases.py`, and the three planted `hold_means` faults
+  are `[[fault]]` entries of `signoff/pca_top.toml` (`tests/faults/`).
+- Spare base in the main flow. `flow/spare.tcl` runs between placement and
+  the clock tree at both levels (`make spare-tile`, `make spare-top`): 11
+  clusters in the tile and 35 at the top, three of them on `ring_clk` beside
+  the ring node, 25 cells each (two scan flip-flops with reset and their
+  multiplexers, three `buf_4`, one `buf_8` relay, two inverters, two `nand2`,
+  two `nor2`, `and2`, `or2`, `xor2`, `a21oi`, `o21ai`, five low ties and one
+  high tie). The flip-flops hang on the ungated root net of their clock, so
+  the tree builder clocks them as sinks; none is behind a clock gate or on a
+  scan chain. The cluster's clock buffer of release 1.3 is now a spare `buf_4`
+  and is counted with the relay (design review P8).
+- SRAM clock lead before routing. The lead of the SRAM clock pins over the
+  top's registers is checked on the clock tree in the router's session before
+  routing starts (`make check-sram-lead-cts`, P2). The first 2.0 tree gave one
+  pixel SRAM 0.460 ns (0.553 ns in the router's estimate), against the
+  release 1.1 tree's 0.546 ns, so the clock tree stage now moves an SRAM's
+  leaf buffer up its branch where its lead is under 0.6 ns; three pixel SRAMs
+  moved, and the least lead before routing is 0.600 ns.
+- Clock slew. `make check-clock-slew` reads the slew at every pin of both
+  levels' clock networks in both modes at each corner, against the 0.18 ns
+  that the tree is built to at the slow corner. On release 1.3 it fails at the
+  top: 134 pins inside the tree over the limit at the slow corner, the worst
+  0.601 ns, at clock gate outputs and the root buffers that they drive; every
+  clock pin of a register, SRAM or tile is under it.
+
+- Clock trees and router derate. The folded top read 127 clock pins over
+  the 0.18 ns limit at the slow corner, all in gated branches in front of the
+  SRAMs. The clock tree stage now puts a `buf_4` after each of the top's clock
+  gates before the tree is built and sizes up any clock driver over the limit,
+  and the clock tree, routing and ECO stages now time with sign-off's 5% derate,
+  without which the router read +0.29 ns where sign-off read -0.19 ns.
+- Power, measured by `make power` on the workload run at the typical corner
+  with extracted wires (`doc/checks.rst`, section Power). Release 1.3 measures
+  123.83 mW by it (sign-off's own figure 121.5 mW), so release 2.0's limit is
+  105.26 mW (`runs/power_baseline.rst`).
+- Power changes, in the RTL. First round: clock gates on the angle pipeline
+  (1,065 registers clocked through the whole accumulation while its input
+  held), the accumulation path, ingest's frame registers and means, the drain's
+  tags, the normalizer's counters, configuration, status and the ring node,
+  and parent gates in the tile. Second round: ingest's band sums in one gated
+  register a band group, and the tile's accumulator row index and products held
+  outside accumulation. Every enable is a window covering every load, resets
+  included (`doc/clocking.rst`, section Clock gating for power), and `make
+  check-gate-enables` holds each enable to its group's loads with assertions
+  bound into the design (P3, P5). SRAM enables were already raised only for
+  used accesses, so the plan's fourth candidate saved nothing.
+- Power recovery. The ECO sizes cells down on paths with more setup slack than
+  0.67 ns at the top and 0.44 ns in the tile: the 0.100 ns floor plus the
+  largest gap between the router's and sign-off's slack at any endpoint of
+  release 1.3 (`runs/power_recovery_guard.rst`, P4). Hold cells and clock cells
+  keep their sizes, and hold is repaired again after it.
+
+The layouts on the way (`runs/release20_power.rst`), each timed by the sign-off
+command's slack check and measured by `make power`:
+
+| layout | top setup / hold | tile setup / hold | power |
+|---|---|---|---|
+| 2.0 start (88e97bf), before any power change | -0.192 / -0.029 ns | +0.114 / +0.114 ns | 122.30 mW |
+| first gating round (a337f95) | +0.193 / +0.053 ns | +0.292 / +0.102 ns | 108.84 mW |
+| second round and recovery (599a4d1), whole sign-off of both levels | +0.271 / +0.091 ns | +0.245 / +0.106 ns | 106.76 mW (sign-off's own figure 104.83 mW) |
+
+The last layout, D, draws 106.76 mW on the workload, 86.2% of release 1.3's
+123.83 mW by the same measurement and 1.50 mW over the 105.26 mW limit. It is
+listed in `signoff/pending` (`engine_power_mw`) after three attempts: the two
+gating rounds and a clock tree aimed at the slew limit, which made the top's tree
+deeper (1,732 buffers against 1,424, 28 levels against 17) and was dropped at the
+clock tree stage. In the whole sign-off runs of layout D the tile and the top
+pass every check but `record`, whose release 1.3 rows in `runs/signoff.csv` no
+longer match (power, cell area, cell counts), and the top's `levels`, which
+follows the tile's report; a clean `--record` run writes the new rows. The seven
+planted faults (three of `hold_means`, four of the gate enables) are all caught.
+Tile utilization at the floorplan is 58.3% against 58% (the band of the
+floorplan stage is 58% +/- 0.5).
+
+Open in release 2.0:
+
+- The power target (above), with what is left in the data: per-set isolation of
+  the tile accumulator's sum bus (about 6 mW, but 58.66% tile utilization), the
+  tile's boundary registers (about 3.4 mW, which the plan keeps ungated) and the
+  depth of the top's clock tree.
+- Not yet run on release 2.0: the clean `make signoff` from a new clone with
+  `--record`, `signoff run --release`, the kit's extra DRC rules on the top, the
+  hand-off and its read-back, and the power table in the release and integration
+  notes. `doc/generated/` and `doc/integration.rst` still hold release 1.3's tables.
+- Idle and leakage of both releases are in the power reports (release 1.3: idle
+  49.4 mW, leakage 0.03 mW; layout D: idle 18.5 mW), but their three largest
+  consumers are not yet written into the notes.
+- The gate assertions are bound into the design, which the sign-off command
+  counts as the bench reaching inside it, so they run as the project's own check
+  on the RTL only; the mutant draws cannot see them.
+- By drive strength the spare inventory differs from release 1.3's, whose clock
+  leaves copied their neighbour's size (two `buf_16` and three `buf_2` in the
+  tile, one `buf_16` and one `buf_1` at the top); by kind every count is at
+  least release 1.3's (`doc/generated/spare_inventory.rst`).
+- `bench_seconds`: 48 s in the top's sign-off of layout D against 40 s.
+
 ## Release 1.3
+
+Release 1.3 is the design of commit 356e3e7, where the paths below exist.
 
 Release 1.3 puts spare cells into the base layers of both levels and then adds
 the configuration field `hold_means` with metal and via changes only, using
@@ -277,43 +391,28 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the model's checks, the lock, design, bench, coverage and mutant checks
-of the sign-off command on the release 1.3 copy (`pca_top_metal`) and the bench of
-the tile where it stands, the tile's flow through placement (which fails on an
+of the sign-off command on the top and the bench of the tile, the tile's flow to
+its hand-off views and the top's flow through placement (which fail on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence proof of the placed tile against the RTL, the
-early sign-off of both levels and the floorplan check. The whole build and sign-off,
-from a clean checkout to GDS at both levels:
+early sign-off of both levels and the floorplan and scan check. The whole build and
+sign-off, from a clean checkout to GDS at both levels:
 
     make signoff
 
-It builds release 1.1 and, with `make eco`, the ECO of release 1.2 on it (patched
-copy under `build/eco/`, layout in `build/flow/top_eco/`), then release 1.3: the
-patched copy and its synthesis under `build/eco13/` (`make eco13-synth`), the spare
-tile and the spare top (`make spare`, in `build/flow/tile_spare/` and
-`build/flow/top_spare/`) and the metal-only ECO (`make metal-finish`, in
-`build/flow/top_metal/`). It signs off `pca_tile_spare`, `pca_top_spare` and
-`pca_top_metal`, runs `make checks-spare` and `make checks-metal`, and the benches
-of releases 1.1 and 1.2 with the snapshot assertion on both (`make bench-earlier`).
-`make signoff SIGNOFF_RELEASE=1.2` signs off `pca_tile`, `pca_top` and
-`pca_top_eco` instead, as release 1.2 did. Releases 1.0 to 1.3 were made with
-`make signoff THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`, then `signoff run
-signoff/NAME.toml --release -j 12 --out build/signoff-release/NAME`: for releases
-1.0 and 1.1 on `pca_tile` and `pca_top`, for release 1.2 on `pca_top_eco`, for
-release 1.3 on `pca_tile_spare` and `pca_top_metal`. The kit's extra DRC rules on
-the release 1.3 top run alone: `make drc-extra` (the main deck's remaining tables,
-one core, 41 min) and `make drc-extra-parts` (the extra rule deck split by rule
-family, `DRC_EXTRA_JOBS` parts at a time; `make drc-extra-rerun
-DRC_EXTRA_PARTS=...` runs named parts again with other settings).
+It builds both levels (synthesis, floorplan, placement, spare cells, clock tree,
+routing, ECO and finishing under `build/flow/tile` and `build/flow/top`), signs off
+`pca_tile` and `pca_top`, and runs the project's own checks (`make checks`). Releases
+were made with `make signoff THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`, then
+`signoff run signoff/NAME.toml --release -j 12 --out build/signoff-release/NAME`.
+The kit's extra DRC rules on the top run alone: `make drc-extra-parts` splits the
+extra rule deck by rule family and runs `DRC_EXTRA_JOBS` parts at a time; `make
+drc-extra-rerun DRC_EXTRA_PARTS=...` runs named parts again with other settings.
 
 `make handoff RELEASE_RUN=...` writes the views (GDS, LEF, Liberty of both
 modes, netlist, SPEF, stand-alone SDC) of both levels into `build/handoff/`, reads
-them back in a fresh timing session and writes their manifest. The top's views are
-those of release 1.3, taken from the metal-only ECO's database
-(`build/flow/top_metal`), and the tile's are those of the spare tile
-(`build/flow/tile_spare`). `make handoff HANDOFF_TOP=release12 RELEASE_RUN=...`
-hands off release 1.2 (the ECO's top, `build/flow/top_eco`, with the tile of release
-1.1) and `HANDOFF_TOP=release11` release 1.1. The manifest names the database of
-each level and refuses a view that differs from that database's file.
+them back in a fresh timing session and writes their manifest, which names the
+database of each level and refuses a view that differs from that database's file.
 `make handoff-selftest` shows the read-back and the manifest refusing bad views.
 `make checks` runs the project's own checks (`doc/checks.rst`). `build/` may be
 a link to a folder outside the checkout.
