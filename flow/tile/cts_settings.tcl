@@ -7,9 +7,7 @@ set port_buffer sg13g2_buf_2
 set cts_cluster_size 8
 set cts_root_buffer sg13g2_buf_16
 set cts_max_skew 0.15
-# A buffer after each clock gate, which the slew repair may size up: the gate over each
-# accumulator set drives four row gates, whose clock pins read 0.19 ns without it
-set gate_drive_buffer sg13g2_buf_4
+set gate_drive_buffer ""
 set early_branch_pins {}
 set early_branch_leads {}
 

@@ -13,7 +13,8 @@ set port_buffer sg13g2_buf_2
 set cts_cluster_size 8
 set cts_root_buffer sg13g2_buf_16
 set cts_max_skew 0.3
-# A buffer after each clock gate, which the slew repair may size up
+# A buffer after each clock gate, which the slew repair may size up. The tile's gates
+# meet the slew limit without it.
 set gate_drive_buffer sg13g2_buf_4
 set early_branch_pins {A_CLK B_CLK}
 set early_branch_leads {RM_IHPSG13_* 0.6}
