@@ -179,3 +179,64 @@ band of 58% +/- 0.5; gating the tile's boundary registers (about 3.4 mW, 0.73 mW
 in ``cs_cos_q`` and ``cs_sin_q``, whose data change at 0.001 of their edges), which
 the plan keeps ungated; and the top's clock tree, 5.9 mW above the gates, whose depth
 comes from balancing the top's registers against the tiles' own insertion delay.
+
+Idle power (clock running, no frame open) and leakage, with their three largest
+consumers, from the same measurements at the typical corner (1.20 V, 25 C):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - layout D
+   * - idle power
+     - 49.41 mW
+     - 18.63 mW
+   * - largest idle consumers
+     - top clock tree above the gates 9.21, angle pipeline clock pins 6.82,
+       ``u_tile1`` accumulator data 3.29 mW
+     - top clock tree above the gates 5.90, ``u_tile1`` and ``u_tile0`` clock
+       trees above the gates 0.80 mW each
+   * - leakage
+     - 0.031 mW
+     - 0.032 mW
+   * - largest leakage
+     - matrix unit 6.8, the four tiles' accumulators 5.5, pixel buffer 2.5 uW
+     - matrix unit 6.9, the four tiles' accumulators 5.5, pixel buffer 2.6 uW
+
+Leakage is that of the typical Liberty at 25 C, with the SRAMs' own leakage as their
+typical Liberty gives it.
+
+The project's checks on layout D (``make -k checks`` without the power check, whose
+measurement is the one above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state simulation, scan shift
+     - pass (chains of 2,777 and 18,504 flip-flops, spares off the chains)
+   * - flat timing
+     - pass: function mode setup +0.253 ns, hold +0.088 ns
+   * - pipeline stages
+     - pass: least +0.199 ns (the tile's input register)
+   * - SRAM clock lead
+     - pass: 0.577 to 0.895 ns at the slow corner
+   * - gate enables
+     - pass on the RTL, and the four planted enable faults are refused
+   * - clock slew
+     - fail: five pins in the tile at 0.190 ns, the clock pins of the accumulator's
+       row gates under each set's gate, and two pins at the top at 0.199 ns
+   * - tile port budgets
+     - fail: ``out_data`` 6.308 ns against 6.30 ns at ``u_tile0``, into a bank's
+       write data register; ``rot_x`` and ``rot_y`` keep 0.18 ns (release 1.3: 0.379 ns)
+
+A buffer after each of the tile's gates, as at the top, was tried for the slew miss
+(commit 10ac8d9). The top's clock tree built on the new tile then left two pixel
+SRAM leaves with no lead at all (-0.011 and -0.057 ns before routing), and the
+clock tree stage moved them up their branch to 0.975 and 0.933 ns, over the 0.9 ns
+that the check before routing allows, so routing did not start and the change was
+taken back (commit 3d11833). The move picks the first net up the branch that gives
+the target; it does not yet weigh the candidates against the upper limit. The slew
+miss and the port budget miss of 8 ps stay open on layout D.

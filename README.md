@@ -163,9 +163,10 @@ Open in release 2.0:
   `--record`, `signoff run --release`, the kit's extra DRC rules on the top, the
   hand-off and its read-back, and the power table in the release and integration
   notes. `doc/generated/` and `doc/integration.rst` still hold release 1.3's tables.
-- Idle and leakage of both releases are in the power reports (release 1.3: idle
-  49.4 mW, leakage 0.03 mW; layout D: idle 18.5 mW), but their three largest
-  consumers are not yet written into the notes.
+- Idle power and leakage with their three largest consumers are recorded for
+  both releases in `runs/release20_power.rst` (idle 49.4 mW in release 1.3, 18.6
+  mW in layout D; leakage 0.03 mW in both), not yet in the release and
+  integration notes.
 - The gate assertions are bound into the design, which the sign-off command
   counts as the bench reaching inside it, so they run as the project's own check
   on the RTL only; the mutant draws cannot see them.
@@ -174,6 +175,14 @@ Open in release 2.0:
   tile, one `buf_16` and one `buf_1` at the top); by kind every count is at
   least release 1.3's (`doc/generated/spare_inventory.rst`).
 - `bench_seconds`: 48 s in the top's sign-off of layout D against 40 s.
+- The project's checks on layout D (`runs/release20_power.rst`): four-state,
+  scan, flat timing (+0.253 / +0.088 ns), pipeline stages (least +0.199 ns), SRAM
+  lead (0.577 to 0.895 ns) and the gate assertions pass. Two fail: clock slew (five
+  pins in the tile at 0.190 ns, the clock pins of the accumulator's row gates under
+  each set's gate, and two at the top at 0.199 ns, against 0.18 ns) and the tile
+  port budget of `out_data` (6.308 ns against 6.30 ns). A buffer after each tile
+  gate, tried for the slew, gave a top tree whose SRAM lead the clock tree stage
+  could not bring inside 0.5 to 0.9 ns, and was taken back.
 
 ## Release 1.3
 
