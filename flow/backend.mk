@@ -2,7 +2,8 @@
 # Included by the project's Makefile after flow/flow.mk, whose variables it uses.
 BACKEND_HOOKS ?= $(TOOLS_DIR)/backend_hooks.tcl
 BACKEND_ENV = $(PNR_ENV) BACKEND_HOOKS=$(BACKEND_HOOKS)
-BACKEND_SCRIPTS = $(PNR_SCRIPTS) $(BACKEND_HOOKS) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/$(1)/settings.tcl \
+BACKEND_SCRIPTS = $(PNR_SCRIPTS) $(BACKEND_HOOKS) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/clock_repair.tcl \
+  $(FLOW_DIR)/$(1)/settings.tcl \
   $(FLOW_DIR)/$(1)/cts_settings.tcl
 # GDS of each level: the kit's cells, and at the top the SRAMs and the routed tile
 GDS_MERGE = python3 $(FLOW_DIR)/gds_merge.py --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map

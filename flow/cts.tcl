@@ -89,10 +89,25 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 estimate_parasitics -placement
 
+# Clock slew, with a tenth of the limit kept for the routed wires, and a fifth on wires
+# over 400 um, which read up to 1.23 times slower routed than estimated here. Drivers
+# of the largest size, and clock gates, get a buffer where they miss. It runs ahead of
+# the SRAM leaf move, which then sees the tree's final delays, and once more after it.
+gate_buffers_beside_gates
+join_macro_regions
+detailed_placement
+estimate_parasitics -placement
+repair_clock_slew [expr {0.9 * $clock_leaf_slew_limit}] {estimate_parasitics -placement} $out/cts_clock_slew.rpt \
+  [list [expr {0.8 * $clock_leaf_slew_limit}] 400]
+join_macro_regions
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM clock lead. The builder balances each early branch only within its skew bound,
 # which can leave a single SRAM short of the lead that its input hold rests on. Such an
 # SRAM's own leaf buffer is moved up its branch to the first net of the same polarity
-# that is early enough, and the buffers left without a load are removed.
+# that gives it the target, or, where the next net up would overshoot the ceiling, to
+# the last one that gives it the floor; the buffers left without a load are removed.
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -138,6 +153,9 @@ if {[llength $early_branch_leads]} {
       set net $start
       set parity 0
       set choice ""
+      set fallback ""
+      set overshoot ""
+      set visited {}
       while {1} {
         set driver [clock_driver $net]
         if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_\d+$} [[[$driver getInst] getMaster] getName]]} {
@@ -154,20 +172,69 @@ if {[llength $early_branch_leads]} {
         if {$upper eq "" || $parity || [llength [$net getITerms]] > $cts_cluster_size} {
           continue
         }
-        set new_lead [expr {$register_mean - [pin_arrival $upper] - $leaf_delay}]
-        if {$new_lead >= $early_branch_target} {
-          set choice $net
+        set lead_here [expr {$register_mean - [pin_arrival $upper] - $leaf_delay}]
+        lappend visited [format "%s %.3f" [$net getName] $lead_here]
+        if {$lead_here > $early_branch_ceiling} {
+          set overshoot [list $net $lead_here]
           break
         }
+        if {$lead_here >= $early_branch_target} {
+          set choice $net
+          set new_lead $lead_here
+          break
+        }
+        if {$lead_here >= $early_branch_floor} {
+          set fallback [list $net $lead_here]
+        }
+      }
+      # A net between the floor and the target serves where the next one up overshoots
+      # the ceiling
+      if {$choice eq "" && $fallback ne ""} {
+        lassign $fallback choice new_lead
+      }
+      # Where no net gives a lead inside the window, the leaf takes the first net above it
+      # behind buffers of its own, one at a time, until its lead is under the ceiling
+      set padded 0
+      if {$choice eq "" && $overshoot ne ""} {
+        lassign $overshoot choice new_lead
+        set padded 1
       }
       if {$choice eq ""} {
-        error "cts: no net up the branch of [$inst getName]/$name gives it $early_branch_target ns of lead"
+        error "cts: no net up the branch of [$inst getName]/$name gives it $early_branch_floor to $early_branch_ceiling ns of lead (from $lead: [join $visited {, }])"
       }
       $leaf_input disconnect
       $leaf_input connect $choice
       lappend lifted [$leaf getInst]
-      puts [format "cts: leaf of %s/%s moved from %s to %s, lead %.3f to about %.3f ns" [$inst getName] $name \
-        [$start getName] [$choice getName] $lead $new_lead]
+      if {$padded} {
+        set box [[$leaf getInst] getBBox]
+        for {set count 1} {$count <= 4} {incr count} {
+          set pad [odb::dbInst_create $block [[ord::get_db] findMaster $lead_pad_buffer] \
+            [[$leaf getInst] getName]_lead$count]
+          $pad setLocation [$box xMin] [$box yMin]
+          $pad setPlacementStatus PLACED
+          set padnet [odb::dbNet_create $block [[$leaf getInst] getName]_lead$count]
+          $padnet setSigType CLOCK
+          set above [$leaf_input getNet]
+          $leaf_input disconnect
+          [$pad findITerm A] connect $above
+          [$pad findITerm X] connect $padnet
+          $leaf_input connect $padnet
+          estimate_parasitics -placement
+          set new_lead [expr {$register_mean - [pin_arrival $leaf]}]
+          if {$new_lead <= $early_branch_ceiling} {
+            break
+          }
+        }
+        if {$new_lead > $early_branch_ceiling || $new_lead < $early_branch_floor} {
+          error [format "cts: the leaf of %s/%s reads %.3f ns of lead behind %d buffers on %s" \
+            [$inst getName] $name $new_lead $count [$choice getName]]
+        }
+        puts [format "cts: leaf of %s/%s moved from %s to %s behind %d buffers, lead %.3f to %.3f ns" \
+          [$inst getName] $name [$start getName] [$choice getName] $count $lead $new_lead]
+      } else {
+        puts [format "cts: leaf of %s/%s moved from %s to %s, lead %.3f to about %.3f ns" [$inst getName] $name \
+          [$start getName] [$choice getName] $lead $new_lead]
+      }
 
       # Buffers of the old branch that drive nothing now
       set net $start
@@ -186,15 +253,12 @@ if {[llength $early_branch_leads]} {
   }
   puts "cts: [llength $lifted] SRAM leaves moved up their branch"
   estimate_parasitics -placement
+  repair_clock_slew [expr {0.9 * $clock_leaf_slew_limit}] {estimate_parasitics -placement} \
+    $out/cts_clock_slew_lift.rpt [list [expr {0.8 * $clock_leaf_slew_limit}] 400]
+  join_macro_regions
+  detailed_placement
+  estimate_parasitics -placement
 }
-# Clock slew, with a tenth of the limit kept for the routed wires
-gate_buffers_beside_gates
-join_macro_regions
-detailed_placement
-estimate_parasitics -placement
-repair_clock_slew [expr {0.9 * $clock_leaf_slew_limit}] {estimate_parasitics -placement} $out/cts_clock_slew.rpt
-detailed_placement
-estimate_parasitics -placement
 
 report_clock_skew > $out/cts_skew.rpt
 report_worst_slack -max > $out/cts_before_repair.rpt

@@ -34,9 +34,69 @@ report_misses $out/eco_before.rpt
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports $scan_case_ports]
+if {$long_net_slew_margin ne ""} {
+  if {![info exists long_net_repair_options]} {
+    set long_net_repair_options {}
+  }
+  repair_design -slew_margin $long_net_slew_margin -cap_margin $design_margin {*}$long_net_repair_options
+}
 repair_design -slew_margin $design_margin -cap_margin $design_margin
 set_case_analysis 0 [get_ports $scan_case_ports]
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# The logic between the pins of the hardened blocks (masters MASTERS) and the registers
+# on either side: cells reached forward from each block output and backward from each
+# block input (its clock aside), through every cell that is not a register, a latch,
+# a clock gate or a macro
+proc block_port_cones {block masters {pattern *}} {
+  set found {}
+  set seen {}
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $masters [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || ![string match $pattern [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      lappend queue [list $net [expr {[$iterm isOutputSignal] ? "forward" : "backward"}]]
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net way
+    set key "[$net getName] $way"
+    if {[dict exists $seen $key]} {
+      continue
+    }
+    dict set seen $key 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {($way eq "forward") == [$iterm isOutputSignal]} {
+        continue
+      }
+      if {[$master isBlock] || [regexp {^sg13g2_(s?df|dll|dlh|s?lgcp|tie|antenna|fill|decap)} [$master getName]]} {
+        continue
+      }
+      if {[lsearch -exact $found [$inst getName]] < 0} {
+        lappend found [$inst getName]
+      }
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next eq "NULL" || [$next getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {($way eq "forward" && [$other isOutputSignal]) || ($way eq "backward" && [$other isInputSignal])} {
+          lappend queue [list $next $way]
+        }
+      }
+    }
+  }
+  return $found
+}
 
 # Power recovery: cells on paths with more setup slack than the margin get smaller
 # sizes. Hold cells and every cell of the clock networks keep theirs, and hold is
@@ -47,6 +107,14 @@ if {$recover_power_margin ne ""} {
     if {[sta::is_clock $pin] && [get_property $pin direction] eq "output"} {
       lappend kept [get_cells -of_objects $pin]
     }
+  }
+  # Paths through the pins of hardened blocks keep their cells too: the blocks' port
+  # budgets bind them, which the slack does not show (release 2.0's layout D took
+  # out_data 8 ps over its 6.3 ns budget after recovery, at +0.48 ns of slack)
+  set port_cells [block_port_cones [ord::get_db_block] $block_masters]
+  puts "eco: [llength $port_cells] cells on the paths of the blocks' pins kept out of power recovery"
+  foreach name $port_cells {
+    lappend kept [get_cells $name]
   }
   set_dont_touch $kept
   repair_timing -recover_power 100 -setup_margin $recover_power_margin

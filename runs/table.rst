@@ -461,3 +461,35 @@ aside.
      - not read
      - 0
      - 333,910
+   * - :doc:`release20_closure`, R1: slew buffers, recovery off the port paths, top
+     - routed
+     - +0.181
+     - 0
+     - +0.079
+     - not read
+     - not run
+     - not read
+   * - :doc:`release20_closure`, R2: 70% aim on long clock wires, top
+     - clock tree, stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - :doc:`release20_closure`, R3: leaf move with buffers, long net repair, top
+     - routed
+     - +0.352
+     - 0
+     - +0.087
+     - not read
+     - not run
+     - not read
+   * - :doc:`release20_closure`, R3, tile
+     - routed
+     - +0.251
+     - 0
+     - +0.096
+     - not read
+     - not run
+     - not read

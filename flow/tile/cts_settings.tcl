@@ -21,6 +21,7 @@ set eco_setup_margin 0.2
 # level, runs/power_recovery_guard.rst)
 set recover_power_margin 0.44
 set design_margin 20
+set long_net_slew_margin ""
 # Clock pins: 150 ps at the typical corner reads about 1.36 times slower at the slow
 # corner, which the ECO's session times, so its limit of 0.18 ns keeps about 13% in hand
 set clock_leaf_slew_limit 0.18

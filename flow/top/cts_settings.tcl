@@ -20,6 +20,12 @@ set early_branch_pins {A_CLK B_CLK}
 set early_branch_leads {RM_IHPSG13_* 0.6}
 set early_branch_floor 0.6
 set early_branch_target 0.68
+# The move never takes a leaf past 0.85 ns, which keeps 0.05 ns under the 0.9 ns that
+# the check before routing allows (one move overshot to 0.975 ns)
+set early_branch_ceiling 0.85
+# Where the next net up overshoots the ceiling and none gives the floor, the leaf hangs
+# on that net behind buffers of this size, one at a time, until its lead is under it
+set lead_pad_buffer sg13g2_buf_2
 
 # Repair. The SRAM inputs ask for 0.1 ns of hold margin, which is given everywhere.
 set setup_margin 0.0
@@ -33,6 +39,13 @@ set recover_power_margin 0.67
 # input slews up to 4% above the layout tool's, and the load of a 1.4 mm scan input
 # wire 11% above (300.9 fF against 270)
 set design_margin 20
+# Long nets read slower in sign-off than here, the more so the longer: sign-off read the
+# 3.8 mm net from the test_mode port's buffer to three tiles at 3.23 ns against the
+# 2.507 ns limit where this session read 1.84 ns. The ECO first repairs slew with 45% of
+# each limit in hand, with the options of long_net_repair_options (the back end's hooks),
+# which leave limits tighter than the cells' own (the SRAM inputs' 0.6 ns) to the
+# repair after it and its usual margin.
+set long_net_slew_margin 45
 # Clock pins: 150 ps at the typical corner reads about 1.36 times slower at the slow
 # corner, which the ECO's session times, so its limit of 0.18 ns keeps about 13% in hand
 set clock_leaf_slew_limit 0.18
