@@ -30,3 +30,7 @@ check_run -allow ANT-9312
 # the crossings between clk and ring_clk, so a port path that crosses between the two
 # clocks is modelled tighter than the constraints ask, which errs on the safe side.
 check_run -allow LPN-0006
+
+# The ECO's repair of long nets, with 45% of each slew limit in hand, keeps limits that
+# are tighter than the cells' own (the SRAM inputs' 0.6 ns) at the ECO's usual margin
+set long_net_repair_options {-spare_tight_limits}
