@@ -102,3 +102,15 @@ selftest-power:
 	  --tsv $(POWER_BAD)/missing.tsv --rst $(POWER_BAD)/missing.rst,POWER FAIL missing activity file,$(POWER_BAD)/missing.log)
 	@$(call expect_fail,$(POWER_REPORT) --activity $(POWER_BAD)/stray --pins $(POWER_BUILD)/pins --power $(POWER_BUILD)/cells \
 	  --tsv $(POWER_BAD)/stray.tsv --rst $(POWER_BAD)/stray.rst,POWER FAIL activity instance u_tile7 .* matches no netlist instance,$(POWER_BAD)/stray.log)
+
+# Power tables of the release and integration notes: release 1.3 against release 2.0 by
+# unit, class and phase, from the committed copies of both measurements' power.tsv
+POWER_BEFORE_TSV = runs/power/release13_power.tsv
+POWER_AFTER_TSV = runs/power/release20_power.tsv
+
+.PHONY: power-tables
+power-tables:
+	$(PYTHON) -B scripts/power_compare.py --before $(POWER_BEFORE_TSV) --after $(POWER_AFTER_TSV) \
+	  --before-name "release 1.3" --after-name "release 2.0" \
+	  --source "$$(sed -n 's/^# //p' $(POWER_BEFORE_TSV) | head -1) $$(sed -n 's/^# //p' $(POWER_AFTER_TSV) | head -1) Figures are each file's rows, rounded to 0.01 mW, summed; the four tiles are summed, each by its own activity." \
+	  --out doc/generated/power_release20.rst
