@@ -150,11 +150,14 @@ proc split_clock_net {block name loads} {
     set x [expr {($x + $sx / [llength $moved]) / 2}]
     set y [expr {($y + $sy / [llength $moved]) / 2}]
   }
+  # The new name follows the database's own name of the driver, whose brackets are
+  # escaped as the netlist's names are; the timer's name leaves them bare
+  set base [$inst getName]
   set index 0
-  while {[$block findInst ${name}_split$index] ne "NULL"} {
+  while {[$block findInst ${base}_split$index] ne "NULL"} {
     incr index
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_split$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${base}_split$index]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set region [$inst getRegion]
