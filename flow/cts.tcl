@@ -212,7 +212,9 @@ if {[llength $early_branch_leads]} {
             [[$leaf getInst] getName]_lead$count]
           $pad setLocation [$box xMin] [$box yMin]
           $pad setPlacementStatus PLACED
-          set padnet [odb::dbNet_create $block [[$leaf getInst] getName]_lead$count]
+          # The net's name is not the buffer's: sign-off's extraction found no
+          # parasitics for a net named as its driver
+          set padnet [odb::dbNet_create $block [[$leaf getInst] getName]_lead${count}_net]
           $padnet setSigType CLOCK
           set above [$leaf_input getNet]
           $leaf_input disconnect
