@@ -111,6 +111,21 @@ limits tighter than the cells' own (the SRAM inputs' 0.6 ns) to the repair after
 in R3 that repair resized 11 cells and added 7 buffers on 6 nets, and the electrical
 check passed at both levels.
 
+Two names
+---------
+
+The first clean release run (commit 3bab6f0) failed sign-off's parasitics, power and
+ir checks in the tile: the buffer after the set gate was named after the timer's
+name of its driver, ``u_accumulator.g_set[1].u_gate.u_cell``, whose brackets the
+database and the netlist escape, so the DEF gave it a bus index and sign-off's
+extraction found no parasitics for its two nets. The buffer now takes the database's
+name (commit 6a8ba89). A parasitics run on the top (``--only
+slack,electrical,parasitics``) then failed on the net behind the SRAM leaf's padding
+buffer, which had the buffer's own name: sign-off's SPEF gave both one name index
+and wrote the net's parasitics under the buffer's. The net is now named apart
+(``*_lead1_net``, commit 00b9c8e). Neither change moved a cell or a wire; both
+clean runs were stopped and started again from the new commit.
+
 Figures come from the sign-off command's ``--only slack,electrical`` runs and the
 project's checks on each layout in the working build; R3 is the layout that the clean
 release run rebuilds.
