@@ -99,13 +99,14 @@ foreach signal {scan_en test_mode} {
   array unset count
   array unset matched
   set reached {}
-  foreach end [find_timing_paths -from [get_ports $signal] -path_delay $side \
-      -group_path_count 1000000 -endpoint_path_count 8] {
+  set others {}
+  set take_path {
     set pin [get_property $end endpoint]
     set name [get_full_name $pin]
     dict set reached $name 1
     set clock [get_name [get_property $end endpoint_clock]]
     if {[get_name [get_property $end startpoint_clock]] ne $clock} {
+      dict lappend others $name $pin
       continue
     }
     set cell [get_property [$pin instance] ref_name]
@@ -132,6 +133,20 @@ foreach signal {scan_en test_mode} {
     if {$slack < $least($group)} {
       set least($group) $slack
       set where($group) $name
+    }
+  }
+  foreach end [find_timing_paths -from [get_ports $signal] -path_delay $side \
+      -group_path_count 1000000 -endpoint_path_count 8] {
+    eval $take_path
+  }
+  # An endpoint whose eight paths all came from the other clock (reconverging logic
+  # gives up to eight of one clock, its edges counted) is asked again for more of them
+  dict for {name found} $others {
+    if {![info exists matched($name)] && [llength $found] >= 8} {
+      foreach end [find_timing_paths -from [get_ports $signal] -to [lindex $found 0] -path_delay $side \
+          -group_path_count 64 -endpoint_path_count 64] {
+        eval $take_path
+      }
     }
   }
   foreach group [lsort [array names count]] {
