@@ -3,18 +3,18 @@ pca_tile,bench_angle_latency,21
 pca_tile,bench_frame_cycles,699112
 pca_tile,bench_pixel_cycles,36
 pca_tile,bench_rotate_latency,7
-pca_tile,cell_area_um2,330185
+pca_tile,cell_area_um2,335209
 pca_tile,core_area_um2,526243
 pca_tile,die_area_um2,535834
 pca_tile,excepted_endpoints,0
 pca_tile,exceptions,2
-pca_tile,hold_slack_ns,0.097566
+pca_tile,hold_slack_ns,0.098992
 pca_tile,period_ns,7.5
-pca_tile,power_mw,17.2086
-pca_tile,setup_slack_ns,0.207133
-pca_tile,synth_cells,15891
-pca_tile,timed_endpoints,14118
-pca_tile,wire_length_um,1.00778e+06
+pca_tile,power_mw,16.4516
+pca_tile,setup_slack_ns,0.241181
+pca_tile,synth_cells,15954
+pca_tile,timed_endpoints,14127
+pca_tile,wire_length_um,1.02131e+06
 pca_tile_spare,bench_angle_latency,21
 pca_tile_spare,bench_frame_cycles,699112
 pca_tile_spare,bench_pixel_cycles,36
@@ -35,20 +35,20 @@ pca_top,bench_angle_latency,21
 pca_top,bench_frame_cycles,699112
 pca_top,bench_pixel_cycles,36
 pca_top,bench_rotate_latency,7
-pca_top,cell_area_um2,881777
+pca_top,cell_area_um2,924009
 pca_top,core_area_um2,7.76888e+06
 pca_top,die_area_um2,7.86702e+06
 pca_top,die_aspect,4.00017
-pca_top,excepted_endpoints,11421
+pca_top,excepted_endpoints,11738
 pca_top,exceptions,14
-pca_top,hold_slack_ns,0.06694
+pca_top,hold_slack_ns,0.087469
 pca_top,max_delays_ns,17.5
 pca_top,period_ns,7.5
-pca_top,power_mw,119.158
-pca_top,setup_slack_ns,0.148147
-pca_top,synth_cells,35402
-pca_top,timed_endpoints,43108
-pca_top,wire_length_um,7.93531e+06
+pca_top,power_mw,105.144
+pca_top,setup_slack_ns,0.352471
+pca_top,synth_cells,36329
+pca_top,timed_endpoints,44152
+pca_top,wire_length_um,8.00618e+06
 pca_top_eco,bench_angle_latency,21
 pca_top_eco,bench_frame_cycles,699112
 pca_top_eco,bench_pixel_cycles,36
