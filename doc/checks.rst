@@ -343,7 +343,8 @@ check-sram-lead-cts`` runs ``scripts/clock_latency.tcl`` in the router's own
 session on ``cts.odb``, with the wires it estimates, and ``route-top`` depends on
 it. Its verdict is that of ``check-clock-latency``, whose bad input it shares. The
 router's estimate reads the lead a little higher than the routed wires do, so the
-clock tree stage moves an SRAM leaf that is below 0.6 ns up its branch.
+clock tree stage moves an SRAM leaf that is below 0.6 ns up its branch, to a lead of
+at most 0.85 ns (:doc:`clocking`, section Core clock tree).
 
 Clock slew
 ----------

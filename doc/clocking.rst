@@ -82,6 +82,26 @@ register strips in front of the SRAMs and are counted in their area (see
 :doc:`floorplan`). The early branch is kept for the read path. The figures are in the
 run record "Top: SRAM input hold and tile port paths".
 
+The builder balances an early branch only within its skew bound, and it can leave
+a single SRAM short of the lead. The clock tree stage therefore moves such an SRAM's
+own leaf buffer up its branch (``flow/cts.tcl``): to the first net of the same
+polarity that gives it 0.68 ns and not more than 0.85 ns, else to the last net that
+gives it 0.6 ns, else to the first net over 0.85 ns with ``buf_2`` cells in front of
+the leaf, one at a time, until its lead is under 0.85 ns. A leaf that still falls
+outside stops the stage, and the check before routing holds every SRAM to 0.5 to
+0.9 ns. On release 2.0 the stage moved seven leaves, one of them behind one
+``buf_2`` (run record "Release 2.0: clock slew, the out_data budget and a long scan
+control net").
+
+Clock slew is held to 0.18 ns at every pin of the trees at the slow corner. Each
+clock gate of the top drives a ``buf_4`` beside it, and the first buffers of a gated
+branch, the copies that the builder makes of them included, stand beside their gate.
+After the tree, a clock driver over 90% of the limit, or over 80% on a wire longer
+than 400 um (such wires read up to 1.23 times slower routed than estimated), gets the
+next size up; one of the largest size gets a ``buf_16`` halfway to its far loads, and
+a clock gate, which comes in one size, a ``buf_4`` beside it. The ECO sizes up any
+clock driver still over the limit on the extracted wires (``flow/clock_repair.tcl``).
+
 Each tile's tree is built inside the hardened tile. Its insertion delay is in
 the tile's Liberty view, and the top's tree builder balances each tile's
 ``clk`` pin against the top's registers with that delay subtracted, so that

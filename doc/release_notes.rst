@@ -1,6 +1,103 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is a new full-layer base. Its RTL holds release 1.3's function, so
+the engine's ports behave as release 1.3's in every bit and cycle, and it takes
+power out of the workload run. The main line builds release 2.0 only; each earlier
+release is built from its own commit (README, release table).
+
+- Fold: releases 1.2 and 1.3 (status exponent, whole status snapshot across a core
+  reset, ``hold_means``) are in ``rtl/``, ``model/``, ``tb/`` and ``tests/cases/``;
+  no ECO, patch or copy is left in the build.
+- The spare cells are a stage of the main flow at both levels (11 clusters in the
+  tile, 35 at the top, three on ``ring_clk``), placed before the clock tree, which
+  clocks their flip-flops; none is behind a clock gate or on a scan chain
+  (:doc:`integration`, section Spare cells).
+- Clock gates: the angle pipeline, the accumulation path, ingest's frame registers,
+  means and band sums, the drain's tags, the normalizer's counters, configuration,
+  status and the ring node at the top; parent and row gates over the tile's
+  accumulator sets, and the accumulator's row index and products held outside
+  accumulation. Every enable is a window that covers each load of its group, reset
+  loads included (:doc:`clocking`, section Clock gating for power). The tile's
+  output register, multipliers and boundary registers are not gated. SRAM clock
+  pins stay on their ungated early branch.
+- Back end: the ECO sizes cells down where setup slack is above the 0.100 ns floor
+  plus a guard band measured on release 1.3 (0.67 ns at the top, 0.44 ns in the
+  tile), keeping hold cells, clock cells and the paths through the tiles' pins. The
+  router times with sign-off's 5% derate. Clock gate outputs, long clock trunk wires
+  and SRAM leaves are buffered and placed as :doc:`clocking` describes, so every
+  clock pin is under the 0.18 ns that the tree is built to.
+- Pins, outline, pin sides, SRAM placement, channels and the tile's port budgets are
+  those of release 1.3.
+
+- Signed off on commit 00b9c8e: one clean ``make signoff`` gave SIGNOFF PASS for
+  ``pca_tile`` and ``pca_top``, and ``signoff run --release`` passed on both (run
+  record "Release sign-off: one clean build and run at both levels", section
+  Release 2.0). The project's checks pass on that build, but for the power check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - required
+     - release 2.0
+     - release 1.3
+   * - engine power on the workload, ``make power``
+     - at most 85% of release 1.3's, 105.26 mW
+     - 107.15 mW (86.5%): missed
+     - 123.83 mW
+   * - engine power, sign-off's own figure
+     - (none)
+     - 105.14 mW (tile 16.45 mW)
+     - 121.54 mW (tile 17.56 mW)
+   * - idle power (clock running, no frame open), ``make power``
+     - recorded
+     - 18.61 mW; largest: the top's clock tree above the gates 5.90 mW, two tiles' clock trees above the gates 0.80 mW each
+     - 49.41 mW
+   * - leakage, typical corner
+     - recorded
+     - 0.032 mW; largest: matrix unit 6.8 uW, the tiles' accumulators 5.6 uW, the top's clock tree and repair buffers 3.4 uW
+     - 0.031 mW
+   * - setup slack, slow corner, tile / top
+     - at least +0.100 ns
+     - +0.241 / +0.352 ns
+     - +0.210 / +0.161 ns
+   * - hold slack, fast corner, tile / top
+     - at least 0
+     - +0.099 / +0.087 ns
+     - +0.086 / +0.067 ns
+   * - flat timing, function setup / hold, shift hold
+     - at least +0.100 ns setup, 0 hold
+     - +0.338 / +0.073 / +0.073 ns
+     - +0.203 / +0.085 / +0.085 ns
+   * - tile port budgets, least margin
+     - at least 0
+     - 0.036 ns (``out_data``)
+     - 0.379 ns (``rot_x``)
+   * - clock slew, worst clock pin at the slow corner
+     - at most 0.18 ns
+     - 0.165 ns (top), 0.145 ns (tile)
+     - 0.601 ns (top, inside the tree)
+   * - tile utilization at the floorplan
+     - 58%
+     - 58.3%
+     - 58.0%
+   * - frame, angle and rotation latency
+     - unchanged
+     - 699,112, 21 and 7 cycles
+     - 699,112, 21 and 7 cycles
+
+The power target is missed and stays in ``signoff/pending`` (README, section
+Release 2.0), as does the bench's run time (63 s against 40 s).
+
+Power against release 1.3, both measured by ``make power`` on the workload run at the
+typical corner with extracted wires:
+
+.. include:: generated/power_release20.rst
+
 Release 1.3
 -----------
 

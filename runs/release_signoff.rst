@@ -627,3 +627,134 @@ refused all 13 bad hand-offs (``handoff selftest: 13 passed, 0 failed``).
 
 CI (``.ci/run`` with an empty ``HOME``) passed on a fresh clone of 589b529 in 19.3
 minutes, with the latch-up runs of the kit's extra rule deck beside it.
+
+Release 2.0
+-----------
+
+Release 2.0 is signed off on commit 00b9c8e: a new clone with ``build/`` linked to an
+empty folder under ``/var/cache``, then::
+
+   make -k signoff THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record
+
+and, on the same build, ``signoff run signoff/NAME.toml --release -j 8 --out
+build/signoff-release/NAME`` for ``pca_tile`` and then ``pca_top``. Two earlier clean
+runs, of commits 3bab6f0 and 6a8ba89, were stopped when sign-off's parasitics check
+failed on a name given by the clock tree stage (run record "Release 2.0: clock slew,
+the out_data budget and a long scan control net", section Two names).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (UTC, 26 December)
+     - verdict
+   * - synthesis and layout of both levels, feed points
+     - 02:28 to 02:37
+     - all stages built; the layouts equal those of the working build byte for byte
+   * - sign-off of ``pca_tile``, ``--record``
+     - 02:37 to 03:00
+     - SIGNOFF PASS, 28 passed
+   * - sign-off of ``pca_top``, ``--record``
+     - 03:00 to 03:36
+     - SIGNOFF PASS, 31 passed, the seven planted faults caught
+   * - ``make checks``
+     - from 03:36
+     - 03:36 to 04:57; all pass but two: flat timing (the check's own miss, below) and power (``POWER FAIL 107.15 mW is above the limit of 105.26 mW``)
+   * - ``signoff run --release``, ``pca_tile``
+     - 03:37 to 03:59
+     - SIGNOFF PASS, 29 passed
+   * - ``signoff run --release``, ``pca_top``
+     - 03:59 to 04:38
+     - SIGNOFF PASS, 32 passed
+   * - the kit's extra DRC rules on the top's GDS, ``make drc-extra-parts
+       DRC_EXTRA_BY_RULE=LU``, four parts at a time, one thread each
+     - 02:37 to 04:43
+     - DRC-EXTRA PASS: 51 parts, 272 rules, 0 markers
+
+The verdict lines of the clean run:
+
+.. code-block:: text
+
+   SIGNOFF PASS pca_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS pca_top: 31 passed; not applicable: frozen, rebuilt, record
+   XPROP PASS 13 control outputs known in all 400 cycles
+   SCAN PASS 9 chains of pca_top, 18503 flip-flops of 18503
+   PIPELINE PASS every stage of both paths has positive setup slack
+   CLOCK PASS every SRAM clock pin leads by 0.5 to 0.9 ns
+   CLOCK-SLEW PASS every clock network pin of 12 sessions is within its limit
+   TILE PORT BUDGET PASS
+   GATE-ENABLES PASS every run
+   FLAT FAIL shift slow: build/checks/flat_timing/shift_slow.txt has 1 test_mode pins without a path from their own clock
+
+The flat check's miss was the check's own: the ring clock gate's enable
+(``u_ring.u_ring_gate.u_cell/GATE``, clocked by ``ring_clk``) had eight paths from
+``test_mode`` launched by ``clk``, through the repair buffer that the ECO had put on
+the 3.8 mm ``test_mode`` net, and the check asked for eight paths an endpoint, so it
+never saw the ``ring_clk`` path (+23.8 ns of setup slack). The check now asks such an
+endpoint for up to 64 paths (commit 9cd9056); ``make check-flat-timing`` then passed
+on the same build with the clone moved on to that commit::
+
+   FLAT PASS setup and hold met at every mode and corner
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (356e3e7)
+     - release 2.0 (00b9c8e)
+   * - tile setup / hold slack, sign-off (ns)
+     - +0.210 / +0.086
+     - +0.241 / +0.099
+   * - top setup / hold slack, sign-off (ns)
+     - +0.161 / +0.067
+     - +0.352 / +0.087
+   * - flat timing: function setup, hold; shift hold (ns)
+     - +0.203, +0.085, +0.085
+     - +0.338, +0.073, +0.073
+   * - pipeline stages, least slack (ns)
+     - +0.203
+     - +0.282 (the tile's input registers)
+   * - tile port budgets, least margin (ns)
+     - 0.379 (``rot_x``)
+     - 0.036 (``out_data``, 6.264 ns against 6.3)
+   * - SRAM clock lead, slow corner (ns)
+     - 0.520 to 0.857
+     - 0.568 to 0.857
+   * - clock slew, worst pin at the slow corner (ns)
+     - 0.601 (top, inside the tree)
+     - tile 0.145, top 0.165
+   * - synthesized cells, tile / top
+     - 15,891 / 35,345
+     - 15,954 / 36,329
+   * - cell area, tile / top (um2)
+     - 334,080 / 895,566
+     - 335,209 / 924,010
+   * - static drop, tile / top
+     - 0.05% / 0.14%
+     - 0.04% / 0.13%
+   * - sign-off power on the workload (mW)
+     - 121.54 (tile 17.56)
+     - 105.14 (tile 16.45)
+   * - ``make power`` on the workload (mW)
+     - 123.83
+     - 107.15 (the limit 105.26)
+   * - bench runs in the top's sign-off (s)
+     - 71
+     - 63
+
+The power measurement ran on the release build's netlists and typical-corner
+parasitics (``make power``, 04:06 to 04:57, four threads): 107.15 mW, idle 18.61 mW,
+leakage 0.032 mW. Its table by unit, class and phase is in the release notes and the
+integration notes, from ``runs/power/release20_power.tsv``, a copy of the run's
+``power.tsv``. Against layout D (106.76 mW) it draws 0.39 mW more, from the clock slew
+buffers and the cells of the tiles' port paths that power recovery no longer sizes
+down.
+
+``make handoff`` on the release build (04:45 to 04:51) wrote 37 files and read every
+level, mode and corner back (``READBACK PASS pca_top func slow: setup 0.5124 ns, hold
+0.1531 ns``; ``pca_top shift fast: setup 7.0972 ns, hold 0.0860 ns``; ``pca_tile func
+fast: setup 0.6924 ns, hold 0.0600 ns``), and ``make handoff-selftest`` refused all 13
+bad hand-offs (``handoff selftest: 13 passed, 0 failed``). Its manifest names the
+release run; written from the clone at commit 9cd9056, it lists the regenerated
+integration tables and the tile picture as differing from that commit, and these
+were committed after it.

@@ -493,3 +493,19 @@ aside.
      - not read
      - not run
      - not read
+   * - :doc:`release_signoff`, Release 2.0: clean run of 00b9c8e, top
+     - routed, whole sign-off and release run
+     - +0.352
+     - 0
+     - +0.087
+     - not read
+     - 0
+     - 924,010
+   * - :doc:`release_signoff`, Release 2.0: clean run of 00b9c8e, tile
+     - routed, whole sign-off and release run
+     - +0.241
+     - 0
+     - +0.099
+     - not read
+     - 0
+     - 335,209

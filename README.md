@@ -8,17 +8,16 @@ about the previous frame's means, diagonalizes it with a parallel Jacobi method
 eigenvectors to the spectral compressor. It is hardened on IHP SG13G2 at 133 MHz
 as four copies of one tile (`pca_tile`) and a top level (`pca_top`) with 16 SRAMs.
 
-![Routed top level of release 2.0 before its power changes: four tiles around the centre column, pixel SRAMs north, matrix banks south](doc/images/pca_top_routed.png)
+![Routed top level of release 2.0: four tiles around the centre column, pixel SRAMs north, matrix banks south](doc/images/pca_top_routed.png)
 
-**Status: release 2.0 under way, not signed off; release 1.3 (commit 356e3e7)
-is the last signed-off release.** The main line now builds release 2.0 only: releases 1.2
-and 1.3, which were patches on release 1.1's RTL and two ECOs on its top, are
-folded into `rtl/`, `model/`, `tb/` and `tests/cases/`, and the spare cells
-are a stage of the main flow. The engine's function at its ports is that of
-release 1.3 in every bit and cycle, and the fixed top-level bench of release
-1.3 (`tb/pca_tb.sv`, `tb/xprop_top_tb.sv` and the five case sets) checks it.
-Release 2.0 then takes power out; see the section Release 2.0 for what is done
-and what is open.
+**Status: release 2.0 is signed off at both levels on commit 00b9c8e** (one clean
+`make signoff` from a new clone with `--record`, then `signoff run --release`:
+SIGNOFF PASS for `pca_tile` and `pca_top`). It is a new full-layer base whose RTL
+holds release 1.3's function in every bit and cycle at the ports, checked by release
+1.3's fixed top-level bench (`tb/pca_tb.sv`, `tb/xprop_top_tb.sv` and the five case
+sets), and it draws less power. Its power target is not met: `make power` measures 107.15 mW on the workload run, 86.5% of release 1.3's 123.83 mW by the same measurement, against the 85% (105.26 mW) asked for (sign-off's own figure 105.14 mW). It
+stays open in `signoff/pending`, with the bench run time; see the section
+Release 2.0.
 
 Each earlier release is built and signed off from its own commit:
 
@@ -38,151 +37,114 @@ Their records stand as signed off at the time (`runs/release_signoff.rst`).
 Timing is the sign-off command's, on extracted wires, at the slow corner
 (1.08 V, 125 C) for setup and the fast corner for hold, with 5% OCV.
 
-| target | required | measured (release 1.3, the last signed-off release: `pca_tile_spare` and `pca_top_metal`, clean run of 356e3e7; release 1.2: clean run of 07da7de) |
+| target | required | measured (release 2.0: clean run of 00b9c8e; release 1.3, the spare tile and metal ECO top of 356e3e7, in brackets) |
 |---|---|---|
-| core clock, setup at slow corner | 7.5 ns, 225 ps uncertainty | tile +0.210 ns, top +0.161 ns slack (release 1.2: +0.207, +0.148) |
-| hold, fast corner | 50 ps uncertainty | tile +0.086 ns, top +0.067 ns slack (release 1.2: +0.098, +0.067) |
-| flat timing across the levels | met in both modes | function mode setup +0.203 ns, hold +0.085 ns; shift mode hold +0.085 ns (`make checks-metal`; release 1.2 +0.190, +0.085, +0.083 ns) |
-| tile port budgets kept by the top | every group | least margin 0.379 ns, at `rot_x` (5.82 ns against its 6.2 ns budget), on the spare and the ECO top alike (release 1.2: 0.281 ns) |
+| core clock, setup at slow corner | 7.5 ns, 225 ps uncertainty | tile +0.241 ns, top +0.352 ns slack (+0.210, +0.161) |
+| hold, fast corner | 50 ps uncertainty | tile +0.099 ns, top +0.087 ns slack (+0.086, +0.067) |
+| flat timing across the levels | met in both modes | function mode setup +0.338 ns, hold +0.073 ns; shift mode hold +0.073 ns (+0.203, +0.085, +0.085) (`make check-flat-timing`) |
+| tile port budgets kept by the top | every group | least margin 0.036 ns, at `out_data` (6.264 ns against its 6.3 ns budget); `rot_y` 0.103 ns (0.379 ns at `rot_x`) |
 | ring clock | 25 MHz, asynchronous | 40 ns, crossings by handshake (sign-off crossings: pass) |
 | modes | func and shift | both timed at all three corners, `scan_en` and `test_mode` timed in shift (sign-off slack: pass at both levels) |
-| frame of 16,384 pixels | at most 720,000 cycles | 699,112 (bench workload run) |
+| frame of 16,384 pixels | at most 720,000 cycles | 699,112 (bench workload run), as in release 1.3 |
 | accumulation | 36 cycles a pixel | 36 |
 | angle latency | at most 22 cycles | 21, on every frame |
 | rotation latency | at most 9 cycles | 7, on every frame |
-| pipeline stages, slow corner | every stage positive, every register timed | least +0.203 ns (angle stage 16; release 1.2 +0.190 ns), every register timed; bit 15 of each tile's sine pins is tied by design (`make checks-metal`; `runs/pipeline_slack.rst` is release 1.2's) |
+| pipeline stages, slow corner | every stage positive, every register timed | least +0.282 ns (the tile's input registers), every register timed; bit 15 of each tile's sine pins is tied by design (+0.203 ns) |
 | multipliers per tile | 2 to 4 | 4 |
-| placed cells | about 74,000 (estimate) | tile 19,062 (267 spares), top 52,528 (846 spares), 128,776 in all; 15,891 and 35,345 synthesized (the plan's estimate is corrected in `doc/specification.rst`) |
+| placed cells | about 74,000 (estimate) | tile 19,074 (275 spares), top 54,848 (875 spares), 131,144 in all; 15,954 and 36,329 synthesized (the plan's estimate is corrected in `doc/specification.rst`) |
 | outline | 4:1, fixed at RTL freeze | tile 1,152.48 x 464.94 um, top 5,609.76 x 1,402.38 um, aspect 4.0002 (locked limits, sign-off goals pass) |
-| tile utilization | 58% | 58.0% at the floorplan, 63.5% with the spares (62.7% before) |
+| tile utilization | 58% | 58.3% at the floorplan (the gates added by release 2.0), 63.7% placed with the spares (58.0%, 63.5%) |
 | channels between partitions | at most 30 um | 30 um |
 | layers | tile Metal1 to Metal5, top to TopMetal1 | as required, TopMetal2 unused |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.05%, top 0.14% fed at a 100 um TopMetal2 chip grid's crossings (estimates: SRAM and tile power from their views) |
-| power on the workload | not bounded | top 121.5 mW with tiles and SRAMs, tile 17.56 mW (release 1.2: 119.2, 17.2) |
-| DRC, LVS | clean | tile clean with the kit's extra rules; top clean (0 markers); the kit's extra rules on the top in a split run of their own: all 272 rules, 0 markers (see Release 1.3) |
-| SRAM clock lead | 0.6 ns asked of the tree (`doc/clocking.rst`) | 0.520 to 0.857 ns at the slow corner (`make checks-metal`) |
-| bench run time | 40 s aimed at | release 1.3: 71 s in the ECO's clean sign-off, 58 s in its release run, 51 s in CI; release 1.2's 51 s in its clean sign-off (`signoff/pending`) |
-| mutants | 85% and 70% | top 28 of 30 and 18 of 20 on releases 1.2 and 1.3; tile 26 of 30 and 15 of 20 |
-| coverage | 90% of lines and branches | top 99.7% and 99.0% on releases 1.2 and 1.3, tile 100% and 100% |
-| spare base: start cells moved, removed, resized | 0 | 0, 0, 0 at both levels (sign-off [frozen] against the release 1.1 tile and the release 1.2 top); 267 and 846 cells added |
-| metal-only ECO: cells added, removed, moved, resized | 0 | 0, 0, 0, 0 (sign-off [frozen] base layers against the spare top); 90 nets rerouted |
-| release 1.2 ECO: cells added | at most 150 | 52, all at the top (16 flip-flops), 118 nets rerouted, none moved, removed or resized |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.04%, top 0.13% fed at a 100 um TopMetal2 chip grid's crossings (estimates: SRAM and tile power from their views) |
+| power on the workload | at most 85% of release 1.3's by the same measurement (105.26 mW by `make power`) | 107.15 mW, 86.5% of 123.83 mW: missed by 1.89 mW (`signoff/pending`); sign-off's own figure 105.14 mW against 121.54 mW; idle 18.61 mW (49.41 mW), leakage 0.032 mW (0.031 mW) |
+| DRC, LVS | clean | tile clean with the kit's extra rules; top clean (0 markers); the kit's extra rules on the top in a split run of their own: all 272 rules in 51 parts, 0 markers, on the release top's GDS (`make drc-extra-parts DRC_EXTRA_BY_RULE=LU`, 2 h 5 min at four parts at a time, the longest LU.c1 at 96 min) |
+| SRAM clock lead | 0.5 to 0.9 ns (`doc/clocking.rst`) | 0.568 to 0.857 ns at the slow corner (0.520 to 0.857) |
+| clock slew | 0.18 ns at every clock network pin, slow corner | tile 0.145 ns, top 0.165 ns (`make check-clock-slew`) |
+| bench run time | 40 s aimed at | 63 s in the top's clean sign-off (`signoff/pending`; release 1.3: 71 s) |
+| mutants | 85% and 70% | top 28 of 30 and 19 of 20, tile 27 of 30 and 15 of 20 (1.3: 28 and 18, 26 and 15) |
+| coverage | 90% of lines and branches | top 99.7% and 99.0%, tile 100% and 100% |
 
 ## Release 2.0
 
-Release 2.0 is a new full-layer base that holds release 1.3's function in its
-RTL, and it is to take power out with no change at the ports
-(`doc/design_review.rst`, section Release 2.0 change, findings P1 to P8).
+Release 2.0 is a new full-layer base that holds release 1.3's function in its RTL
+and takes power out with no change at the ports (`doc/design_review.rst`, section
+Release 2.0 change, findings P1 to P8; `doc/release_notes.rst`, section Release 2.0).
 
-- Fold. `rtl/`, `model/`, `tb/` and `tests/cases/` hold the release 1.2 and
-  1.3 changes (the status exponent, the whole snapshot across a core reset
-  with its assertion, and `hold_means`). The bench in `design.json` has
-  release 1.3's five runs with their arguments, the `hold_means` cases are
-  written by `model/gen_cases.py`, and the three planted `hold_means` faults
-  are `[[fault]]` entries of `signoff/pca_top.toml` (`tests/faults/`).
-- Spare base in the main flow. `flow/spare.tcl` runs between placement and
-  the clock tree at both levels (`make spare-tile`, `make spare-top`): 11
-  clusters in the tile and 35 at the top, three of them on `ring_clk` beside
-  the ring node, 25 cells each (two scan flip-flops with reset and their
-  multiplexers, three `buf_4`, one `buf_8` relay, two inverters, two `nand2`,
-  two `nor2`, `and2`, `or2`, `xor2`, `a21oi`, `o21ai`, five low ties and one
-  high tie). The flip-flops hang on the ungated root net of their clock, so
-  the tree builder clocks them as sinks; none is behind a clock gate or on a
-  scan chain. The cluster's clock buffer of release 1.3 is now a spare `buf_4`
-  and is counted with the relay (design review P8).
-- SRAM clock lead before routing. The lead of the SRAM clock pins over the
-  top's registers is checked on the clock tree in the router's session before
-  routing starts (`make check-sram-lead-cts`, P2). The first 2.0 tree gave one
-  pixel SRAM 0.460 ns (0.553 ns in the router's estimate), against the
-  release 1.1 tree's 0.546 ns, so the clock tree stage now moves an SRAM's
-  leaf buffer up its branch where its lead is under 0.6 ns; three pixel SRAMs
-  moved, and the least lead before routing is 0.600 ns.
-- Clock slew. `make check-clock-slew` reads the slew at every pin of both
-  levels' clock networks in both modes at each corner, against the 0.18 ns
-  that the tree is built to at the slow corner. On release 1.3 it fails at the
-  top: 134 pins inside the tree over the limit at the slow corner, the worst
-  0.601 ns, at clock gate outputs and the root buffers that they drive; every
-  clock pin of a register, SRAM or tile is under it.
-
-- Clock trees and router derate. The folded top read 127 clock pins over
-  the 0.18 ns limit at the slow corner, all in gated branches in front of the
-  SRAMs. The clock tree stage now puts a `buf_4` after each of the top's clock
-  gates before the tree is built and sizes up any clock driver over the limit,
-  and the clock tree, routing and ECO stages now time with sign-off's 5% derate,
-  without which the router read +0.29 ns where sign-off read -0.19 ns.
-- Power, measured by `make power` on the workload run at the typical corner
-  with extracted wires (`doc/checks.rst`, section Power). Release 1.3 measures
-  123.83 mW by it (sign-off's own figure 121.5 mW), so release 2.0's limit is
-  105.26 mW (`runs/power_baseline.rst`).
-- Power changes, in the RTL. First round: clock gates on the angle pipeline
-  (1,065 registers clocked through the whole accumulation while its input
-  held), the accumulation path, ingest's frame registers and means, the drain's
-  tags, the normalizer's counters, configuration, status and the ring node,
-  and parent gates in the tile. Second round: ingest's band sums in one gated
-  register a band group, and the tile's accumulator row index and products held
+- Fold. `rtl/`, `model/`, `tb/` and `tests/cases/` hold the release 1.2 and 1.3
+  changes (the status exponent, the whole snapshot across a core reset with its
+  assertion, and `hold_means`). The bench in `design.json` has release 1.3's five
+  runs with their arguments, the `hold_means` cases are written by
+  `model/gen_cases.py`, and the three planted `hold_means` faults are `[[fault]]`
+  entries of `signoff/pca_top.toml` (`tests/faults/`).
+- Spare base in the main flow. `flow/spare.tcl` runs between placement and the
+  clock tree at both levels: 11 clusters in the tile and 35 at the top, three of
+  them on `ring_clk` beside the ring node, 25 cells each. The flip-flops hang on the
+  ungated root net of their clock, so the tree builder clocks them; none is behind a
+  clock gate or on a scan chain. Each cluster's clock buffer of release 1.3 is a
+  counted spare `buf_4`, with a `buf_8` relay (P8).
+- Power, measured by `make power` on the workload run at the typical corner with
+  extracted wires (`doc/checks.rst`, section Power). Release 1.3 measures 123.83 mW
+  by it (sign-off's own figure 121.5 mW), so the limit is 105.26 mW
+  (`runs/power_baseline.rst`).
+- Power changes in the RTL: clock gates on the angle pipeline, the accumulation
+  path, ingest's frame registers, means and band sums, the drain's tags, the
+  normalizer's counters, configuration, status and the ring node, and parent and
+  row gates over the tile's accumulator, whose row index and products are held
   outside accumulation. Every enable is a window covering every load, resets
   included (`doc/clocking.rst`, section Clock gating for power), and `make
-  check-gate-enables` holds each enable to its group's loads with assertions
-  bound into the design (P3, P5). SRAM enables were already raised only for
-  used accesses, so the plan's fourth candidate saved nothing.
-- Power recovery. The ECO sizes cells down on paths with more setup slack than
-  0.67 ns at the top and 0.44 ns in the tile: the 0.100 ns floor plus the
-  largest gap between the router's and sign-off's slack at any endpoint of
-  release 1.3 (`runs/power_recovery_guard.rst`, P4). Hold cells and clock cells
-  keep their sizes, and hold is repaired again after it.
+  check-gate-enables` holds each enable to its group's loads with assertions bound
+  into the design (P3, P5). SRAM enables were already raised only for used accesses.
+- Power recovery in the ECO: cells on paths with more setup slack than 0.67 ns at the
+  top and 0.44 ns in the tile are sized down, the 0.100 ns floor plus the largest gap
+  between the router's and sign-off's slack on release 1.3
+  (`runs/power_recovery_guard.rst`, P4). Hold cells, clock cells and the paths
+  through the tiles' pins keep their sizes; hold is repaired again after it.
+- Clock trees: a `buf_4` after each top clock gate, the first buffers of each gated
+  branch beside their gate, larger sizes or a buffer for clock drivers over the slew
+  aim, and SRAM leaves moved up their branch into a 0.6 to 0.85 ns lead, padded by a
+  `buf_2` where the next net would overshoot (`doc/clocking.rst`, section Core clock
+  tree; P2). The router times with sign-off's 5% derate.
 
-The layouts on the way (`runs/release20_power.rst`), each timed by the sign-off
-command's slack check and measured by `make power`:
+The layouts on the way (`runs/release20_power.rst`, `runs/release20_closure.rst`),
+each timed by the sign-off command's slack check:
 
-| layout | top setup / hold | tile setup / hold | power |
+| layout | top setup / hold | tile setup / hold | power by `make power` |
 |---|---|---|---|
 | 2.0 start (88e97bf), before any power change | -0.192 / -0.029 ns | +0.114 / +0.114 ns | 122.30 mW |
 | first gating round (a337f95) | +0.193 / +0.053 ns | +0.292 / +0.102 ns | 108.84 mW |
-| second round and recovery (599a4d1), whole sign-off of both levels | +0.271 / +0.091 ns | +0.245 / +0.106 ns | 106.76 mW (sign-off's own figure 104.83 mW) |
+| second round and recovery, D (599a4d1) | +0.271 / +0.091 ns | +0.245 / +0.106 ns | 106.76 mW |
+| release: clock slew and port budget closed (00b9c8e, clean run) | +0.352 / +0.087 ns | +0.241 / +0.099 ns | 107.15 mW (sign-off 105.14 mW) |
 
-The last layout, D, draws 106.76 mW on the workload, 86.2% of release 1.3's
-123.83 mW by the same measurement and 1.50 mW over the 105.26 mW limit. It is
-listed in `signoff/pending` (`engine_power_mw`) after three attempts: the two
-gating rounds and a clock tree aimed at the slew limit, which made the top's tree
-deeper (1,732 buffers against 1,424, 28 levels against 17) and was dropped at the
-clock tree stage. In the whole sign-off runs of layout D the tile and the top
-pass every check but `record`, whose release 1.3 rows in `runs/signoff.csv` no
-longer match (power, cell area, cell counts), and the top's `levels`, which
-follows the tile's report; a clean `--record` run writes the new rows. The seven
-planted faults (three of `hold_means`, four of the gate enables) are all caught.
-Tile utilization at the floorplan is 58.3% against 58% (the band of the
-floorplan stage is 58% +/- 0.5).
+The release run (`runs/release_signoff.rst`, section Release 2.0): on a new clone of
+00b9c8e with an empty build folder, `make signoff THREADS=4 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for `pca_tile` (28 checks) and `pca_top`
+(31 checks, the seven planted faults caught), and `signoff run --release` gave
+SIGNOFF PASS on both (29 and 32 checks passed). The project's checks (`make checks`) on that
+build: four-state, scan (9 chains, 18,503 flip-flops), pipeline stages, SRAM lead,
+clock slew, tile port budgets and the gate assertions pass. Flat timing failed in that run on a pin that the check counted as untimed (its eight paths came from the other clock); after the check was mended (commit 9cd9056) it passed on the same build: function mode setup +0.338 ns and hold +0.073 ns, shift mode hold +0.073 ns. Sign-off's
+own power figure is 105.14 mW (tiles by the tile's own run, 16.45 mW each).
 
-Open in release 2.0:
+Open in release 2.0 (`signoff/pending`):
 
-- The power target (above), with what is left in the data: per-set isolation of
-  the tile accumulator's sum bus (about 6 mW, but 58.66% tile utilization), the
-  tile's boundary registers (about 3.4 mW, which the plan keeps ungated) and the
-  depth of the top's clock tree.
-- Not yet run on release 2.0: the clean `make signoff` from a new clone with
-  `--record`, `signoff run --release`, the kit's extra DRC rules on the top, the
-  hand-off and its read-back, and the power table in the release and integration
-  notes. `doc/generated/` and `doc/integration.rst` still hold release 1.3's tables.
-- Idle power and leakage with their three largest consumers are recorded for
-  both releases in `runs/release20_power.rst` (idle 49.4 mW in release 1.3, 18.6
-  mW in layout D; leakage 0.03 mW in both), not yet in the release and
-  integration notes.
-- The gate assertions are bound into the design, which the sign-off command
-  counts as the bench reaching inside it, so they run as the project's own check
-  on the RTL only; the mutant draws cannot see them.
+- `engine_power_mw`: 107.15 mW by `make power` on the release build against 105.26 mW (85% of release 1.3's 123.83 mW); `make checks` fails there on it (`POWER FAIL 107.15 mW is above the limit of 105.26 mW`). The clock slew buffers and the recovery's exclusion of the tiles' port paths cost 0.39 mW against layout D (106.76 mW). Three attempts missed it: the first gating round,
+  the second round with power recovery, and a clock tree aimed at the slew limit,
+  which deepened the top's tree and was dropped before routing. What is left in the
+  data: per-set isolation of the tile accumulator's sum bus (about 6 mW, but 58.66%
+  tile utilization at the floorplan, outside 58% +/- 0.5), the tile's boundary
+  registers (about 3.4 mW, ungated by the plan) and the depth of the top's clock tree.
+- `bench_seconds`: the five bench runs took 63 s in the top's clean sign-off, against
+  the 40 s aimed at; 95% of the time is in the design's gated clocks and logic under
+  Verilator (`runs/bench_speed.rst`).
+- The gate assertions are bound into the design, which the sign-off command counts
+  as the bench reaching inside it, so they run as the project's own check on the RTL
+  only; the mutant draws cannot see them.
+- The `out_data` port budget passes with 0.036 ns to spare; the ECO's recovery now
+  leaves the port paths alone, but nothing in the top's flow aims at the budget
+  itself.
 - By drive strength the spare inventory differs from release 1.3's, whose clock
-  leaves copied their neighbour's size (two `buf_16` and three `buf_2` in the
-  tile, one `buf_16` and one `buf_1` at the top); by kind every count is at
-  least release 1.3's (`doc/generated/spare_inventory.rst`).
-- `bench_seconds`: 48 s in the top's sign-off of layout D against 40 s.
-- The project's checks on layout D (`runs/release20_power.rst`): four-state,
-  scan, flat timing (+0.253 / +0.088 ns), pipeline stages (least +0.199 ns), SRAM
-  lead (0.577 to 0.895 ns) and the gate assertions pass. Two fail: clock slew (five
-  pins in the tile at 0.190 ns, the clock pins of the accumulator's row gates under
-  each set's gate, and two at the top at 0.199 ns, against 0.18 ns) and the tile
-  port budget of `out_data` (6.308 ns against 6.30 ns). A buffer after each tile
-  gate, tried for the slew, gave a top tree whose SRAM lead the clock tree stage
-  could not bring inside 0.5 to 0.9 ns, and was taken back.
+  leaves copied their neighbour's size; by kind every count is at least release
+  1.3's (`doc/generated/spare_inventory.rst`).
 
 ## Release 1.3
 
