@@ -127,5 +127,7 @@ and wrote the net's parasitics under the buffer's. The net is now named apart
 clean runs were stopped and started again from the new commit.
 
 Figures come from the sign-off command's ``--only slack,electrical`` runs and the
-project's checks on each layout in the working build; R3 is the layout that the clean
-release run rebuilds.
+project's checks on each layout in the working build. The release layout is R3 with
+the two names above; the clean release run of commit 00b9c8e rebuilt it byte for byte
+(run record "Release sign-off: one clean build and run at both levels", section
+Release 2.0).

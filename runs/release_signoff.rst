@@ -754,7 +754,9 @@ down.
 level, mode and corner back (``READBACK PASS pca_top func slow: setup 0.5124 ns, hold
 0.1531 ns``; ``pca_top shift fast: setup 7.0972 ns, hold 0.0860 ns``; ``pca_tile func
 fast: setup 0.6924 ns, hold 0.0600 ns``), and ``make handoff-selftest`` refused all 13
-bad hand-offs (``handoff selftest: 13 passed, 0 failed``). Its manifest names the
-release run; written from the clone at commit 9cd9056, it lists the regenerated
-integration tables and the tile picture as differing from that commit, and these
-were committed after it.
+bad hand-offs (``handoff selftest: 13 passed, 0 failed``). That manifest, written
+from the clone at commit 9cd9056, listed the regenerated integration tables and the
+tile picture as differing from the commit. With those committed, ``make handoff`` ran
+again on the same build with the clone at commit 7e821bb (05:01 to 05:07): the same
+twelve read-backs passed, and the manifest of 37 files names the release run and a
+clean tree (``commit 7e821bb...``, ``tree clean``).
