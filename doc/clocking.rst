@@ -429,11 +429,11 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each is released
 through a two-stage reset synchronizer in its own domain. In test mode
 (``test_mode`` = 1) the synchronizers are bypassed, so that the scan ports
-control the resets directly. Each reset must be held for at least 160 ns,
-which is four ``ring_clk`` periods and 22 ``clk`` periods (see
-:doc:`interface`). That covers the synchronizer of either domain and the two
-synchronizer stages of the other domain, so a handshake that a reset breaks is
-seen as closed on both sides before the reset ends.
+control the resets directly. Each reset must be held low for the minimum
+length that :doc:`interface` gives and derives (section Resets). That covers
+the synchronizer of either domain and the two synchronizer stages of the other
+domain, so a handshake that a reset breaks is seen as closed on both sides
+before the reset ends.
 
 Crossings
 ---------

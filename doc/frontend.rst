@@ -36,7 +36,7 @@ priority:
      - the register shifts right, bit 63 takes ``ring_sdi``; an update in the
        same edge is ignored
    * - ``ring_update`` = 1
-     - bits 5:0 go to the configuration holding register, or to the pending
+     - bits 6:0 go to the configuration holding register, or to the pending
        register if a fetch is open
 
 ``ring_sdo`` is bit 0 of the ring register. A shift right moves the first bit
@@ -58,16 +58,16 @@ capture and bit ``k`` after ``k`` shifts.
      - ``ring_rst_n``
      - by capture and shift
    * - configuration holding
-     - 6
+     - 7
      - none
      - by an update, or from the pending register, only while no fetch is
        open
    * - pending configuration and its flag
-     - 6 + 1
+     - 7 + 1
      - flag only
      - by an update while a fetch is open
    * - status holding
-     - 41
+     - 47
      - none
      - from the core's snapshot when the push request is seen
    * - fetch and push acknowledge
@@ -75,14 +75,15 @@ capture and bit ``k`` after ``k`` shifts.
      - ``ring_rst_n``
      - each from its synchronized request
 
-The status holding register keeps only the 41 status bits that can be nonzero
-(size, enable, busy, frames, the three sticky errors and the two latencies),
-and the capture fills the other 23 bits of the word with zeros.
+The status holding register keeps only the 47 status bits that can be nonzero
+(size, enable, busy, ``hold_means``, frames, the three sticky errors, the two
+latencies and bits 4:0 of the exponent), and the capture fills the other 17 bits
+of the word with zeros.
 
 The holding registers have no asynchronous reset, so that a ring reset never
 changes a word while the core may sample it. The status holding register keeps
 the last status across a ring reset. The configuration holding register goes
-back to its defaults (size 14, enable 0, clear 0), but only once no fetch is
+back to its defaults (size 14, enable 0, clear 0, ``hold_means`` 0), but only once no fetch is
 open: a flag that the ring reset sets marks the defaults as due, and they load
 in the first cycle in which neither the synchronized request nor its
 reset-free copy (a second synchronizer that the ring reset does not clear) is
@@ -128,9 +129,9 @@ Configuration fetch, step by step:
        register into its ``fetched`` register and drops ``fetch_req``.
    * - 5
      - ``clk``
-     - One edge later the fetched fields are applied: ``enable`` always, the
-       size only if it lies in 10 to 14, otherwise ``bad_size`` is set; a
-       ``clear`` bit clears the sticky errors.
+     - One edge later the fetched fields are applied: ``enable`` and
+       ``hold_means`` always, the size only if it lies in 10 to 14, otherwise
+       ``bad_size`` is set; a ``clear`` bit clears the sticky errors.
    * - 6
      - ``ring_clk``
      - Two edges after the request fell the ring sees it, and one edge later
@@ -274,7 +275,8 @@ that began after the frame end has completed.
 ``pix_tready`` is a register. Its next value is computed from the state that
 the same edge produces, so it is low in the cycle after the edge that accepts
 a frame's last beat, and in the cycle after an edge at which a fetched enable
-of 0 is applied. The frame size is the ``size`` in force before the edge that
+of 0 is applied. An enable of 0 applied inside a frame closes ingest only after
+that frame. The frame size is the ``size`` in force before the edge that
 accepts the ``pix_tuser`` beat, and ingest keeps it for the whole frame and
 for the mean load after it.
 
@@ -514,7 +516,7 @@ Resets
        dropped; the configuration holding register loads its defaults once no
        fetch is open; the status holding register keeps its value
    * - ``pca_config``
-     - size 14, enable 0, errors, frame count, latencies and exponent clear,
+     - size 14, enable 0, ``hold_means`` 0, errors, frame count, latencies and exponent clear,
        both requests drop; ``fetched`` and ``snapshot`` keep their values, and
        from release 1.2 no push starts until a cycle after the release
      - nothing; an open fetch or push waits for the ring
@@ -538,15 +540,15 @@ or values that must survive a reset (the status holding register and the
 snapshot), or that a reset may change only outside a transfer (the
 configuration holding register).
 
-Each reset must be held low for at least 160 ns. A core reset drops both
-requests at once. The first ``ring_clk`` edge after that comes within one
+The minimum length of either reset, 160 ns (:doc:`interface`, section
+Resets), comes from the ring side. A core reset drops both requests at once. The first ``ring_clk`` edge after that comes within one
 period. Even if that edge catches the fall too late, the ring's synchronizer
 shows the low request by the third edge, and the acknowledge drops at the
 fourth, at most four periods or 160 ns after the assertion. Held that long, the core's
 reset ends with both acknowledges low, so the handshakes start afresh on
 both sides. A ring reset drops both acknowledges at once, and the core's
-synchronizers see that within two ``clk`` edges, 15 ns. 160 ns is also 22
-``clk`` periods, which covers the core's own two-stage reset synchronizer with
+synchronizers see that within two ``clk`` edges, 15 ns. The 160 ns, just over
+21 ``clk`` periods, also cover the core's own two-stage reset synchronizer with
 a wide margin. After the release the core fetches first, so ``pix_tready``
 rises only after a complete fetch, about 280 ns (37 ``clk`` cycles) after
 ``rst_n`` rises. The ring accepts a capture or a shift at the

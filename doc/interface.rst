@@ -6,8 +6,9 @@ covariance of its 32 bands about the previous frame's band means, diagonalizes
 it, and sends the eigenvalues, the frame exponent and the eigenvectors on the
 result stream. A serial configuration ring sets the frame size and the enable
 and reads the status. This chapter gives everything that is visible at the
-ports and in the ring registers. It describes release 1.2, and the two points
-where release 1.1 behaves differently are marked where they occur.
+ports and in the ring registers. It describes release 2.0, whose ports behave
+as those of release 1.3, and marks the points where releases 1.1 and 1.2 behave
+differently where they occur.
 
 Ports
 -----
@@ -138,14 +139,15 @@ Ingest state and ``pix_tready``:
      - one beat a cycle
    * - in a frame, later blocks
      - 0 or 1
-     - at most three beats every four cycles, and none while the buffer half
+     - at most three beats in any four consecutive cycles, and none while the buffer half
        that the next block needs is still being accumulated
    * - after the last beat
      - 0
      - none until the frame's last result beat has been accepted and a
        configuration fetch begun after that has completed
 
-Ingest opens (waiting for a frame) only while the fetched enable is 1. The
+Ingest opens (waiting for a frame) only while the fetched enable is 1. An
+enable of 0 applied inside a frame closes ingest only after that frame. The
 frame size is taken from the configuration in force when the ``pix_tuser`` beat
 is accepted. A beat with ``pix_tuser`` = 1 inside a frame is taken as an ordinary
 beat of that frame and sets the sticky error ``early``. So a repeated
@@ -350,6 +352,9 @@ reset can then return a mixed word (:doc:`integration`, section Release 1.2).
 A capture and a push in the same ``ring_clk`` cycle: the capture reads the
 holding register as it was before that edge.
 
+``ring_clk`` may stop outside a reset. Fetches and pushes then wait, so after a
+frame end or a core reset ingest stays closed until ``ring_clk`` runs again.
+
 Resets
 ------
 
@@ -367,7 +372,11 @@ Resets
        Status push). The ring node keeps
        its registers, and an open handshake completes on the ring side. After
        release the core pushes a status snapshot and fetches the configuration
-       before it opens ingest.
+       before it opens ingest. ``rst_n`` is the reset (ARESETn) of both
+       streams. The front end and the compressor must reset their stream
+       interfaces with it, asserted asynchronously, because ``pix_tready``,
+       ``res_tvalid`` and ``res_tlast`` fall at its assertion without a clock
+       edge, and a result that it cuts ends without ``res_tlast``.
    * - ``ring_rst_n``
      - Clears the ring register, ``ring_sdo``, a pending update and the ring
        side of both handshakes, and returns the configuration holding register
@@ -382,13 +391,14 @@ Resets
        reset, or the one that the open push brings, and the next fetch brings
        the defaults.
 
-Each reset must be held low for at least 160 ns, which is four ``ring_clk``
-periods and 22 ``clk`` periods. That covers the two-stage reset synchronizer of
-either domain and lets the other domain's synchronizers see a dropped request
-or acknowledge. The ring closes its side of an open handshake within three
-``ring_clk`` cycles of the first edge after the core's request drops, which is
-inside the 160 ns, so a core reset of that length ends with both handshakes
-closed, and the first push after it starts afresh. Both clocks must run during
+Each reset must be held low for at least 160 ns, four ``ring_clk`` periods,
+which is just over 21 ``clk`` periods of 7.5 ns. The bound comes from the ring
+side: a core reset drops both requests at once, and the ring's acknowledges
+drop at most four ``ring_clk`` periods after the assertion (:doc:`frontend`,
+section Resets), so a core reset of that length ends with both handshakes
+closed, and the first push after it starts afresh. The same length covers the
+two-stage reset synchronizer of either domain and lets the other domain's
+synchronizers see a dropped request or acknowledge. Both clocks must run during
 the reset. The first ring access may come on the first ``ring_clk`` edge after
 the ``ring_rst_n`` release plus two edges of synchronizer, and the first
 accepted pixel beat can only follow a completed fetch, so no port accepts a

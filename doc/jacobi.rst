@@ -286,7 +286,7 @@ cycles after the issue of the last write-back, so
    2 + 248 \cdot 433 - 1 + 2 = 107{,}387
 
 cycles pass from the cycle of ``start`` to the cycle of ``done``. With the
-other phases of :doc:`specification` a frame of 2^14 pixels takes 699,111
+other phases of :doc:`specification` a frame of 2^14 pixels takes 699,112
 cycles, 2.9% below the limit of 720,000.
 
 Latency measurement

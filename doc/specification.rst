@@ -256,8 +256,9 @@ gives eigenvalues of 0 and the identity.
 Frame cycle budget
 ------------------
 
-``frame_cycles`` counts the clock edges from the one that accepts the
-``pix_tuser`` beat to the one that accepts the ``res_tlast`` beat, with
+``frame_cycles`` counts the clock edges after the one that accepts the
+``pix_tuser`` beat, up to and including the one that accepts the ``res_tlast``
+beat, with
 ``pix_tvalid`` and ``res_tready`` held high. It is the sum of the constants in
 ``model/timing.py``, each taken from the unit that fixes it, and the model's
 checks compare them with the localparams of that unit's RTL.
@@ -342,12 +343,13 @@ models of the angle pipeline and the sequencer. Its checks run by
    * - call
      - result
    * - ``PcaModel()``, ``core_reset()``
-     - state after a core reset: means 0, size 14, enable 0, frame count 0,
-       no sticky error, both latencies 0
-   * - ``configure(size, enable, clear)``
+     - state after a core reset: means 0, size 14, enable 0, ``hold_means`` 0,
+       frame count 0, no sticky error, both latencies 0
+   * - ``configure(size, enable, clear, hold_means)``
      - the fields of a completed fetch. ``clear`` first clears the sticky
        errors, then a size outside 10 to 14 is ignored and sets ``bad_size``,
-       so a bad size in a clearing fetch is still reported
+       so a bad size in a clearing fetch is still reported; ``enable`` and
+       ``hold_means`` are applied in every fetch, one with a bad size included
    * - ``frame(pixels)``
      - one whole frame, given as 2^size pixels of 32 samples or as its
        8 * 2^size ``pix_tdata`` beats. Returns the result beats, exponent,

@@ -78,8 +78,9 @@ because the latencies are free until a frame completes and bits 63:48 are
 always zero. The bench of release 1.2 reads all 64 bits there and masks only
 the latencies, so the exponent and the zero bits 63:54 are checked too.
 
-Both resets are held for their minimum length, 22 ``clk`` periods or 160 ns,
-whichever is longer (165 ns at 7.5 ns). While ``rst_n`` is low, ``pix_tready``
+The bench holds each reset low for its own length of 22 ``clk`` periods or
+160 ns, whichever is longer: 165 ns at 7.5 ns, 5 ns above the minimum of
+:doc:`interface` (section Resets). While ``rst_n`` is low, ``pix_tready``
 and ``res_tvalid`` must be low, and while ``ring_rst_n`` is low, ``ring_sdo``
 must be low. These checks start at the second edge of the reset, because from
 a random start a register whose reset input is already low sees no reset
