@@ -22,7 +22,8 @@ include $(TOOLS_DIR)/scan_shift.mk
 .PHONY: checks checks-selftest check-xprop check-scan check-pipeline-slack \
   check-flat-timing check-clock-latency check-sram-lead-cts check-tile-port-budget \
   xprop-rtl-tile xprop-rtl-top xprop-synth-tile xprop-synth-top xprop-final-tile xprop-final-top \
-  scan-tile scan-top selftest-xprop selftest-scan selftest-pipeline-slack \
+  scan-tile scan-top scan-final-tile scan-final-top check-scan-placed selftest-xprop \
+  selftest-scan selftest-scan-placed selftest-scan-final selftest-scan-order selftest-pipeline-slack \
   selftest-flat-timing selftest-clock-latency selftest-tile-port-budget
 
 checks: check-xprop check-scan check-pipeline-slack check-flat-timing check-clock-latency \
@@ -114,13 +115,18 @@ selftest-xprop:
 	$(call xprop_run,xprop_tile_tb,$(addprefix $(XPROP_BAD)/,$(TILE_SOURCES)) tb/xprop_tile_tb.sv,$(CELL_MODELS),$(XPROP_BAD)/sim.log); \
 	  $(XPROP_VERDICT) $$? $(XPROP_BAD)/sim.log --expect-fail "XPROP FAIL out_valid"
 
-# Scan shift through every chain of the placed, stitched netlist of each level
+# Scan shift through every chain of the stitched netlists of each level: the final
+# netlists that are handed off (check-scan, in make checks), whose chains must also hold
+# the placed netlists' flip-flops in the placed order, and the placed netlists as an
+# early check (check-scan-placed)
 
 SCAN_BUILD = $(CHECKS_BUILD)/scan_shift
 SCAN_CHAINS = python3 -B scripts/scan_chains.py
 SCAN_BENCH = tests/checks/scan_shift
 
-check-scan: scan-tile scan-top
+check-scan: scan-final-tile scan-final-top
+
+check-scan-placed: scan-tile scan-top
 
 # $(call scan_shift,LEVEL,BENCH,NETLISTS,MODELS,FOLDER) traces the chains, shifts a
 # pattern through them and compares the lengths; a chain that can't be traced still
@@ -132,6 +138,13 @@ scan_shift = mkdir -p $(5) && \
   $(call scan_shift_run,$(2),$(3) $(SCAN_BENCH)/scan_shift_measure.sv $(SCAN_BENCH)/$(2).sv,$(4),+max_length=$$length,$(5)/sim.log); \
   $(SCAN_CHAINS) compare --json $(5)/chains.json --log $(5)/sim.log
 
+# $(call scan_order,LEVEL,FINAL NETLISTS,PLACED NETLISTS,FOLDER) traces the placed
+# netlists and compares the final chains with theirs, link by link
+scan_order = $(SCAN_CHAINS) trace $(addprefix --netlist ,$(3)) --top $(1) $(addprefix --lef ,$(CELL_LEFS)) \
+    --json $(4)/placed_chains.json > $(4)/placed_trace.log && \
+  $(SCAN_CHAINS) order --json $(4)/chains.json --reference $(4)/placed_chains.json \
+    --reference-name "the placed netlist"
+
 scan-tile:
 	$(call require,$(TILE_PLACED_NETLIST),make place-tile)
 	$(call scan_shift,pca_tile,scan_shift_tile_tb,$(TILE_PLACED_NETLIST),$(CELL_MODELS),$(SCAN_BUILD)/tile)
@@ -140,17 +153,50 @@ scan-top:
 	$(call require,$(TOP_PLACED_NETLIST) $(TILE_PLACED_NETLIST),make place-top)
 	$(call scan_shift,pca_top,scan_shift_top_tb,$(TOP_PLACED_NETLIST) $(TILE_PLACED_NETLIST),$(MACRO_MODELS) $(CELL_MODELS),$(SCAN_BUILD)/top)
 
-# Bad input: the placed tile with one link of a chain tied low
+scan-final-tile:
+	$(call require,$(TILE_FINAL_NETLIST) $(TILE_PLACED_NETLIST),the tile is not routed yet)
+	$(call scan_shift,pca_tile,scan_shift_tile_tb,$(TILE_FINAL_NETLIST),$(CELL_MODELS),$(SCAN_BUILD)/final-tile)
+	$(call scan_order,pca_tile,$(TILE_FINAL_NETLIST),$(TILE_PLACED_NETLIST),$(SCAN_BUILD)/final-tile)
+
+scan-final-top:
+	$(call require,$(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(TOP_PLACED_NETLIST) $(TILE_PLACED_NETLIST),the top is not routed yet)
+	$(call scan_shift,pca_top,scan_shift_top_tb,$(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST),$(MACRO_MODELS) $(CELL_MODELS),$(SCAN_BUILD)/final-top)
+	$(call scan_order,pca_top,$(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST),$(TOP_PLACED_NETLIST) $(TILE_PLACED_NETLIST),$(SCAN_BUILD)/final-top)
+
+# Bad inputs: the placed and the final tile, each with one link of a chain tied low, and
+# a placed trace with two neighbouring links of a chain swapped, against which the final
+# chains must differ
 SCAN_BAD = $(CHECKS_BUILD)/selftest/scan_shift
 
-selftest-scan:
+# $(call scan_broken,NETLIST,FOLDER) refuses a copy of the tile's NETLIST with a link tied
+scan_broken = rm -rf $(2) && mkdir -p $(2)/good && \
+  $(SCAN_CHAINS) trace --netlist $(1) --top pca_tile $(addprefix --lef ,$(CELL_LEFS)) \
+    --json $(2)/good/chains.json > $(2)/good/trace.log && \
+  $(SCAN_CHAINS) break --json $(2)/good/chains.json --case $(SCAN_BENCH)/broken_link.txt \
+    --write $(2)/pca_tile_broken.v && \
+  $(call expect_fail,$(call scan_shift,pca_tile,scan_shift_tile_tb,$(2)/pca_tile_broken.v,$(CELL_MODELS),$(2)),pattern never seen at the output,$(2)/check.log)
+
+selftest-scan: selftest-scan-placed selftest-scan-final selftest-scan-order
+
+selftest-scan-placed:
 	$(call require,$(TILE_PLACED_NETLIST),make place-tile)
-	rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)/good
+	@$(call scan_broken,$(TILE_PLACED_NETLIST),$(SCAN_BAD)/placed)
+
+selftest-scan-final:
+	$(call require,$(TILE_FINAL_NETLIST),the tile is not routed yet)
+	@$(call scan_broken,$(TILE_FINAL_NETLIST),$(SCAN_BAD)/final)
+
+selftest-scan-order:
+	$(call require,$(TILE_FINAL_NETLIST) $(TILE_PLACED_NETLIST),the tile is not routed yet)
+	rm -rf $(SCAN_BAD)/order && mkdir -p $(SCAN_BAD)/order
 	$(SCAN_CHAINS) trace --netlist $(TILE_PLACED_NETLIST) --top pca_tile $(addprefix --lef ,$(CELL_LEFS)) \
-	  --json $(SCAN_BAD)/good/chains.json > $(SCAN_BAD)/good/trace.log
-	$(SCAN_CHAINS) break --json $(SCAN_BAD)/good/chains.json --case $(SCAN_BENCH)/broken_link.txt \
-	  --write $(SCAN_BAD)/pca_tile_broken.v
-	@$(call expect_fail,$(call scan_shift,pca_tile,scan_shift_tile_tb,$(SCAN_BAD)/pca_tile_broken.v,$(CELL_MODELS),$(SCAN_BAD)),pattern never seen at the output,$(SCAN_BAD)/check.log)
+	  --json $(SCAN_BAD)/order/placed_chains.json > $(SCAN_BAD)/order/placed_trace.log
+	$(SCAN_CHAINS) trace --netlist $(TILE_FINAL_NETLIST) --top pca_tile $(addprefix --lef ,$(CELL_LEFS)) \
+	  --json $(SCAN_BAD)/order/chains.json > $(SCAN_BAD)/order/trace.log
+	$(SCAN_CHAINS) swap --json $(SCAN_BAD)/order/placed_chains.json --case $(SCAN_BENCH)/broken_link.txt \
+	  --write $(SCAN_BAD)/order/swapped_chains.json
+	@$(call expect_fail,$(SCAN_CHAINS) order --json $(SCAN_BAD)/order/chains.json \
+	  --reference $(SCAN_BAD)/order/swapped_chains.json --reference-name "the swapped trace",chain 1 differs from the swapped trace at link 100,$(SCAN_BAD)/order/check.log)
 
 # Timing sessions of the layout, in OpenROAD's commands
 

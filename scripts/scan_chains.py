@@ -203,6 +203,55 @@ def compare_command(args):
     return 0
 
 
+def order_command(args):
+    """Each chain's flip-flops, in order, against those of an earlier netlist's trace."""
+    with open(args.json) as handle:
+        traced = json.load(handle)
+    with open(args.reference) as handle:
+        reference = {chain["chain"]: chain for chain in json.load(handle)["chains"]}
+    failed = 0
+    for chain in traced["chains"]:
+        index = chain["chain"]
+        earlier = reference.get(index)
+        if earlier is None or earlier.get("flops") is None or chain.get("flops") is None:
+            print(f"scan: chain {index} has no trace in both netlists")
+            failed += 1
+            continue
+        if chain["flops"] == earlier["flops"]:
+            continue
+        failed += 1
+        link = next((number for number, (now, before)
+                     in enumerate(zip(chain["flops"], earlier["flops"]), 1) if now != before),
+                    min(len(chain["flops"]), len(earlier["flops"])) + 1)
+        now = chain["flops"][link - 1] if link <= len(chain["flops"]) else "the chain's end"
+        before = earlier["flops"][link - 1] if link <= len(earlier["flops"]) else "the chain's end"
+        print(f"scan: chain {index} differs from {args.reference_name} at link {link}: "
+              f"{now} here, {before} there")
+    if failed:
+        print(f"SCAN FAIL {failed} of {len(traced['chains'])} chains of {traced['top']} "
+              f"differ from {args.reference_name} in their flip-flops or order")
+        return 1
+    print(f"SCAN ORDER PASS {len(traced['chains'])} chains of {traced['top']} hold the flip-flops "
+          f"of {args.reference_name} in the same order")
+    return 0
+
+
+def swap_command(args):
+    """Copy a trace with two neighbouring links of one chain swapped."""
+    with open(args.json) as handle:
+        traced = json.load(handle)
+    with open(args.case) as handle:
+        words = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+    settings = {word[0]: int(word[1]) for word in words}
+    flops = traced["chains"][settings["chain"]]["flops"]
+    link = settings["link"]
+    flops[link - 1], flops[link] = flops[link], flops[link - 1]
+    with open(args.write, "w") as handle:
+        json.dump(traced, handle, indent=1)
+    print(f"scan: links {link} and {link + 1} of chain {settings['chain']} swapped in {args.write}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -226,9 +275,19 @@ def main():
     compare_parser.add_argument("--json", required=True)
     compare_parser.add_argument("--log", required=True)
 
+    order_parser = commands.add_parser("order", help="chains against an earlier netlist's trace")
+    order_parser.add_argument("--json", required=True)
+    order_parser.add_argument("--reference", required=True, help="trace of the earlier netlist")
+    order_parser.add_argument("--reference-name", default="the earlier netlist")
+
+    swap_parser = commands.add_parser("swap", help="copy a trace with two links of a chain swapped")
+    swap_parser.add_argument("--json", required=True)
+    swap_parser.add_argument("--case", required=True, help="file naming the chain and the link")
+    swap_parser.add_argument("--write", required=True)
+
     args = parser.parse_args()
     handlers = {"trace": trace_command, "bound": bound_command, "break": break_command,
-                "compare": compare_command}
+                "compare": compare_command, "order": order_command, "swap": swap_command}
     try:
         return handlers[args.command](args)
     except (NetlistError, OSError, KeyError, ValueError, json.JSONDecodeError) as error:
