@@ -26,8 +26,10 @@ Results go to ``build/checks/``. The simulator and its command lines are set in
      - RTL, both levels' synthesized and final netlists
      - every control output is 0 or 1 in every cycle after reset
    * - ``check-scan``
-     - both levels' placed netlists
-     - every chain shows its pattern after exactly its traced length
+     - both levels' final netlists, which the hand-off delivers, and their
+       placed netlists
+     - every chain shows its pattern after exactly its traced length, and holds
+       the placed netlist's flip-flops in the placed order
    * - ``check-pipeline-slack``
      - routed databases with parasitics, or placed ones until then
      - every stage of both pipelines has positive setup slack at the slow corner
@@ -99,20 +101,40 @@ least 256 following cycles. The check passes when every chain has a trace and
 its shifted length equals the traced one. The shifted lengths are printed as a
 table.
 
+``make check-scan`` (in ``make checks``) runs on the final netlists of both
+levels (``build/flow/tile/final.v``, and ``build/flow/top/final.v`` with the
+tile's), the netlists that the hand-off delivers, after the clock tree,
+routing's hold repair and the ECO stage, which may add buffers and delay cells
+on the scan paths and the scan enable nets. It then traces the placed netlists
+too, where the chains were stitched, and requires each final chain to hold the
+same flip-flops in the same order (``SCAN ORDER PASS``), so a chain that a later
+stage broke or reordered fails. ``make check-scan-placed`` runs the trace and
+the shift alone on the placed netlists, as an early check before routing.
+Spare flip-flops, placed after the placed netlist is written, are on no chain,
+so the final count of scan flip-flops exceeds the chains' total by the spares'
+number.
+
 The benches are ``tests/checks/scan_shift/scan_shift_tile_tb.sv`` and
 ``scan_shift_top_tb.sv`` with the common ``scan_shift_measure.sv``. A netlist
 whose chains are not stitched yet, such as a synthesized one, fails with
 ``chain k is not stitched``.
 
-The bad input is a copy of the placed tile in which the scan input of the
-100th flip-flop of chain 1 is tied low (``tests/checks/scan_shift/broken_link.txt``
-names the chain and link). The trace stops at the constant, and the simulation
-never sees the pattern at ``scan_out[1]``::
+``make selftest-scan`` gives three bad inputs. Two are copies of the placed and
+of the final tile in which the scan input of the 100th flip-flop of chain 1 is
+tied low (``tests/checks/scan_shift/broken_link.txt`` names the chain and link).
+The trace stops at the constant, and the simulation never sees the pattern at
+``scan_out[1]``, in both::
 
     chain  traced shifted  verdict
         0    1388    1388  pass
         1       -       -  not traced, pattern never seen at the output
     SCAN FAIL 1 of 2 chains of pca_tile
+
+The third is a trace of the placed tile with links 100 and 101 of chain 1
+swapped, against which the final tile's chains must differ::
+
+    scan: chain 1 differs from the swapped trace at link 100: pca_tile/\u_accumulator.g_row[3].sums_q[52]$_DFF_P_ here, pca_tile/\u_accumulator.g_row[6].sums_q[10]$_DFF_P_ there
+    SCAN FAIL 1 of 2 chains of pca_tile differ from the swapped trace in their flip-flops or order
 
 Pipeline stage slack
 --------------------
