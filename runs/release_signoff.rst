@@ -760,3 +760,96 @@ tile picture as differing from the commit. With those committed, ``make handoff`
 again on the same build with the clone at commit 7e821bb (05:01 to 05:07): the same
 twelve read-backs passed, and the manifest of 37 files names the release run and a
 clean tree (``commit 7e821bb...``, ``tree clean``).
+
+Scan shift on the delivered netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run above shifted the chains of the placed netlists (``place.v``) of
+both levels. The hand-off delivers the final netlists (``final.v``, copied as
+``pca_tile.v`` and ``pca_top.v``), written after the clock tree, routing's hold
+repair and the ECO stage, which runs ``repair_design`` and hold repair with the case
+analysis on ``scan_en`` and ``test_mode`` lifted. ``make check-scan`` now traces and
+shifts the final netlists of both levels and requires each final chain to hold the
+placed netlist's flip-flops in the placed order (Project checks chapter, section Scan
+shift). The layout scripts are those of the release: no commit after 00b9c8e changes
+the flow, the RTL or the constraints.
+
+It ran on commit 0743947, in a new clone with ``build/`` linked to an empty folder
+under ``/var/cache``, on a new machine of the same kind as the release run's::
+
+   make -k signoff THREADS=4 SIGNOFF_JOBS=12
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (UTC, 26 December)
+     - verdict
+   * - synthesis and layout of both levels, feed points
+     - 13:28 to 13:33
+     - all stages built
+   * - sign-off of ``pca_tile``
+     - 13:33 to 13:43
+     - SIGNOFF PASS, 29 passed
+   * - sign-off of ``pca_top``
+     - 13:43 to 14:02
+     - SIGNOFF PASS, 32 passed
+   * - ``make checks``
+     - 14:02 to 14:54
+     - all pass but power (``POWER FAIL 107.15 mW is above the limit of 105.26 mW``), as in the release run
+   * - ``make selftest-scan``, on the same build
+     - 14:04, 10 s
+     - the three bad inputs refused
+
+Sign-off's figures equal the release run's in every digit that it prints: tile setup
++0.24118 ns and hold +0.098992 ns, top +0.35247 ns and +0.087469 ns, cell area
+3.3521e+05 and 9.2401e+05 um2, wire length 1.0213e+06 and 8.0062e+06 um, power 16.452
+and 105.14 mW, 15,954 and 36,329 synthesized cells. The release build folder no longer exists, so the layouts were not
+compared byte for byte with it. The final netlists of this run have the MD5 sums
+``fa3ed3cccf21edce414a526668d65163`` (``pca_tile``) and
+``9a67f6d6b5a8c1c6f0faff876ed43bcf`` (``pca_top``).
+
+The scan lines of ``make checks``:
+
+.. code-block:: text
+
+   chain  traced shifted  verdict
+       0    1388    1388  pass
+       1    1389    1389  pass
+   SCAN PASS 2 chains of pca_tile, 2777 flip-flops of 2799
+   SCAN ORDER PASS 2 chains of pca_tile hold the flip-flops of the placed netlist in the same order
+   chain  traced shifted  verdict
+       0    2295    2295  pass
+       1    2296    2296  pass
+       2    2295    2295  pass
+       3    2296    2296  pass
+       4    2295    2295  pass
+       5    2296    2296  pass
+       6    2295    2295  pass
+       7    2297    2297  pass
+       8     138     138  pass
+   SCAN PASS 9 chains of pca_top, 18503 flip-flops of 18661
+   SCAN ORDER PASS 9 chains of pca_top hold the flip-flops of the placed netlist in the same order
+
+The chains of the delivered netlists are whole and in the placed order, so no
+repair and no new layout was needed. The flip-flops that are not on a chain are the
+spare flip-flops, 22 in each tile and 70 at the top (18,661 - 18,503 = 4 x 22 + 70),
+placed after the placed netlist is written. The release run's line ``18503 flip-flops
+of 18503`` counted the placed netlist, which holds no spares.
+
+``make selftest-scan`` gave, for the placed and the final tile with link 100 of
+chain 1 tied low, ``SCAN FAIL 1 of 2 chains of pca_tile``, and for the final tile
+against the placed trace with links 100 and 101 of chain 1 swapped::
+
+   scan: chain 1 differs from the swapped trace at link 100: pca_tile/\u_accumulator.g_row[3].sums_q[52]$_DFF_P_ here, pca_tile/\u_accumulator.g_row[6].sums_q[10]$_DFF_P_ there
+   SCAN FAIL 1 of 2 chains of pca_tile differ from the swapped trace in their flip-flops or order
+
+The other checks of ``make checks`` passed as in the release run, flat timing among
+them (``FLAT PASS setup and hold met at every mode and corner``, with the check of
+commit 9cd9056). ``make power`` gave 107.15 mW again, with the same idle figure
+(18.61 mW), but its table by unit and phase does not repeat exactly: against the
+committed copy of the release run's ``power.tsv``, 69 of its 1,290 figures differ,
+by at most 0.19 mW (the top's matrix banks and crossbar, net switching, in the
+decomposition phase: 14.95 mW there, 14.76 mW here), and the decomposition phase's
+mean is 139.32 mW against 139.29 mW. The cause was not looked into; the committed
+tables stay those of the release run.

@@ -121,9 +121,19 @@ The release run (`runs/release_signoff.rst`, section Release 2.0): on a new clon
 SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for `pca_tile` (28 checks) and `pca_top`
 (31 checks, the seven planted faults caught), and `signoff run --release` gave
 SIGNOFF PASS on both (29 and 32 checks passed). The project's checks (`make checks`) on that
-build: four-state, scan (9 chains, 18,503 flip-flops), pipeline stages, SRAM lead,
+build: four-state, scan, pipeline stages, SRAM lead,
 clock slew, tile port budgets and the gate assertions pass. Flat timing failed in that run on a pin that the check counted as untimed (its eight paths came from the other clock); after the check was mended (commit 9cd9056) it passed on the same build: function mode setup +0.338 ns and hold +0.073 ns, shift mode hold +0.073 ns. Sign-off's
 own power figure is 105.14 mW (tiles by the tile's own run, 16.45 mW each).
+
+The scan shift check (`make check-scan`, in `make checks`) runs on the final
+netlists that the hand-off delivers and requires their chains to hold the placed
+netlists' flip-flops in the placed order. On a new clone of 0743947, whose flow, RTL
+and constraints are those of 00b9c8e, `make -k signoff THREADS=4 SIGNOFF_JOBS=12`
+gave SIGNOFF PASS at both levels with the release's slack, cell area and power
+figures, and every chain passed: 9 chains of `pca_top` (18,503 flip-flops of
+18,661; the 158 others are spares, which are on no chain) and 2 of `pca_tile`
+(2,777 of 2,799), each in the placed order (`runs/release_signoff.rst`, section
+Scan shift on the delivered netlists). `make power` gave 107.15 mW again there.
 
 Open in release 2.0 (`signoff/pending`):
 
@@ -145,6 +155,10 @@ Open in release 2.0 (`signoff/pending`):
 - By drive strength the spare inventory differs from release 1.3's, whose clock
   leaves copied their neighbour's size; by kind every count is at least release
   1.3's (`doc/generated/spare_inventory.rst`).
+- `make power`'s table by unit and phase does not repeat exactly between two builds
+  of the same layout: on the build of 0743947, 69 of its 1,290 figures differ from
+  the release run's by up to 0.19 mW, while the total (107.15 mW) and the idle
+  figure agree. The cause is not known; the committed tables are the release run's.
 
 ## Release 1.3
 
