@@ -78,17 +78,21 @@ because the latencies are free until a frame completes and bits 63:48 are
 always zero. The bench of release 1.2 reads all 64 bits there and masks only
 the latencies, so the exponent and the zero bits 63:54 are checked too.
 
-The bench holds each reset low for its own length of 22 ``clk`` periods or
-160 ns, whichever is longer: 165 ns at 7.5 ns, 5 ns above the minimum of
-:doc:`interface` (section Resets). While ``rst_n`` is low, ``pix_tready``
-and ``res_tvalid`` must be low, and while ``ring_rst_n`` is low, ``ring_sdo``
-must be low. These checks start at the second edge of the reset, because from
-a random start a register whose reset input is already low sees no reset
-edge and clears only at the first clock edge. Once a reset has been released,
-its next assertion must clear these outputs at once, because both resets
-assert asynchronously. The bench looks 1 ns after the falling edge, long
-before the next clock edge, at ``pix_tready`` and ``res_tvalid`` after ``rst_n``
-and at ``ring_sdo`` after ``ring_rst_n``.
+The bench holds each reset low for the minimum of :doc:`interface` (section
+Resets), 160 ns. Only ``rst_n`` is held longer where a ring access is timed
+against its release: at the start of a run, in the update sweep of
+``reset_sweep`` and in the mean-load reset of ``hold_means``. A reset of 160
+ns spans four rising edges of ``ring_clk`` and, by its phase, 21 or 22 of
+``clk`` at 7.5 ns; one that starts 1 ns after a rising edge of ``clk``, as
+those of the fetch and push sweeps do, spans 21. While ``rst_n`` is low,
+``pix_tready`` and ``res_tvalid`` must be low, and while ``ring_rst_n`` is
+low, ``ring_sdo`` must be low. These checks start at the second edge of the
+reset, because from a random start a register whose reset input is already low
+sees no reset edge and clears only at the first clock edge. Once a reset has
+been released, its next assertion must clear these outputs at once, because
+both resets assert asynchronously. The bench looks 1 ns after the falling
+edge, long before the next clock edge, at ``pix_tready`` and ``res_tvalid``
+after ``rst_n`` and at ``ring_sdo`` after ``ring_rst_n``.
 
 Status checks
 -------------
