@@ -853,3 +853,119 @@ by at most 0.19 mW (the top's matrix banks and crossbar, net switching, in the
 decomposition phase: 14.95 mW there, 14.76 mW here), and the decomposition phase's
 mean is 139.32 mW against 139.29 mW. The cause was not looked into; the committed
 tables stay those of the release run.
+
+Resets at the minimum length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top-level bench (``tb/pca_tb.sv``, a locked file) now holds each reset low for
+exactly the minimum of the Interface chapter, section Resets: 160 ns
+(``RESET_MIN_NS``), four ``ring_clk`` periods. It held them for 22 ``clk`` periods or
+160 ns, whichever was longer, which is 165 ns at 7.5 ns. A reset of 165 ns always
+spans 22 rising edges of ``clk``. One of 160 ns spans 21 or 22 by its phase, and the
+resets of the fetch and push sweeps of ``reset_sweep`` start 1 ns after a rising
+edge of ``clk`` and span 21. No run argument sets the length, so every run below
+held its resets for 160 ns, apart from the longer ``rst_n`` lows where a ring access
+is timed against the release (Verification chapter, section How the bench works). Nothing else
+in the bench changed, and no commit after 00b9c8e changes the flow, the RTL or the
+constraints.
+
+The bench's function checks on the RTL ran first (``make bench SIGNOFF_JOBS=8``, on
+the working tree at commit cbb5176, 15:48 to 16:00 UTC on 26 December): lock,
+design, bench (all five runs), coverage and mutants passed. Coverage and the mutant
+draws gave the release's figures: 99.7% of lines and 99.0% of branches, 28 of 30
+mutants over all modules and 19 of 20 in control logic, with the same three
+survivors (20, 30 and 95, Verification chapter, section Mutants). A first ``make -k
+signoff`` on that working tree gave SIGNOFF PASS at both levels (15:52 to 16:24) and
+was stopped in ``make checks`` for the release run below.
+
+The release run used a new clone of commit 497292e with ``build/`` linked to an
+empty folder under ``/var/cache``::
+
+   make -k signoff THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record
+
+and then, on the same build, ``signoff run signoff/NAME.toml --release -j 8 --out
+build/signoff-release/NAME`` for ``pca_tile`` and then ``pca_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (UTC, 26 December)
+     - verdict
+   * - synthesis and layout of both levels, feed points
+     - 16:24 to 16:29
+     - all stages built; the final netlists have the MD5 sums of the scan run above
+   * - sign-off of ``pca_tile``, ``--record``
+     - 16:29 to 16:39
+     - SIGNOFF PASS, 28 passed
+   * - sign-off of ``pca_top``, ``--record``
+     - 16:39 to 17:00
+     - SIGNOFF PASS, 31 passed, the seven planted faults caught
+   * - ``make checks``
+     - 17:01 to 18:11
+     - all pass but power (``POWER FAIL 107.15 mW is above the limit of 105.26 mW``), as in the release run
+   * - ``signoff run --release``, ``pca_tile``
+     - 17:01 to 17:15
+     - SIGNOFF PASS, 29 passed
+   * - ``signoff run --release``, ``pca_top``
+     - 17:15 to 17:42
+     - SIGNOFF PASS, 32 passed
+
+The bench at 160 ns, by run and netlist. The tile's sign-off runs the four runs
+that reach a tile, with ``pca_tile`` as ``pca_tb.dut.u_tile0`` to ``u_tile3``, and
+``gatesim`` runs each from three random starts and from all ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL (``bench``)
+     - synthesized and final netlists (``gatesim``), ``pca_top``
+     - synthesized and final netlists (``gatesim``), ``pca_tile``
+   * - ``workload``
+     - BENCH PASS
+     - pass from seed1, seed2, seed3, ones
+     - pass from seed1, seed2, seed3, ones
+   * - ``frames`` (both resets together from a random start)
+     - BENCH PASS
+     - pass from seed1, seed2, seed3, ones
+     - pass from seed1, seed2, seed3, ones
+   * - ``reset_sweep`` (core and ring resets in each cycle of a fetch and a push)
+     - BENCH PASS
+     - pass from seed1, seed2, seed3, ones
+     - pass from seed1, seed2, seed3, ones
+   * - ``status``
+     - BENCH PASS
+     - pass from seed1, seed2, seed3, ones
+     - pass from seed1, seed2, seed3, ones
+   * - ``hold_means``
+     - BENCH PASS
+     - pass from seed1, seed2, seed3, ones
+     - not run at this level
+
+No run failed at 160 ns, so the design meets its stated minimum and no RTL change or
+new layout was needed. Sign-off's figures equal the release run's in every digit
+that it prints (tile +0.24118 ns and +0.098992 ns, top +0.35247 ns and
++0.087469 ns, power 16.452 and 105.14 mW, 15,954 and 36,329 synthesized cells), and
+``--record`` left ``runs/signoff.csv`` unchanged. The verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS pca_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS pca_top: 31 passed; not applicable: frozen, rebuilt, record
+   SIGNOFF PASS pca_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS pca_top: 32 passed; not applicable: frozen, rebuilt
+
+``make checks`` ran its checks as in the scan run above (four-state, scan and scan
+order, pipeline stages, flat timing, SRAM lead, clock slew, tile port budgets, the
+gate assertions, whose bench runs also hold each reset for 160 ns), and all passed
+but power. ``make power``, whose workload run is this bench's, gave 107.15 mW with the
+same idle figure, 18.61 mW. Its table by unit and phase differs from the release
+run's in 47 of 1,290 figures, by at most 0.10 mW (the top's sequencer, net
+switching, decomposition phase), the weakness listed above.
+
+The five runs' wall times, summed from Verilator's end-of-run lines, were 35.4 s in
+this release run, 41.7 s in the first run on the working tree and 31.8 s in the scan
+run above (165 ns resets, same machine). Sign-off printed its note on runs over 40 s
+only in the first run on the working tree. The 40 s aim is met in two of the three
+runs and missed in one, so ``bench_seconds`` stays open with these figures.

@@ -10,11 +10,13 @@ as four copies of one tile (`pca_tile`) and a top level (`pca_top`) with 16 SRAM
 
 ![Routed top level of release 2.0: four tiles around the centre column, pixel SRAMs north, matrix banks south](doc/images/pca_top_routed.png)
 
-**Status: release 2.0 is signed off at both levels on commit 00b9c8e** (one clean
+**Status: release 2.0 is signed off at both levels on commit 497292e** (one clean
 `make signoff` from a new clone with `--record`, then `signoff run --release`:
-SIGNOFF PASS for `pca_tile` and `pca_top`). It is a new full-layer base whose RTL
-holds release 1.3's function in every bit and cycle at the ports, checked by release
-1.3's fixed top-level bench (`tb/pca_tb.sv`, `tb/xprop_top_tb.sv` and the five case
+SIGNOFF PASS for `pca_tile` and `pca_top`). Its RTL, constraints and layouts are
+those of commit 00b9c8e; the bench of 497292e holds each reset low for the
+Interface chapter's minimum of 160 ns. It is a new full-layer base whose RTL
+holds release 1.3's function in every bit and cycle at the ports, checked by the
+fixed top-level bench (`tb/pca_tb.sv`, `tb/xprop_top_tb.sv` and the five case
 sets), and it draws less power. Its power target is not met: `make power` measures 107.15 mW on the workload run, 86.5% of release 1.3's 123.83 mW by the same measurement, against the 85% (105.26 mW) asked for (sign-off's own figure 105.14 mW). It
 stays open in `signoff/pending`, with the bench run time; see the section
 Release 2.0.
@@ -28,8 +30,9 @@ Each earlier release is built and signed off from its own commit:
 | 1.1 | 635645b | `pca_tile`, `pca_top` |
 | 1.0 | b392987 | `pca_tile`, `pca_top` |
 
-At those commits the sign-off command's lock item now compares the bench
-against release 2.0's fixed bench files, so it fails there on the bench files.
+At those commits, and at 00b9c8e, the sign-off command's lock item now compares
+the bench against the current fixed bench files, so it fails there on the bench
+files.
 Their records stand as signed off at the time (`runs/release_signoff.rst`).
 
 ## Targets and results
@@ -37,7 +40,7 @@ Their records stand as signed off at the time (`runs/release_signoff.rst`).
 Timing is the sign-off command's, on extracted wires, at the slow corner
 (1.08 V, 125 C) for setup and the fast corner for hold, with 5% OCV.
 
-| target | required | measured (release 2.0: clean run of 00b9c8e; release 1.3, the spare tile and metal ECO top of 356e3e7, in brackets) |
+| target | required | measured (release 2.0: clean run of 497292e, the layouts of 00b9c8e; release 1.3, the spare tile and metal ECO top of 356e3e7, in brackets) |
 |---|---|---|
 | core clock, setup at slow corner | 7.5 ns, 225 ps uncertainty | tile +0.241 ns, top +0.352 ns slack (+0.210, +0.161) |
 | hold, fast corner | 50 ps uncertainty | tile +0.099 ns, top +0.087 ns slack (+0.086, +0.067) |
@@ -61,7 +64,7 @@ Timing is the sign-off command's, on extracted wires, at the slow corner
 | DRC, LVS | clean | tile clean with the kit's extra rules; top clean (0 markers); the kit's extra rules on the top in a split run of their own: all 272 rules in 51 parts, 0 markers, on the release top's GDS (`make drc-extra-parts DRC_EXTRA_BY_RULE=LU`, 2 h 5 min at four parts at a time, the longest LU.c1 at 96 min) |
 | SRAM clock lead | 0.5 to 0.9 ns (`doc/clocking.rst`) | 0.568 to 0.857 ns at the slow corner (0.520 to 0.857) |
 | clock slew | 0.18 ns at every clock network pin, slow corner | tile 0.145 ns, top 0.165 ns (`make check-clock-slew`) |
-| bench run time | 40 s aimed at | 63 s in the top's clean sign-off (`signoff/pending`; release 1.3: 71 s) |
+| bench run time | 40 s aimed at | 35.4 s in the top's clean sign-off of 497292e, 41.7 s in a run of the same design and bench (`signoff/pending`; 63 s for 00b9c8e on the earlier machine; release 1.3: 71 s) |
 | mutants | 85% and 70% | top 28 of 30 and 19 of 20, tile 27 of 30 and 15 of 20 (1.3: 28 and 18, 26 and 15) |
 | coverage | 90% of lines and branches | top 99.7% and 99.0%, tile 100% and 100% |
 
@@ -135,6 +138,14 @@ figures, and every chain passed: 9 chains of `pca_top` (18,503 flip-flops of
 (2,777 of 2,799), each in the placed order (`runs/release_signoff.rst`, section
 Scan shift on the delivered netlists). `make power` gave 107.15 mW again there.
 
+The bench holds each reset low for 160 ns, the minimum of the Interface chapter,
+section Resets, where it held them for 165 ns. On a new clone of 497292e the release
+run (`make signoff` with `--record`, then `signoff run --release`) gave SIGNOFF PASS
+at both levels with the figures of 00b9c8e: all five runs pass on the RTL, and on
+the synthesized and final netlists of both levels from three random starts and from
+all ones, so the design meets its stated reset minimum with no change
+(`runs/release_signoff.rst`, section Resets at the minimum length).
+
 Open in release 2.0 (`signoff/pending`):
 
 - `engine_power_mw`: 107.15 mW by `make power` on the release build against 105.26 mW (85% of release 1.3's 123.83 mW); `make checks` fails there on it (`POWER FAIL 107.15 mW is above the limit of 105.26 mW`). The clock slew buffers and the recovery's exclusion of the tiles' port paths cost 0.39 mW against layout D (106.76 mW). Three attempts missed it: the first gating round,
@@ -143,9 +154,10 @@ Open in release 2.0 (`signoff/pending`):
   data: per-set isolation of the tile accumulator's sum bus (about 6 mW, but 58.66%
   tile utilization at the floorplan, outside 58% +/- 0.5), the tile's boundary
   registers (about 3.4 mW, ungated by the plan) and the depth of the top's clock tree.
-- `bench_seconds`: the five bench runs took 63 s in the top's clean sign-off, against
-  the 40 s aimed at; 95% of the time is in the design's gated clocks and logic under
-  Verilator (`runs/bench_speed.rst`).
+- `bench_seconds`: the five bench runs took 35.4 s in the top's clean sign-off of
+  497292e but 41.7 s in a run of the same design and bench on the same machine, and 63 s
+  for 00b9c8e on the earlier machine, against the 40 s aimed at; 95% of the time is in
+  the design's gated clocks and logic under Verilator (`runs/bench_speed.rst`).
 - The gate assertions are bound into the design, which the sign-off command counts
   as the bench reaching inside it, so they run as the project's own check on the RTL
   only; the mutant draws cannot see them.
