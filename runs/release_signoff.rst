@@ -969,3 +969,12 @@ this release run, 41.7 s in the first run on the working tree and 31.8 s in the 
 run above (165 ns resets, same machine). Sign-off printed its note on runs over 40 s
 only in the first run on the working tree. The 40 s aim is met in two of the three
 runs and missed in one, so ``bench_seconds`` stays open with these figures.
+
+``make handoff`` ran on the same build with the clone moved on to commit dba1e67, the
+commit of this record (18:11 to 18:15). It wrote 37 files, and all twelve read-backs
+passed with the release run's figures (``READBACK PASS pca_top func slow: setup
+0.5124 ns, hold 0.1531 ns``; ``pca_top shift fast: setup 7.0972 ns, hold 0.0860
+ns``; ``pca_tile func fast: setup 0.6924 ns, hold 0.0600 ns``). The manifest names
+this run and a clean tree (``commit dba1e67...``, ``tree clean``), and ``make
+handoff-selftest`` refused all 13 bad hand-offs (``handoff selftest: 13 passed, 0
+failed``).
